@@ -53,11 +53,11 @@ FLOORPLAN ?= scripts/floorplan.py
 export FLOORPLAN
 
 pnr: $(BUILD)/synth/shelter_rim_top.json
-	mkdir -p $(PNR_OUT) && cp $< $(PNR_OUT)/design.json
+	mkdir -p $(PNR_OUT) && $(PYTHON) scripts/pnr_netlist.py $< $(PNR_OUT)/design.json
 	PNR_JSON=$(PNR_OUT)/design.json scripts/pnr.sh $(SEED) $(PNR_OUT) $(PNR_LIMIT)
 
 pnr-seeds: $(BUILD)/synth/shelter_rim_top.json
-	mkdir -p $(PNR_OUT) && cp $< $(PNR_OUT)/design.json
+	mkdir -p $(PNR_OUT) && $(PYTHON) scripts/pnr_netlist.py $< $(PNR_OUT)/design.json
 	status=0; pids=""; \
 	for seed in $(SEEDS); do PNR_JSON=$(PNR_OUT)/design.json scripts/pnr.sh $$seed $(PNR_OUT) $(PNR_LIMIT) & \
 		pids="$$pids $$!"; done; \

@@ -19,14 +19,19 @@ MEMORY_ROWS = (22, 46, 70, 82)
 SIDES = [
     ("left", 0, [("channel 0", r"^g_channel\[0\]\.u_(engine|detector)\."),
                  ("channel 1", r"^g_channel\[1\]\.u_(engine|detector)\."),
-                 ("FFT unit 0", r"^g_unit\[0\]\.u_fft\."),
+                 ("FFT unit 0", r"^g_unit\[0\]\.(u_fft|u_row_fifo)\."),
                  ("channel 2", r"^g_channel\[2\]\.u_(engine|detector)\."),
                  ("channel 3", r"^g_channel\[3\]\.u_(engine|detector)\.")]),
     ("right", 1, [("channel 4", r"^g_channel\[4\]\.u_(engine|detector)\."),
                   ("channel 5", r"^g_channel\[5\]\.u_(engine|detector)\."),
-                  ("FFT unit 1", r"^g_unit\[1\]\.u_fft\."),
+                  ("FFT unit 1", r"^g_unit\[1\]\.(u_fft|u_row_fifo)\."),
                   ("channel 6", r"^g_channel\[6\]\.u_(engine|detector)\."),
                   ("channel 7", r"^g_channel\[7\]\.u_(engine|detector)\.")]),
+]
+
+INTERFACES = [
+    ("frame buffer", r"^u_frame_buffer\.", (HALF, 0)),
+    ("streamer", r"^u_streamer\.", (0, 95)),
 ]
 
 
@@ -92,6 +97,22 @@ def anchor(ctx, strength):
                 locations.append((location.x, location.y))
             report.append((group, "DP16KD", locations))
 
+    # block RAMs of the units by the pins, the frame buffer under the SDRAM banks along the top and
+    # the streamer beside the RGMII bank on the lower left
+    free = sites(ctx, "DP16KD", MEMORY_ROWS, 0) + sites(ctx, "DP16KD", MEMORY_ROWS, 1)
+    for group, pattern, centre in INTERFACES:
+        wanted = sorted((name, cell) for name, cell in cells.get("DP16KD", []) if re.search(pattern, name))
+        locations = []
+        for name, cell in wanted:
+            free = [bel for bel in free if ctx.checkBelAvail(bel)]
+            free.sort(key=lambda bel: abs(ctx.getBelLocation(bel).x - centre[0])
+                      + abs(ctx.getBelLocation(bel).y - centre[1]))
+            location = bind(ctx, cell, free, strength)
+            if location is None:
+                raise RuntimeError(f"floorplan: no block RAM site left for {group}")
+            locations.append((location.x, location.y))
+        report.append((group, "DP16KD", locations))
+
     for group, kind, locations in report:
         if locations:
             xs = [x for x, _ in locations]
@@ -108,6 +129,8 @@ def table():
     for side_name, _, groups in SIDES:
         rows.append((side_name, ", ".join(group for group, _ in groups),
                      ", ".join(str(row) for row in MULTIPLIER_ROWS), ", ".join(str(row) for row in MEMORY_ROWS)))
+    for group, _, centre in INTERFACES:
+        rows.append(("", f"{group}, block RAMs nearest x {centre[0]}, y {centre[1]}", "", "all"))
     widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
