@@ -8,7 +8,9 @@ RTL := $(addprefix $(ROOT)/rtl/,rim_pkg.sv detector_windows.sv detector_threshol
 EARLY := $(BUILD)/early/Vtb_early_tick
 ENGINE := $(ROOT)/rtl/burg_pkg.sv $(filter-out %/burg_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/burg_*.sv)))
 
-.PHONY: test lint selftest early clean
+REFERENCE ?= HEAD
+
+.PHONY: test lint selftest early lockstep clean
 
 test: lint $(SIM) early
 	python3 run.py --sim $(SIM) --cases $(ROOT)/tests/cases/detector --out $(BUILD)/vectors
@@ -26,6 +28,10 @@ $(EARLY): $(RTL) $(ENGINE) tb_early_tick.sv lint.vlt
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style lint.vlt $(RTL) $(ENGINE) tb_early_tick.sv \
 	  --top-module tb_early_tick -Mdir $(BUILD)/early/obj -o ../Vtb_early_tick > $(BUILD)/early/build.log 2>&1 \
 	  || { tail -40 $(BUILD)/early/build.log; exit 1; }
+
+# every output against the REFERENCE revision, cycle by cycle
+lockstep:
+	python3 ../lockstep/run.py --unit detector --reference $(REFERENCE)
 
 selftest: $(SIM)
 	python3 run.py --sim $(SIM) --cases $(ROOT)/tests/cases/detector --out $(BUILD)/corrupt --corrupt

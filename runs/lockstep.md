@@ -1,0 +1,65 @@
+# Lockstep comparison of the repair engine and the burst detector
+
+`tb/lockstep/run.py` builds the candidate sources and a reference revision of the same unit into one
+Verilator model. Module and package names of the reference are renamed with `_reference`, the unit
+testbench (`tb/burg/tb_burg.sv` or `tb/detector/tb_burst_detector.sv`) is reused with its `dut`
+replaced by a generated `lockstep_pair`, and every output port of both copies is compared at every
+rising edge from the first edge out of reset. The run stops in the first differing cycle and prints
+the port, both values and the differing bits. The unit testbench's model checks still act on the
+candidate's outputs. The engine testbench's probes of controller internals (`finished`, `elapsed`,
+`span_index`) are taken from the reference copy.
+
+All runs were made in the worktree at cb8c909 with Verilator 5.046, build with `-j 2`.
+
+## Runs on the unchanged tree
+
+| Command | Result | Wall time |
+| --- | --- | --- |
+| `make -C tb/burg lockstep` (HEAD against the tree, 300 random chirps, seed 1) | 1 passed, 0 failed: 1,470,529 cycles of 2 outputs equal, model check 338 chirps passed | 34 s with a clean build |
+| `make -C tb/detector lockstep` (16 cases) | 16 passed, 0 failed | 17 s |
+| `run.py --unit engine --define SYNTHESIS` (MULT18X18D model) | 1 passed, 0 failed, 1,470,529 cycles equal | not timed |
+| `run.py --unit detector --reference c609942 --random 5` | 19 passed, 2 failed (early_tick, window_flags_missing) | not timed |
+| `run.py --unit engine --reference c609942 --random 5` | 1 passed, 0 failed | not timed |
+
+The comparison against c609942 reads the reference through `git show`. Its two detector failures are
+the early-tick change of 8843503, which releases an overdue list in the tick cycle:
+
+```
+lockstep difference in cycle 14033 (testbench cycle 14039): port span_valid, candidate 1, reference 0, bits 1 differ
+lockstep difference in cycle 14033 (testbench cycle 14039): port span_tick, candidate 400000300000bc9827d03, reference 400000300000bc9827d02, bits 000000000000000000001 differ
+```
+
+The engine change of the same commit does not show with the engine vectors.
+
+## Seen failures
+
+Each bad candidate is a copy of `rtl/` under `build/lockstep/bad/` with one change. The "model only"
+column is the same candidate compared with itself, which leaves only the unit testbench's model
+checks.
+
+| Candidate | Change | Lockstep against HEAD | Model only |
+| --- | --- | --- | --- |
+| engine delay | `chirp_status` through one extra register | FAIL at cycle 9101, port chirp_status | 1 passed, 0 failed (missed) |
+| engine flip | `read_data` bit 0 inverted at read address 300 | FAIL at cycle 9409, port read_data, bits 0001 | fails, chirp 0 sample 299 |
+| detector delay | span_valid, span_list, span_tick through one register | 0 passed, 16 failed, first at cycle 35, port span_tick | 14 passed, 2 failed (deadline in early_tick, window_flags_missing) |
+| detector flip | `span_list.overflow` inverted while no list is released | 0 passed, 16 failed, cycle 0, port span_list | 16 passed, 0 failed (missed) |
+| engine ports | `read_data` declared unsigned | setup failure before the build, exit 2 | not run |
+
+```
+lockstep difference in cycle 9101 (testbench cycle 9101): port chirp_status, candidate 000000000000000000000000000000000000, reference 2000e000000000001800001001e000003800, bits 2000e000000000001800001001e000003800 differ
+FAIL engine 300 random chirps, seed 1: outputs differ (1 ports in the first differing cycle), no model result
+0 passed, 1 failed
+```
+
+A missing revision (`--reference nosuchrev`) and a missing candidate folder both end with
+`0 passed, 1 failed` and exit status 2.
+
+## Not covered
+
+The detector feeding the engine (`tb/detector/tb_early_tick.sv`) is not run in lockstep. Both copies
+start from zero initial state. Random initial values (`+verilator+rand+reset+2`) were tried and make
+the unit testbenches themselves fail, because they rely on zero-initialized variables, so a rewrite
+that drops a reset from a register visible at an output is only caught where zero is not its reset
+value. The engine and detector lockstep targets were added to `.ci/run`, but the full CI script was
+not run. `scripts/mutants.py` runs checks in a copy without `.git`, so the lockstep targets were
+deliberately left out of the default targets of both Makefiles.

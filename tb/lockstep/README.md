@@ -1,0 +1,81 @@
+# Lockstep comparison
+
+`run.py` builds two copies of a unit into one Verilator model, drives both from the unit testbench and
+compares every output port of the two copies at every rising clock edge. The candidate is a source
+tree under change, the reference is a committed revision or another source tree. A rewrite of the
+repair engine or of the burst detector must leave every output identical at every cycle, which the
+model comparison of the unit testbench alone does not show.
+
+## Usage
+
+```
+python3 tb/lockstep/run.py --unit engine --candidate /path/to/tree
+python3 tb/lockstep/run.py --unit detector --reference HEAD~3 --candidate /path/to/tree
+make -C tb/burg lockstep REFERENCE=HEAD
+make -C tb/detector lockstep REFERENCE=HEAD
+```
+
+| Option | Default | Meaning |
+| --- | --- | --- |
+| `--unit` | none | `engine` (burg_repair_engine) or `detector` (burst_detector) |
+| `--reference` | `HEAD` | git revision of the repository holding this script, or a source tree |
+| `--candidate` | this tree | source tree with `rtl/`, or an `rtl` folder itself |
+| `--random` | 300 for engine, 0 for detector | random engine chirps, or extra random detector cases |
+| `--seed` | 1 | seed of the random chirps or cases |
+| `--define` | none | macro for both copies, repeatable |
+| `--timeout` | 1800 | seconds allowed per simulation |
+| `--build` | `build/lockstep/<unit>` of the candidate tree | build and log folder |
+
+The testbenches, vector generators, detector cases and model are those of the tree holding the script,
+so a candidate tree needs only its `rtl/`. The build folder defaults to the candidate's own
+`build/lockstep/<unit>` when the candidate tree has a `build` folder, and to this tree's otherwise.
+
+A revision is read with `git show` and nothing is checked out. The files taken from either side are
+`rtl/rim_pkg.sv` with `rtl/burg_*.sv` for the engine, and `rtl/rim_pkg.sv`, `rtl/detector_*.sv` and
+`rtl/burst_detector.sv` for the detector, so a rewrite may add or drop files under these names. Every
+module and package defined in the reference files is renamed with the suffix `_reference` (the
+reference `rim_pkg` becomes `rim_pkg_reference`). The top-level ports of both copies must match in
+direction, name and order, otherwise the run fails before the build.
+
+With `--define SYNTHESIS` both copies take their vendor-cell branches, and the engine build adds the
+behavioural model `tb/burg/MULT18X18D.v`. The simulation checks under `ifndef SYNTHESIS` are then
+left out.
+
+The testbench is the unit testbench with its `dut` replaced by `lockstep_pair`, which is generated
+from the candidate's port list and holds both copies. The stimulus is therefore the unit testbench's
+own: `tb/burg/tb_burg.sv` with the vectors of `tb/burg/make_vectors.py`, and
+`tb/detector/tb_burst_detector.sv` with the vectors that `tb/detector/gen_vectors.py` makes from
+every case in `tests/cases/detector`. Extra detector cases from `--random` are copies of `random_mix`
+with the seeds `1000 * seed + index`. The generated sources stay in the build folder.
+
+## Checks
+
+Outputs are sampled at each rising edge, which is where a downstream register samples them, from the
+first edge at which reset is low until the end of the run, including later reset pulses. Every port is
+compared in every cycle, so values outside a valid strobe (`span_list` while `span_valid` is low, for
+example) must match as well. The run stops in the first cycle with a difference and prints every
+differing port with both values and the differing bits in hexadecimal:
+
+```
+lockstep difference in cycle 9409 (testbench cycle 9409): port read_data, candidate e9a1, reference e9a0, bits 0001 differ
+```
+
+The first count is of compared edges, the second is the testbench's own `cycle` variable.
+
+The model checks of the unit testbench stay in force and are reported next to the comparison. The
+ports of `lockstep_pair` carry the candidate's outputs, so the model checks act on the candidate. The engine testbench also reads internal signals of the
+controller (`finished`, `elapsed`, `span_index`) for its cycle count and deadline checks. These
+probes are taken from the reference copy, so internal names of the candidate may change freely and
+the cycle count figures are those of the reference.
+
+The script ends with the line `N passed, N failed`, where a run is one engine simulation or one
+detector case. A run passes only when no difference is seen, at least one cycle is compared, the model
+check reports no failure and the simulation exits cleanly. A missing tool, file or port, a build
+failure, a time-out or a log without its result lines is a failure, and the exit status is non-zero.
+
+## Coverage
+
+The detector feeding the engine (`tb/detector/tb_early_tick.sv`) is not run in lockstep. Both copies
+start from Verilator's zero initial state, so a difference that only shows with other power-up
+contents of registers without reset is not seen. Random initial values (`+verilator+rand+reset+2`)
+cannot be used, because the unit testbenches rely on zero-initialized variables of their own.
