@@ -6,7 +6,8 @@ requirements and the plan. They worked concrete cases through it and reported fa
 show. A second reading of the plan and the requirements added R15 to R18, and the quality measurements
 added R19 and R20. Known issues of the register map added R21 and R22, and directed tests of the RTL
 added R23 to R26. The full-frame worst-case run and the specification tests added R27 and R28, the
-preparation of the release flow R29 and R30, and a later full-frame run R31. The table keeps each
+preparation of the release flow R29 and R30, a later full-frame run R31, and the synthesized
+netlist of the full image R32. The table keeps each
 failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -301,3 +302,14 @@ failing case, its severity, the fix and the test or run that covers it.
        1 ms after the frame start, once the short frame has left.
      - Top-level scenario ``frame_config_change``, which fails on the previous design, the frame-buffer
        testbench, and the full-frame run (``runs/worstcase-full-frame.md``).
+   * - R32
+     - The 22 registered copies of the proc reset (aligner, register file, both captures, every detector,
+       engine and FFT unit) are identical flip-flops. The ``keep`` attribute on their nets did not keep
+       the flip-flops, and yosys merged them into one, which drove 13,106 reset pins across the die. The
+       release was then neither local nor bounded, and the net carried the most overuse of any net in
+       routing (run b).
+     - serious
+     - ``scripts/synth.ys`` keeps the flip-flops that drive the copies. The largest proc reset net is now a
+       detector's own, 986 pins.
+     - ``scripts/check_copies.py`` on the synthesized netlist in CI, which fails on the netlist of
+       8843503 (``runs/reset-copies.md``).

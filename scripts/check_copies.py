@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+"""Checks that the registered copies of the top level survive synthesis as flip-flops of their own.
+
+usage: check_copies.py NETLIST.json
+
+Each group names nets that the RTL drives from separate flip-flops with the same input. yosys merges
+such flip-flops unless they are kept, and one merged copy then drives every unit across the die. Only
+copies whose net names survive synthesis are listed (the sample strobes and the FFT unit ticks lose
+theirs).
+"""
+import json
+import sys
+
+CHANNELS = range(8)
+UNITS = range(2)
+
+GROUPS = {
+    "proc reset copies": ["aligner_reset", "control_reset", "capture_left_proc_reset", "capture_right_proc_reset"]
+    + [f"g_channel[{channel}].{name}" for channel in CHANNELS for name in ("detector_reset", "engine_reset")]
+    + [f"g_unit[{unit}].unit_reset" for unit in UNITS],
+    "channel tick copies": [f"g_channel[{channel}].local_tick" for channel in CHANNELS],
+    "channel sample copies": [f"g_channel[{channel}].local_data" for channel in CHANNELS],
+    "channel window flag copies": [f"g_channel[{channel}].local_window_flags" for channel in CHANNELS],
+}
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: check_copies.py NETLIST.json")
+    with open(sys.argv[1]) as handle:
+        design = json.load(handle)
+    module = design["modules"]["shelter_rim_top"]
+    drivers = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = (name, cell["type"])
+    nets = module["netnames"]
+
+    passed = failed = 0
+    for group, names in GROUPS.items():
+        problems = []
+        seen = {}
+        for name in names:
+            if name not in nets:
+                problems.append(f"{name} not in the netlist")
+                continue
+            bit = nets[name]["bits"][0]
+            driver = drivers.get(bit)
+            if driver is None or driver[1] != "TRELLIS_FF":
+                problems.append(f"{name} not driven by a flip-flop ({driver[1] if driver else 'no driver'})")
+                continue
+            if driver[0] in seen:
+                problems.append(f"{name} shares its flip-flop {driver[0]} with {seen[driver[0]]}")
+            else:
+                seen[driver[0]] = name
+        if problems:
+            failed += 1
+            print(f"{group}: FAIL")
+            for problem in problems[:8]:
+                print(f"  {problem}")
+            if len(problems) > 8:
+                print(f"  and {len(problems) - 8} more")
+        else:
+            passed += 1
+            print(f"{group}: {len(names)} flip-flops of their own, pass")
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(0 if failed == 0 and passed > 0 else 1)
+
+
+if __name__ == "__main__":
+    main()
