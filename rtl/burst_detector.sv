@@ -195,9 +195,13 @@ module burst_detector
   logic [3:0] shift_count;
   logic signed [24:0] mean_step;
 
+  // after the update the step is set to 128, so that the same adder gives the rounded offset
+  logic signed [24:0] offset_sum;
+
+  assign offset_sum = 25'(offset) + mean_step;
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      chirp_sum <= '0;
       active <= 1'b0;
       flagged <= 1'b0;
       seeded <= 1'b0;
@@ -206,13 +210,9 @@ module burst_detector
       update_shift <= 1'b0;
       update_round <= 1'b0;
       shift_count <= '0;
-      mean_step <= '0;
       offset <= '0;
       offset_round <= '0;
     end else begin
-      if (accept)
-        chirp_sum <= ((sample_index == 9'd0) ? 25'sd0 : chirp_sum) + 25'(sample_data);
-
       if (tick) begin
         active <= tick_info.active;
         flagged <= side_flagged;
@@ -233,23 +233,34 @@ module burst_detector
       // the step is shifted one bit per cycle, there is time to spare before the next chirp
       update_round <= 1'b0;
       if (update_start) begin
-        mean_step <= 25'(chirp_sum >>> 1) - 25'(offset);
         shift_count <= dc_alpha;
         update_shift <= 1'b1;
       end else if (update_shift) begin
         if (shift_count != 4'd0) begin
-          mean_step <= mean_step >>> 1;
           shift_count <= shift_count - 4'd1;
         end else begin
-          offset <= update_seed ? chirp_sum[24:1] : offset + mean_step[23:0];
+          offset <= update_seed ? chirp_sum[24:1] : offset_sum[23:0];
           update_shift <= 1'b0;
           update_round <= 1'b1;
         end
       end
 
       if (update_round)
-        offset_round <= 17'((25'(offset) + 25'sd128) >>> 8);
+        offset_round <= offset_sum[24:8];
     end
+  end
+
+  // datapath registers, never read before they are written
+  always_ff @(posedge clk) begin
+    if (accept)
+      chirp_sum <= ((sample_index == 9'd0) ? 25'sd0 : chirp_sum) + 25'(sample_data);
+
+    if (update_shift && shift_count == 4'd0)
+      mean_step <= 25'sd128;
+    else if (update_start)
+      mean_step <= 25'(chirp_sum >>> 1) - 25'(offset);
+    else if (update_shift)
+      mean_step <= mean_step >>> 1;
   end
 
   // detection statistic

@@ -26,17 +26,19 @@ module detector_spans
     if (reset) begin
       interval_valid <= 1'b0;
       interval_last <= 1'b0;
-      interval_first <= '0;
-      interval_final <= '0;
     end else if (start) begin
       interval_valid <= 1'b0;
       interval_last <= 1'b0;
     end else begin
       interval_valid <= flag_valid && flag;
       interval_last <= flag_valid && flag_index == 9'd511;
-      interval_first <= (flag_index > {3'b000, margin}) ? flag_index - {3'b000, margin} : 9'd0;
-      interval_final <= reach_high[9] ? 9'd511 : reach_high[8:0];
     end
+  end
+
+  // the clamps become the synchronous reset and set of these registers, which carry no reset
+  always_ff @(posedge clk) begin
+    interval_first <= (flag_index > {3'b000, margin}) ? flag_index - {3'b000, margin} : 9'd0;
+    interval_final <= reach_high[9] ? 9'd511 : reach_high[8:0];
   end
 
   // merging and listing
@@ -45,31 +47,44 @@ module detector_spans
   logic [8:0] open_first;
   logic [8:0] open_final;
   logic [9:0] open_reach;
-  logic interval_near_end;
-  logic near_end;
   logic extend;
   logic commit;
-  logic [8:0] commit_final;
   logic finish;
   logic [3:0] count;
   logic overflow;
+  logic [2:0] slot;
+  logic [8:0] slot_start;
+  logic [9:0] slot_length;
   span_t [MAX_SPANS-1:0] entries;
 
-  // The chirp edges merge like spans, so the first and last spans may grow to them. The end test
-  // is registered with the open span to keep the adder out of the length path.
+  // The chirp edges merge like spans, so the first and last spans may grow to them. The open span
+  // is moved to end at cell 511 in the cycle of cell 511's interval, when its end is near enough.
+  // A flagged cell 511 already gives an interval that ends there.
   assign open_reach = {1'b0, open_final} + {3'b000, merge_limit};
-  assign interval_near_end = {1'b0, interval_final} + {3'b000, merge_limit} > 10'd511;
   assign extend = {1'b0, interval_first} <= open_reach;
   assign commit = (interval_valid && open && !extend) || (closing && open);
-  assign commit_final = (closing && near_end) ? 9'd511 : open_final;
+
+  // once the list is full, every commit lengthens the last entry
+  assign slot = count[3] ? 3'(MAX_SPANS - 1) : count[2:0];
+  assign slot_start = count[3] ? entries[MAX_SPANS-1].start : open_first;
+  assign slot_length = 10'd1 + {1'b0, open_final} - {1'b0, slot_start};
+
+  always_ff @(posedge clk) begin
+    if (interval_valid && !open && {1'b0, interval_first} < {3'b000, merge_limit})
+      open_first <= 9'd0;
+    else if (interval_valid && (!open || !extend))
+      open_first <= interval_first;
+
+    if (interval_last && open_reach[9])
+      open_final <= 9'd511;
+    else if (interval_valid)
+      open_final <= interval_final;
+  end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       open <= 1'b0;
       closing <= 1'b0;
-      open_first <= '0;
-      open_final <= '0;
-      near_end <= 1'b0;
       count <= '0;
       overflow <= 1'b0;
       entries <= '0;
@@ -84,27 +99,20 @@ module detector_spans
       finish <= 1'b0;
       span_valid <= 1'b0;
     end else begin
-      if (interval_valid) begin
+      if (interval_valid)
         open <= 1'b1;
-        open_final <= interval_final;
-        near_end <= interval_near_end;
-        if (!open)
-          open_first <= ({1'b0, interval_first} < {3'b000, merge_limit}) ? 9'd0 : interval_first;
-        else if (!extend)
-          open_first <= interval_first;
-      end
       closing <= interval_last;
       if (closing)
         open <= 1'b0;
 
+      for (int i = 0; i < MAX_SPANS; i++)
+        if (commit && slot == 3'(i))
+          entries[i] <= {slot_start, slot_length};
       if (commit) begin
-        if (count < 4'(MAX_SPANS)) begin
-          entries[count[2:0]] <= {open_first, 10'd1 + {1'b0, commit_final} - {1'b0, open_first}};
-          count <= count + 4'd1;
-        end else begin
-          entries[MAX_SPANS-1].length <= 10'd1 + {1'b0, commit_final} - {1'b0, entries[MAX_SPANS-1].start};
+        if (count[3])
           overflow <= 1'b1;
-        end
+        else
+          count <= count + 4'd1;
       end
 
       finish <= closing;

@@ -44,10 +44,12 @@ module detector_windows (
   end
 
   // statistic memory
+  (* no_rw_check *)
   logic [15:0] statistic_memory [512];
   logic [8:0] statistic_read_address;
   logic [15:0] statistic_read_data;
-  logic [9:0] statistic_count;
+  logic statistic_any;
+  logic [8:0] statistic_last;
 
   always_ff @(posedge clk) begin
     if (statistic_valid)
@@ -57,20 +59,26 @@ module detector_windows (
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset)
-      statistic_count <= '0;
+      statistic_any <= 1'b0;
     else if (start)
-      statistic_count <= '0;
+      statistic_any <= 1'b0;
     else if (statistic_valid)
-      statistic_count <= {1'b0, statistic_index} + 10'd1;
+      statistic_any <= 1'b1;
   end
 
+  always_ff @(posedge clk)
+    if (statistic_valid)
+      statistic_last <= statistic_index;
+
   // window memory
+  (* no_rw_check *)
   logic [20:0] window_memory [512];
   logic write_pending;
   logic [8:0] write_address;
   logic [8:0] window_read_address;
   logic [20:0] window_read_data;
-  logic [9:0] windows_written;
+  logic written_any;
+  logic [8:0] written_last;
   logic [20:0] accumulator;
 
   always_ff @(posedge clk) begin
@@ -80,22 +88,24 @@ module detector_windows (
   end
 
   // window builder
+  // Window j + 1 - T is written in step j once j + 1 reaches T, and the window of the step before
+  // is already full when j reaches T. The write address then counts on from 0, and it is also the
+  // address of the statistic that leaves the window in the next step.
   logic [9:0] build_index;
   logic build_old_step;
   logic build_new_read;
   logic build_old_read;
   logic build_old_ready;
-  logic [9:0] build_read_index;
-  logic [9:0] build_sum_index;
+  logic build_full;
+  logic build_writes;
   logic [15:0] build_new;
   logic [15:0] build_old;
-  logic [8:0] build_old_address;
   logic [8:0] build_address;
   logic build_issue_new;
 
-  assign build_issue_new = !phase && !build_old_step && build_index < statistic_count;
-  assign build_old_address = 9'(build_index - {4'b0000, training});
-  assign build_address = build_old_step ? build_old_address : build_index[8:0];
+  assign build_issue_new = !phase && !build_old_step && statistic_any && build_index <= {1'b0, statistic_last};
+  assign build_address = build_old_step ? write_address : build_index[8:0];
+  assign build_writes = build_full || build_index == {4'b0000, training};
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -104,23 +114,18 @@ module detector_windows (
       build_new_read <= 1'b0;
       build_old_read <= 1'b0;
       build_old_ready <= 1'b0;
-      build_read_index <= '0;
-      build_sum_index <= '0;
-      build_new <= '0;
-      build_old <= '0;
-      accumulator <= '0;
+      build_full <= 1'b0;
       write_pending <= 1'b0;
-      write_address <= '0;
-      windows_written <= '0;
+      written_any <= 1'b0;
     end else if (start) begin
       build_index <= '0;
       build_old_step <= 1'b0;
       build_new_read <= 1'b0;
       build_old_read <= 1'b0;
       build_old_ready <= 1'b0;
-      accumulator <= '0;
+      build_full <= 1'b0;
       write_pending <= 1'b0;
-      windows_written <= '0;
+      written_any <= 1'b0;
     end else begin
       build_new_read <= build_issue_new;
       build_old_read <= !phase && build_old_step;
@@ -128,29 +133,40 @@ module detector_windows (
         build_old_step <= 1'b1;
       if (!phase && build_old_step) begin
         build_old_step <= 1'b0;
-        build_read_index <= build_index;
         build_index <= build_index + 10'd1;
       end
 
-      if (build_new_read)
-        build_new <= statistic_read_data;
       build_old_ready <= build_old_read;
-      if (build_old_read)
-        build_old <= statistic_read_data;
-      if (build_old_read)
-        build_sum_index <= build_read_index;
 
+      // build_index is already one past the step here
       write_pending <= 1'b0;
       if (build_old_ready) begin
-        accumulator <= accumulator + {5'b00000, build_new}
-                       - ((build_sum_index >= {4'b0000, training}) ? {5'b00000, build_old} : 21'd0);
-        write_pending <= build_sum_index + 10'd1 >= {4'b0000, training};
-        write_address <= 9'(build_sum_index + 10'd1 - {4'b0000, training});
+        build_full <= build_writes;
+        write_pending <= build_writes;
       end
 
       if (write_pending)
-        windows_written <= {1'b0, write_address} + 10'd1;
+        written_any <= 1'b1;
     end
+  end
+
+  // datapath registers, never read before the tick that clears or loads them
+  always_ff @(posedge clk) begin
+    if (build_new_read)
+      build_new <= statistic_read_data;
+    if (build_old_read)
+      build_old <= statistic_read_data;
+
+    if (start)
+      accumulator <= '0;
+    else if (build_old_ready)
+      accumulator <= accumulator + {5'b00000, build_new} - (build_full ? {5'b00000, build_old} : 21'd0);
+
+    if (!start && build_old_ready && build_writes)
+      write_address <= build_full ? write_address + 9'd1 : 9'd0;
+
+    if (write_pending)
+      written_last <= write_address;
   end
 
   // cell reader
@@ -164,7 +180,7 @@ module detector_windows (
   // A window that would leave the chirp is read at the first or last window address. The lag
   // address is registered a cycle ahead, which holds because cell_next moves only on odd cycles.
   assign lag_address = cell_next + guard_plus_one;
-  assign cell_ready = lag_window < windows_written;
+  assign cell_ready = written_any && lag_window <= {1'b0, written_last};
   assign cell_issue = phase && cell_next < 10'd512 && cell_ready;
 
   always_ff @(posedge clk or posedge reset) begin
@@ -184,13 +200,28 @@ module detector_windows (
 
   logic [1:0] stage_valid;
   logic [8:0] stage_index [2];
+
+`ifndef SYNTHESIS
+  // both memories are read with no_rw_check, so a read whose data is used must never meet a write
+  always_ff @(posedge clk) begin
+    if (statistic_valid && statistic_index == statistic_read_address
+        && (phase ? cell_issue : build_issue_new || (build_old_step && build_index >= {4'b0000, training})))
+      $error("statistic read of %0d collides with its write", statistic_index);
+    if (write_pending && write_address == window_read_address && (phase ? cell_issue : stage_valid[0]))
+      $error("window read of %0d collides with its write", write_address);
+  end
+`endif
   logic [15:0] read_statistic;
   logic [20:0] read_lag;
+
+  // without a reset the clamp to 0 becomes the register's synchronous reset
+  always_ff @(posedge clk)
+    if (!start && cell_issue)
+      lead_pending <= (cell_next >= reach) ? 9'(cell_next - reach) : 9'd0;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       cell_next <= '0;
-      lead_pending <= '0;
       stage_valid <= '0;
       for (int i = 0; i < 2; i++)
         stage_index[i] <= '0;
@@ -206,10 +237,8 @@ module detector_windows (
       stage_valid <= '0;
       cell_valid <= 1'b0;
     end else begin
-      if (cell_issue) begin
+      if (cell_issue)
         cell_next <= cell_next + 10'd1;
-        lead_pending <= (cell_next >= reach) ? 9'(cell_next - reach) : 9'd0;
-      end
 
       stage_valid <= {stage_valid[0], cell_issue};
       stage_index[0] <= cell_next[8:0];

@@ -286,7 +286,8 @@ Structure
 Each memory has one read port. The statistic memory is read by the window builder on even cycles and by
 the cell reader on odd cycles. The window memory is read only by the cell reader, for :math:`S_R` on odd and
 :math:`S_L` on even cycles. A cell is read only after the window it needs has been written, so no read meets
-a write to the same address.
+a write to the same address. Both memories are therefore built without read-before-write logic
+(``no_rw_check``), and a simulation check stops the testbench if a read whose data is used meets a write.
 
 The clamped addresses need no other read order. :math:`W(0)` is written before any window that a cell
 needs, and :math:`W(512-T)` is the last window written, after sample 511, which is the window the last
@@ -295,9 +296,10 @@ its read, which holds because the cell index changes only on odd cycles. The end
 is registered with the span, which keeps the adder out of the span length path.
 
 The threshold compares :math:`d[n] \cdot 2T \cdot 32` (28 bits) with :math:`E_n \cdot \sigma` (34 bits).
-The path from the window sums to the scale multiply is registered at the sums, after the mode select, at
-the multiplier input and at its output. Without these registers the unit reaches only about 80 MHz out of
-context.
+The path from the window sums to the scale multiply is registered at the sums, at the clamped estimate,
+at both multiplier inputs and at both products. The multiplier registers are those of the ``MULT18X18D``
+blocks. Without these registers the unit reaches only about 80 MHz out of context. The level operand is
+taken one cycle after the cell, which holds because cells are at least two cycles apart.
 
 .. list-table::
    :header-rows: 1
@@ -305,15 +307,15 @@ context.
    * - Resource, one detector
      - Count
    * - LUT4 (logic and carry, ``TRELLIS_COMB`` after placement)
-     - 1,323
+     - 1,054
    * - flip-flops
-     - 1,081
+     - 853
    * - EBR (``DP16KD``)
      - 2
    * - ``MULT18X18D``
      - 2 (:math:`16 \times 7` and :math:`18 \times 16` bits)
    * - out-of-context Fmax, three seeds, target 120 MHz
-     - 151.3 to 163.0 MHz
+     - 139.7 to 147.3 MHz (``runs/detector-area.md``)
 
 Verification
 ^^^^^^^^^^^^

@@ -151,3 +151,8 @@ Every miss, waiver and weakness found so far, with its reason.
     measured on the base scenario alone (94.9%), with 8 units below 90% (`runs/coverage.md`).
 20. `tb/top/registers.py` does not name FLASH_CONTROL or FLASH_DATA, so no top-level scenario reaches the
     flash registers; only the flash unit testbench does.
+21. The detector seeds its DC offset with the chirp sum as it stands at the end of the α-cycle wait, not at
+    sample 511. A tick 4 to α + 1 cycles after sample 511, possible only when a `FIRST_SAMPLE` change cuts
+    a window, adds the next chirp's sample 0 to the seed first, so the seed differs from the model's chirp
+    mean. Found by a lockstep comparison of the detector rewrite (`runs/detector-area.md`), which keeps
+    the behaviour; not checked against the model.
