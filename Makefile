@@ -50,7 +50,9 @@ SEEDS ?= 1 2 3 4
 PNR_LIMIT ?= 150
 PNR_OUT ?= $(BUILD)/pnr
 FLOORPLAN ?= scripts/floorplan.py
-export FLOORPLAN
+PNR_PLACER ?= heap
+PNR_OPTIONS ?= --placer-heap-beta 0.8
+export FLOORPLAN PNR_PLACER PNR_OPTIONS
 
 pnr: $(BUILD)/synth/shelter_rim_top.json
 	mkdir -p $(PNR_OUT) && $(PYTHON) scripts/pnr_netlist.py $< $(PNR_OUT)/design.json

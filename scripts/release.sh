@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # full-size runs of a release, from a clean checkout: place and route on four seeds, bitstream,
-# full-frame Verilator run, coverage, netlist smoke test and four-state run
+# and beside them the full-frame Verilator run, coverage, netlist smoke test and four-state run
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -20,6 +20,15 @@ status=0
 make synth || exit 1
 cp build/synth/stat.txt "$out/stat.txt"
 
+# simulation at full size, side by side with place and route
+simulations=()
+for target in worstcase-full coverage fourstate; do
+  make -C tb/top "$target" > "$out/$target.log" 2>&1 &
+  simulations+=($!)
+done
+make -C tb/netlist > "$out/netlist.log" 2>&1 &
+simulations+=($!)
+
 # place and route, one process per seed, with the floorplan, then the routed crossing and reset checks
 make pnr-seeds PNR_OUT="$out" SEEDS="$seeds" || status=1
 make routed-checks PNR_OUT="$out" SEEDS="$seeds" || status=1
@@ -30,11 +39,10 @@ ecppack --compress --bootaddr 0 "$out/top_$committed_seed.config" "$out/shelter_
 scripts/multiboot.sh "${GOLDEN_CONFIG:-$out/top_$committed_seed.config}" "$out/top_$committed_seed.config" \
   "$out/flash.bin" || status=1
 
-# simulation at full size
-make -C tb/top worstcase-full || status=1
-make -C tb/top coverage || status=1
-make -C tb/top fourstate || status=1
-make -C tb/netlist || status=1
+for pid in "${simulations[@]}"; do
+  wait "$pid" || status=1
+done
+tail -n 3 "$out"/worstcase-full.log "$out"/coverage.log "$out"/fourstate.log "$out"/netlist.log
 
 echo "release runs in $out, status $status"
 exit $status
