@@ -5,8 +5,8 @@ Each ADC side feeds its own four channels and one FFT unit, so the image is laid
 halves. The left half of the die (x below 63) holds channels 0 to 3 and FFT unit 0, next to the left
 ADC in bank 7, and the right half holds channels 4 to 7 and FFT unit 1, next to bank 2. The aligner,
 which pairs the two sides and broadcasts the sample stream, is left to the placer between them, and
-so are the frame buffer under the SDRAM banks along the top, the MAC beside the RGMII bank on the
-lower left and the register file.
+so is the register file. The frame buffer's block RAMs are anchored under the SDRAM banks along the top
+and the streamer's beside the RGMII bank on the lower left, so that both units are drawn to their pins.
 
 The floorplan is given to nextpnr as anchors, not regions. ``scripts/floorplan.py``, run with
 ``--pre-place``, binds the multipliers and block RAMs of every detector, repair engine and FFT unit to
@@ -30,14 +30,17 @@ side   order from the die edge                                 multiplier rows  
 =====  ======================================================  ===============  ==============
 left   channel 0, channel 1, FFT unit 0, channel 2, channel 3  10, 34, 58       22, 46, 70, 82
 right  channel 4, channel 5, FFT unit 1, channel 6, channel 7  10, 34, 58       22, 46, 70, 82
+       frame buffer, block RAMs nearest x 63, y 0                               all
+       streamer, block RAMs nearest x 0, y 95                                   all
 =====  ======================================================  ===============  ==============
 
 .. end of anchor table
 
 Each channel holds 14 multipliers (12 in the repair engine, 2 in the detector) and 8 block RAMs, and
-each FFT unit 18 multipliers and 12 block RAMs, so a side anchors 74 of its 78 multiplier sites and 44
-of its 104 block RAM sites. Multipliers and block RAMs outside these units (none in this design) and
-every logic cell are placed freely.
+each FFT unit 18 multipliers and 13 block RAMs with its row FIFO, so a side anchors 74 of its 78
+multiplier sites and 45 of its 104 block RAM sites. The frame buffer's
+6 block RAMs take the free sites nearest the top middle of the die (x 63, y 0) and the streamer's 2 those
+nearest the lower left corner (x 0, y 95). Every logic cell is placed freely.
 
 Placement
 ---------
