@@ -26,44 +26,28 @@ module burg_fill
   output logic busy
 );
 
-  typedef enum logic [1:0] {
-    PARTNER_NONE,
-    PARTNER_MEMORY,
-    PARTNER_REGISTER
-  } partner_t;
-
-  typedef enum logic [1:0] {
-    KIND_FORWARD,
-    KIND_BACKWARD,
-    KIND_RAMP,
-    KIND_ZERO
-  } kind_t;
-
-  // One job per cycle, written back 8 cycles after its read as base + rnd((forward - backward) w, 17).
-  // A job without partner has a zero difference, so it writes its own value unchanged. The weight is
-  // picked at stage 3, the cross-fade weights move on 3 cycles after the lanes step.
+  // One job per cycle, written back 8 cycles after its read as own + rnd((other - own) w, 17). The
+  // cross-fade b + rnd((f - b) w, 17) equals f + rnd((b - f) (2^17 - w), 17), so a forward job blends
+  // with the complement weight and every job keeps its own value as the base. A job without partner,
+  // and the zero of the taper, take the weight 0 and write their own value.
   typedef struct packed {
-    kind_t kind;
-    partner_t partner;
+    logic lane;
+    logic backward;
+    logic memory;
+    logic silent;
     logic [2:0] ramp;
     logic signed [15:0] own;
     logic signed [15:0] other;
     logic [8:0] address;
   } job_t;
 
-  // a job once its partner is known
-  typedef struct packed {
-    kind_t kind;
-    logic [2:0] ramp;
-    logic signed [15:0] own;
-    logic signed [15:0] other;
-    logic [8:0] address;
-  } pair_t;
-
   job_t job;
   job_t stage1;
   job_t stage_wait;
-  pair_t stage2;
+  // the partner source is spent once stage 2 holds the partner
+  /* verilator lint_off UNUSEDSIGNAL */
+  job_t stage2;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic job_valid;
   logic [7:1] valid;
   logic [8:0] address [4:7];
@@ -72,10 +56,8 @@ module burg_fill
 
   logic [8:0] forward_address;
   logic [8:0] backward_address;
-  logic [8:0] taper_address;
-  logic signed [11:0] balance;
-  logic [17:0] forward_weight;
-  logic [17:0] backward_weight;
+  logic [17:0] complement_weight;
+  logic [9:0] remainder;
   logic [16:0] step_weight_q;
   logic [1:0] prepare_delay;
   logic signed [15:0] forward_previous;
@@ -86,81 +68,77 @@ module burg_fill
   logic [3:1] weight_advance;
 
   logic tapering;
-  logic [9:0] taper_index;
+  logic [3:0] taper_index;
   logic [9:0] taper_remaining;
   logic [3:0] ramp;
 
   logic signed [16:0] difference;
-  logic signed [18:0] rounded;
+  logic [15:0] rounded;
   logic rounding;
 
-  // step t pairs forward sample t with backward sample L-1-t, balance = 2t - (L-1). Until the lanes meet
-  // each writes its raw prediction into the span, after that each blends with the one the other lane left
-  // there. Next to the meeting point that write is still in flight, so the partner comes from a register.
-  // With both lanes the backward job follows a cycle after the forward one, and the lanes step after it.
-  // Steps are 4 cycles apart, so the backward write of two steps back is in flight as well.
-  function automatic job_t forward_job(input logic signed [15:0] own, input logic signed [15:0] partner_now,
-                                       input logic signed [15:0] partner_before,
-                                       input logic signed [15:0] partner_earlier);
-    job_t result;
-    result = '0;
-    result.kind = KIND_FORWARD;
-    result.own = own;
-    result.address = forward_address;
-    result.other = partner_now;
-    if (!use_right || balance < 0)
-      result.partner = PARTNER_NONE;
-    else if (balance == 0)
-      result.partner = PARTNER_REGISTER;
-    else if (balance == 1) begin
-      result.partner = PARTNER_REGISTER;
-      result.other = partner_before;
-    end else if (balance == 2) begin
-      result.partner = PARTNER_REGISTER;
-      result.other = partner_earlier;
-    end else
-      result.partner = PARTNER_MEMORY;
-    return result;
-  endfunction
+  // Step t pairs forward sample t with backward sample L-1-t. Until the lanes meet each writes its raw
+  // prediction into the span, after that each blends with the one the other lane left there. Next to
+  // the meeting point that write is still in flight, so the partner comes from a register. With both
+  // lanes the backward job follows a cycle after the forward one, and the lanes step after it. Steps
+  // are 4 cycles apart, so the backward write of two steps back is in flight as well.
+  // gap_half and gap_odd hold L - 2t, which is 1 - (2t - (L-1)), halved and its parity. A span is at
+  // most 511 long, so L - 2t lies in -509 to 511.
+  logic signed [8:0] gap_half;
+  logic gap_odd;
+  logic gap_zero;
+  logic before_meeting;
+  logic [1:0] balance;
 
-  function automatic job_t backward_job(input logic signed [15:0] own, input logic signed [15:0] partner_before);
-    job_t result;
-    result = '0;
-    result.kind = KIND_BACKWARD;
-    result.own = own;
-    result.address = backward_address;
-    result.other = partner_before;
-    if (!use_left || balance < 0)
-      result.partner = PARTNER_NONE;
-    else if (balance == 1)
-      result.partner = PARTNER_REGISTER;
+  assign gap_zero = gap_half == 9'sd0;
+  assign before_meeting = !gap_half[8] && !gap_zero;
+
+  // balance 2t - (L-1) as far as it matters, 3 for anything above 2
+  always_comb begin
+    if (gap_zero)
+      balance = gap_odd ? 2'd0 : 2'd1;
+    else if (gap_half == -9'sd1 && gap_odd)
+      balance = 2'd2;
     else
-      result.partner = PARTNER_MEMORY;
-    return result;
-  endfunction
+      balance = 2'd3;
+  end
 
   always_comb begin
     job = '0;
     job_valid = 1'b0;
     if (tapering) begin
       job_valid = 1'b1;
-      job.kind = KIND_ZERO;
-      job.partner = PARTNER_MEMORY;
-      job.address = taper_address;
-      if (taper_index[9:3] == '0 && 4'(taper_index[2:0]) < ramp) begin
-        job.kind = KIND_RAMP;
+      job.memory = 1'b1;
+      job.silent = 1'b1;
+      job.address = forward_address;
+      if (!taper_index[3] && {1'b0, taper_index[2:0]} < ramp) begin
+        job.silent = 1'b0;
         job.ramp = taper_index[2:0];
       end else if (taper_remaining[9:4] == '0 && taper_remaining[3:0] <= ramp) begin
-        job.kind = KIND_RAMP;
+        job.silent = 1'b0;
         job.ramp = taper_remaining[2:0] - 3'd1;
       end
     end else if (forward_valid && use_left) begin
       job_valid = 1'b1;
-      job = forward_job(forward_value, backward_value, backward_previous, backward_earlier);
+      job.lane = 1'b1;
+      job.own = forward_value;
+      job.address = forward_address;
+      job.silent = !use_right || before_meeting;
+      job.memory = balance == 2'd3;
+      case (balance)
+        2'd0: job.other = backward_value;
+        2'd1: job.other = backward_previous;
+        default: job.other = backward_earlier;
+      endcase
     end else if ((backward_valid && !use_left) || backward_pending) begin
       // the middle sample of an odd span is written by the forward lane alone
-      job_valid = !backward_pending || balance != 0;
-      job = backward_job(backward_value, forward_previous);
+      job_valid = !backward_pending || !(gap_zero && gap_odd);
+      job.lane = 1'b1;
+      job.backward = 1'b1;
+      job.own = backward_value;
+      job.address = backward_address;
+      job.silent = !use_left || before_meeting;
+      job.memory = balance != 2'd1;
+      job.other = forward_previous;
     end
   end
 
@@ -198,37 +176,42 @@ module burg_fill
   end
 
   always_ff @(posedge clk) begin
-    // taper counters
+    // taper counters, the head ramp index stops at 8
     if (taper_start) begin
       ramp <= span_length >= 10'd16 ? 4'd8 : 4'(span_length >> 1);
       taper_index <= '0;
       taper_remaining <= span_length;
-      taper_address <= span_start;
     end else if (tapering) begin
-      taper_index <= taper_index + 10'd1;
+      if (!taper_index[3])
+        taper_index <= taper_index + 4'd1;
       taper_remaining <= taper_remaining - 10'd1;
-      taper_address <= taper_address + 9'd1;
     end
 
-    // lane positions, w_j = 2^17 - (j + 1) delta
+    // the taper walks the span with the forward lane's address
+    if (prepare_delay[1] || taper_start)
+      forward_address <= span_start;
+    else if (advance || tapering)
+      forward_address <= forward_address + 9'd1;
+    if (prepare_delay[1]) begin
+      backward_address <= 9'(10'(span_start) + span_length - 10'd1);
+      gap_half <= 9'(span_length >> 1);
+      gap_odd <= span_length[0];
+    end else if (advance) begin
+      backward_address <= backward_address - 9'd1;
+      gap_half <= gap_half - 9'sd1;
+    end
+
+    // Lane weights. The forward job takes 2^17 - w_t = (t + 1) delta, the backward one w_(L-1-t) =
+    // 2^17 - (L - t) delta, which is the same plus r = 2^17 - (L + 1) delta. The multiplier forms
+    // -(L + 1) delta while preparing, and r is its low 10 bits, because r is at most L.
     if (prepare)
       step_weight_q <= step_weight;
-    if (prepare_delay[1]) begin
-      forward_address <= span_start;
-      backward_address <= 9'(10'(span_start) + span_length - 10'd1);
-      balance <= 12'sd1 - $signed({2'b00, span_length});
-    end else if (advance) begin
-      forward_address <= forward_address + 9'd1;
-      backward_address <= backward_address - 9'd1;
-      balance <= balance + 12'sd2;
-    end
-    if (prepare_delay[1]) begin
-      forward_weight <= 18'h20000 - 18'(step_weight_q);
-      backward_weight <= 18'h20000 - 18'(product);
-    end else if (weight_advance[3]) begin
-      forward_weight <= forward_weight - 18'(step_weight_q);
-      backward_weight <= backward_weight + 18'(step_weight_q);
-    end
+    if (prepare)
+      complement_weight <= '0;
+    else if (prepare_delay[1] || weight_advance[3])
+      complement_weight <= complement_weight + 18'(step_weight_q);
+    if (prepare_delay[1])
+      remainder <= product[9:0];
     if (advance && use_left)
       forward_previous <= forward_value;
     if (backward_valid) begin
@@ -239,52 +222,37 @@ module burg_fill
     // stages 1 to 3, partner from the buffer (two cycles after the address) or from a register
     stage1 <= job;
     stage_wait <= stage1;
-    stage2.kind <= stage_wait.kind;
-    stage2.ramp <= stage_wait.ramp;
-    stage2.own <= stage_wait.own;
-    stage2.address <= stage_wait.address;
-    if (stage_wait.partner == PARTNER_MEMORY)
+    stage2 <= stage_wait;
+    if (stage_wait.memory)
       stage2.other <= read_data;
-    else if (stage_wait.partner == PARTNER_NONE)
-      stage2.other <= stage_wait.own;
-    else
-      stage2.other <= stage_wait.other;
 
     // stage 3, difference and weight for the multiplier
-    difference <= 17'(stage2.kind == KIND_FORWARD ? stage2.own : stage2.other)
-                  - 17'(stage2.kind == KIND_FORWARD ? stage2.other : stage2.own);
-    case (stage2.kind)
-      KIND_FORWARD: weight_q <= forward_weight;
-      KIND_BACKWARD: weight_q <= backward_weight;
-      KIND_RAMP: weight_q <= taper(stage2.ramp);
-      default: weight_q <= '0;
-    endcase
-    base[4] <= stage2.kind == KIND_FORWARD ? stage2.other : stage2.own;
+    difference <= 17'($signed(stage2.other)) - 17'($signed(stage2.own));
+    if (stage2.silent)
+      weight_q <= '0;
+    else if (!stage2.lane)
+      weight_q <= taper(stage2.ramp);
+    else
+      weight_q <= complement_weight + 18'(stage2.backward ? remainder : 10'd0);
+    base[4] <= stage2.own;
     address[4] <= stage2.address;
     for (int index = 5; index <= 7; index++) begin
       base[index] <= base[index-1];
       address[index] <= address[index-1];
     end
 
-    // stages 6 and 7, the rounding bit enters the blend as a carry
-    rounded <= 19'(product >>> 17);
+    // Stages 6 and 7. The rounding bit enters the sum as a carry. The result lies between f and b,
+    // or between 0 and the sample for the taper, so it always fits 16 bits and the low 16 bits of
+    // the rounded product are enough.
+    rounded <= 16'(product >>> 17);
     rounding <= product[16];
-    write_data <= blend(base[7], rounded, rounding);
+    write_data <= base[7] + $signed(rounded) + 16'(rounding);
     write_address <= address[7];
   end
 
-  function automatic logic signed [15:0] blend(input logic signed [15:0] value, input logic signed [18:0] step,
-                                               input logic round);
-    logic [19:0] total;
-    total = 20'(({20'(value), 1'b1} + {20'(step), round}) >> 1);
-    if (total[19:15] == 5'b00000 || total[19:15] == 5'b11111)
-      return $signed(total[15:0]);
-    return total[19] ? -16'sd32768 : 16'sd32767;
-  endfunction
-
   always_comb begin
     if (prepare) begin
-      multiplier_a = 18'(span_length);
+      multiplier_a = ~18'(span_length);
       multiplier_b = 18'(step_weight);
     end else begin
       multiplier_a = 18'(difference);
@@ -297,7 +265,7 @@ module burg_fill
 `ifndef SYNTHESIS
   // the buffer is read with no_rw_check, so a partner read must never meet a write
   always_ff @(posedge clk)
-    if (job_valid && job.partner == PARTNER_MEMORY && write_enable && write_address == job.address)
+    if (job_valid && job.memory && !(job.lane && job.silent) && write_enable && write_address == job.address)
       $error("partner read of %0d collides with its write", job.address);
 `endif
 
