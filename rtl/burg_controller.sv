@@ -102,7 +102,11 @@ module burg_controller
   );
 
   // pass multipliers, shared by training, prediction and the fill. Training lane A uses 0 to 4 and
-  // lane B 5 to 9, the forward predictor 0 to 3, the backward one 5 to 8 and the fill 4.
+  // lane B 5 to 9, the fill 4. Tap j of both predictors goes to a pair of multipliers whose training
+  // operands A are the same (0 and 1, 5 and 6, 2 and 3, 7 and 8), so a pair needs one A select.
+  localparam int FORWARD_LANE [4] = '{0, 5, 2, 7};
+  localparam int BACKWARD_LANE [4] = '{1, 6, 3, 8};
+
   logic predicting;
   logic filling;
   logic signed [17:0] train_a [10];
@@ -121,16 +125,14 @@ module burg_controller
   logic signed [17:0] predict_b [10];
 
   always_comb begin
+    predict_a = '{default: '0};
+    predict_b = '{default: '0};
     for (int lane = 0; lane < 4; lane++) begin
-      predict_a[lane] = forward_a[lane];
-      predict_b[lane] = forward_b[lane];
-      predict_a[lane + 5] = backward_a[lane];
-      predict_b[lane + 5] = backward_b[lane];
+      predict_a[FORWARD_LANE[lane]] = forward_a[lane];
+      predict_b[FORWARD_LANE[lane]] = forward_b[lane];
+      predict_a[BACKWARD_LANE[lane]] = backward_a[lane];
+      predict_b[BACKWARD_LANE[lane]] = backward_b[lane];
     end
-    predict_a[4] = '0;
-    predict_b[4] = '0;
-    predict_a[9] = '0;
-    predict_b[9] = '0;
   end
 
   for (genvar lane = 0; lane < 10; lane++) begin : pass_multipliers
@@ -274,8 +276,8 @@ module burg_controller
   logic [1:0] tap_next;
 
   for (genvar lane = 0; lane < 4; lane++) begin : prediction_products
-    assign forward_product[lane] = product[lane];
-    assign backward_product[lane] = product[lane + 5];
+    assign forward_product[lane] = product[FORWARD_LANE[lane]];
+    assign backward_product[lane] = product[BACKWARD_LANE[lane]];
   end
 
   // the tap operands are registered a cycle ahead of the phase that uses them
@@ -285,14 +287,12 @@ module burg_controller
     tap_next <= predict_start ? 2'd1 : tap_next + 2'd1;
 
   // history loads, 16 samples left of the span and 16 right of it, zero beyond P, run during the
-  // passes after pass 0
+  // passes after pass 0. One address steps down from the span start and then up from the span end.
   logic loading;
   logic [5:0] load_count;
   logic load_left;
   logic [3:0] load_index;
   logic [8:0] load_address;
-  logic [8:0] forward_load_address;
-  logic [8:0] backward_load_address;
   logic load_issued;
   logic load_valid;
   logic load_forward;
@@ -305,7 +305,6 @@ module burg_controller
   logic signed [15:0] load_value;
 
   assign load_index = load_count[3:0];
-  assign load_address = load_left ? forward_load_address : backward_load_address;
   assign load_value = load_zero ? 16'sd0 : buffer_read_data;
 
   assign predict_start = state == TAIL && loads_done && delta_ready && taps_copied && !divider_busy;
@@ -495,15 +494,14 @@ module burg_controller
       load_count <= '0;
       load_left <= 1'b1;
       loads_done <= 1'b0;
-      forward_load_address <= span_start - 9'd1;
-      backward_load_address <= 9'(10'(span_start) + span_length);
+      load_address <= span_start - 9'd1;
     end else if (loading) begin
       load_count <= load_count + 6'd1;
       load_left <= load_count < 6'd15;
-      if (load_left)
-        forward_load_address <= forward_load_address - 9'd1;
+      if (load_left && load_count[3:0] == 4'd15)
+        load_address <= span_end[8:0];
       else
-        backward_load_address <= backward_load_address + 9'd1;
+        load_address <= load_address + {{8{load_left}}, 1'b1};
     end
     if (load_valid && !load_issued && !loading)
       loads_done <= 1'b1;

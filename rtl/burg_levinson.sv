@@ -11,7 +11,10 @@ module burg_levinson (
   output logic [2:0] exponent,
   output logic signed [17:0] shared_a,
   output logic signed [17:0] shared_b,
+  // the product of 18 by 12 bits leaves the top six bits as sign copies
+  // verilator lint_off UNUSEDSIGNAL
   input logic signed [35:0] shared_product,
+  // verilator lint_on UNUSEDSIGNAL
   input logic copy,
   output logic copied,
   input logic [1:0] tap_phase,
@@ -29,21 +32,19 @@ module burg_levinson (
   logic [3:0] high_index;
   logic [3:0] low_current;
   logic [3:0] high_current;
-  logic signed [23:0] low_value;
-  logic signed [23:0] high_value;
   logic signed [23:0] coefficient_read;
   logic signed [23:0] coefficient_second;
   logic [3:0] read_address;
 
-  // pair p reads a_j at slot 2p and a_i at 2p+1. Both multipliers take the value read last, the own
-  // one its unsigned low 12 bits and the shared one its signed high 12 bits, a_j at slot 2p+2 for the
-  // new a_i and a_i at 2p+3 for the new a_j. The new a_i is written at 2p+6 and the new a_j at 2p+7,
-  // each onto its old value, which the second read port fetches the cycle before. A middle pair writes
-  // its one value twice, and its second fetch still sees the old value.
+  // pair p reads a_j at slot 2p and a_i at 2p+1. Both multipliers take the value read two slots
+  // earlier, the own one its unsigned low 12 bits and the shared one its signed high 12 bits, a_j at
+  // slot 2p+2 for the new a_i and a_i at 2p+3 for the new a_j. The new a_i is written at 2p+6 and the
+  // new a_j at 2p+7, each onto its old value, which the second read port fetches the cycle before. A
+  // middle pair writes its one value twice, and its second fetch still sees the old value.
+  logic signed [23:0] read_delayed;
   logic signed [23:0] operand;
   logic signed [35:0] own_product;
 
-  assign operand = slot[0] ? low_value : high_value;
   assign shared_a = reflection_q;
   assign shared_b = 18'($signed(operand[23:12]));
 
@@ -58,7 +59,7 @@ module burg_levinson (
   logic [3:0] target [1:4];
   logic [3:0] second_target;
   logic signed [23:0] base;
-  logic signed [41:0] full;
+  logic signed [29:0] full;
   logic signed [24:0] rounded;
   logic rounding;
   logic signed [25:0] sum;
@@ -98,14 +99,12 @@ module burg_levinson (
       end
     end
 
-    if (running && !slot[0]) begin
-      high_value <= coefficient_read;
+    read_delayed <= coefficient_read;
+    operand <= read_delayed;
+    if (running && !slot[0])
       high_current <= high_index;
-    end
-    if (running && slot[0]) begin
-      low_value <= coefficient_read;
+    if (running && slot[0])
       low_current <= low_index;
-    end
 
     // at slot 2p+2 both values of pair p are at hand
     if (!slot[0]) begin
@@ -118,10 +117,11 @@ module burg_levinson (
       target[stage] <= target[stage-1];
     base <= coefficient_second;
 
-    // the rounding bit enters the last sum as a carry
-    full <= (42'(shared_product) <<< 12) + 42'(own_product);
-    rounded <= 25'(full >>> 17);
-    rounding <= full[16];
+    // bits 41 to 12 of shared 2^12 + own, the low bits add nothing to them. The own product is
+    // below 2^29 in magnitude. The rounding bit enters the last sum as a carry.
+    full <= 30'(shared_product) + 30'(own_product >>> 12);
+    rounded <= 25'(full >>> 5);
+    rounding <= full[4];
 
     if (update)
       coefficient[order_index[3:0] - 4'd1] <= 24'(reflection);
@@ -166,8 +166,11 @@ module burg_levinson (
 
   assign settled = !busy && settle == 3'd0;
 
-  // prediction taps, copied after the last update into a register file, a_i >>> e at index i - 1 and
-  // zero above the order. The copy shares the read ports of the update, which has settled by then.
+  // prediction taps, copied after the last update, a_i >>> e for tap i and zero above the order. The
+  // copy shares the read ports of the update, which has settled by then. Lane j holds taps 4j + 1 to
+  // 4j + 4 at the phase that uses them, so every lane reads at the tap phase and the two taps of a
+  // copy cycle always go to different lanes: a_2, a_1, a_4, a_3 with a_5 to a_8 first, then a_9 to
+  // a_12 with a_13 to a_16.
   logic copying;
   logic [3:0] copy_pair;
   logic [2:1] copy_valid;
@@ -176,10 +179,11 @@ module burg_levinson (
   logic [3:0] odd_address;
   logic signed [17:0] even_q;
   logic signed [17:0] odd_q;
-  logic signed [17:0] taps [16];
+  logic [35:0] taps_low [4];
+  logic [35:0] taps_high [4];
 
-  assign even_address = 4'd15 - {copy_pair[2:0], 1'b0};
-  assign odd_address = 4'd14 - {copy_pair[2:0], 1'b0};
+  assign even_address = {copy_pair[2], 1'b0, copy_pair[1], copy_pair[0] ^ !copy_pair[2]};
+  assign odd_address = {copy_pair[2], 1'b1, copy_pair[1:0]};
   assign read_address = !running ? even_address : slot[0] ? low_index : high_index;
   assign coefficient_read = coefficient[read_address];
   assign coefficient_second = coefficient[busy ? target[3] : odd_address];
@@ -213,25 +217,20 @@ module burg_levinson (
     else if (copying)
       copy_pair <= copy_pair + 4'd1;
     pair_q <= copy_pair[2:0];
-    even_q <= 5'(even_address) + 5'd1 > order ? 18'sd0 : 18'(coefficient_read >>> exponent);
-    odd_q <= 5'(odd_address) + 5'd1 > order ? 18'sd0 : 18'(coefficient_second >>> exponent);
-    if (copy_valid[1]) begin
-      taps[4'd15 - {pair_q, 1'b0}] <= even_q;
-      taps[4'd14 - {pair_q, 1'b0}] <= odd_q;
-    end
+    // a_i >>> e fits 18 bits, so its sign is bit 23 and only 17 bits need the shift
+    even_q <= 5'(even_address) + 5'd1 > order ? 18'sd0 : {coefficient_read[23], 17'(coefficient_read >>> exponent)};
+    odd_q <= 5'(odd_address) + 5'd1 > order ? 18'sd0 : {coefficient_second[23], 17'(coefficient_second >>> exponent)};
+    if (copy_valid[1] && !pair_q[2])
+      taps_low[pair_q[1:0]] <= {odd_q, even_q};
+    if (copy_valid[1] && pair_q[2])
+      taps_high[pair_q[1:0]] <= {odd_q, even_q};
   end
 
   // operands of the next cycle, lane 0 takes a_2, a_1, a_4, a_3 in phases 0 to 3 and lane j the taps
   // 4j + 1 + phase
   always_ff @(posedge clk) begin
-    case (tap_phase)
-      2'd0: tap_coefficient[0] <= taps[1];
-      2'd1: tap_coefficient[0] <= taps[0];
-      2'd2: tap_coefficient[0] <= taps[3];
-      default: tap_coefficient[0] <= taps[2];
-    endcase
-    for (int lane = 1; lane < 4; lane++)
-      tap_coefficient[lane] <= taps[4 * lane + 32'(tap_phase)];
+    {tap_coefficient[1], tap_coefficient[0]} <= taps_low[tap_phase];
+    {tap_coefficient[3], tap_coefficient[2]} <= taps_high[tap_phase];
   end
 
 endmodule

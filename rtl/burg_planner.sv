@@ -90,21 +90,16 @@ module burg_planner
   logic qualifies;
   logic [6:0] left_q;
   logic left_used;
-  logic [9:0] total_length;
 
   always_ff @(posedge clk) begin
     sweep <= {sweep[3:1], sweeping};
-    if (start) begin
+    if (start)
       previous_end <= '0;
-      total_length <= '0;
-    end
 
     // stage 2, run in front of the span just read
     if (sweep[1]) begin
       gap <= read_start - previous_end;
       previous_end <= read_end;
-      if (read_valid)
-        total_length <= total_length + read_length;
     end
 
     // stage 3, context length and qualification
@@ -132,20 +127,20 @@ module burg_planner
 
   place_t place_table [MAX_SPANS];
   sides_t sides_table [MAX_SPANS];
-  logic [5:0] place_index;
-  logic [5:0] sides_index;
+  logic [3:0] sweep_index [1:4];
   logic decide_issue;
   logic [2:0] decide_index;
   logic [2:0] table_address;
 
-  assign place_index = cycle - 6'd1;
-  assign sides_index = cycle - 6'd4;
-
+  // entry 8 of the sweep is the run behind the last span
   always_ff @(posedge clk) begin
-    if (sweep[1] && place_index < 6'(MAX_SPANS))
-      place_table[place_index[2:0]] <= {read_start[8:0], read_length};
-    if (sweep[4] && sides_index < 6'(MAX_SPANS))
-      sides_table[sides_index[2:0]] <= {left_q, context_now, left_used, qualifies};
+    sweep_index[1] <= read_index;
+    for (int stage = 2; stage <= 4; stage++)
+      sweep_index[stage] <= sweep_index[stage-1];
+    if (sweep[1] && !sweep_index[1][3])
+      place_table[sweep_index[1][2:0]] <= {read_start[8:0], read_length};
+    if (sweep[4] && !sweep_index[4][3])
+      sides_table[sweep_index[4][2:0]] <= {left_q, context_now, left_used, qualifies};
   end
 
   // the table address is chosen by a register, it leads into the controller's span set-up
@@ -171,11 +166,13 @@ module burg_planner
 
   // repair cost less tapered-zero cost,
   // P K_order + K_span - K_zero + c_used + floor((P - 1) (c_used + sides) / 2) - sides floor(P (P - 1) / 4)
-  // + (slot - 1) L, the order terms tabulated
+  // + (slot - 1) L. Since c_used + floor((P - 1) (c_used + sides) / 2) equals
+  // floor((P + 1) (c_used + sides) / 2) - sides, the multiplier takes P + 1 and the order terms,
+  // tabulated, carry the - sides.
   function automatic logic [9:0] order_margin(input logic [4:0] factor, input int sides);
     logic [9:0] table_value [17];
     for (int p = 0; p <= 16; p++)
-      table_value[p] = 10'(COST_ORDER * p + COST_SPAN - COST_ZERO - sides * (p * (p - 1) / 4));
+      table_value[p] = 10'(COST_ORDER * p + COST_SPAN - COST_ZERO - sides * (p * (p - 1) / 4 + 1));
     return table_value[factor];
   endfunction
 
@@ -189,13 +186,11 @@ module burg_planner
   logic [9:0] one_side;
   logic [9:0] two_sides;
   logic [7:0] reserve_fixed;
-  logic signed [14:0] budget_left;
 
   always_ff @(posedge clk) begin
     one_side <= order_margin(order, 1);
     two_sides <= order_margin(order, 2);
     reserve_fixed <= fixed_reserve(listed);
-    budget_left <= $signed({2'b00, budget}) - $signed({7'd0, reserve_fixed});
   end
 
   // decisions, the stage number counts cycles after the table read
@@ -204,16 +199,17 @@ module burg_planner
   logic [4:1] valid_q;
   logic [4:1] repairable;
   logic [9:0] length_q [1:4];
-  logic [7:0] used_context;
   logic [7:0] used_extended;
-  logic [4:0] order_less;
+  logic [4:0] order_more;
   logic [9:0] margin_base;
   logic [12:0] margin_partial [2:3];
   logic [12:0] margin;
   logic signed [14:0] free;
+  logic [12:0] taken;
   logic signed [14:0] remaining;
   logic fits;
   logic [9:0] zero_length;
+  logic [9:0] repaired_length;
 
   always_ff @(posedge clk) begin
     decide <= {decide[3:1], decide_issue};
@@ -221,9 +217,8 @@ module burg_planner
     valid_q[1] <= 4'(decide_index) < listed;
     repairable[1] <= plan.use_left || plan.use_right;
     length_q[1] <= plan.length;
-    used_context <= (plan.use_left ? 8'(plan.left) : 8'd0) + (plan.use_right ? 8'(plan.right) : 8'd0);
     used_extended <= (plan.use_left ? 8'(plan.left) + 8'd1 : 8'd0) + (plan.use_right ? 8'(plan.right) + 8'd1 : 8'd0);
-    order_less <= order - 5'd1;
+    order_more <= order + 5'd1;
     margin_base <= plan.use_left && plan.use_right ? two_sides : one_side;
     for (int stage = 2; stage <= 4; stage++) begin
       index_q[stage] <= index_q[stage-1];
@@ -232,33 +227,44 @@ module burg_planner
     valid_q[4:2] <= valid_q[3:1];
     repairable[4:2] <= repairable[3:1];
 
-    // stages 2 and 3, the length part while the multiplier forms (P - 1) (c_used + sides)
-    margin_partial[2] <= 13'(margin_base) + 13'(used_context) + ({3'd0, length_q[1]} << $clog2(PREDICT_SLOT))
-                         - 13'(length_q[1]);
+    // stages 2 and 3, the length part while the multiplier forms (P + 1) (c_used + sides)
+    margin_partial[2] <= 13'(margin_base) + ({3'd0, length_q[1]} << $clog2(PREDICT_SLOT)) - 13'(length_q[1]);
     margin_partial[3] <= margin_partial[2];
     margin <= 13'(product) + margin_partial[3];
   end
 
   assign multiplier_a = 18'(used_extended);
-  assign multiplier_b = 18'(order_less);
+  assign multiplier_b = 18'(order_more);
 
-  // stage 4, a span is repaired if its cost beyond the tapered zero still fits
-  assign remaining = free - $signed({2'b00, margin});
+  // The budget left starts at the budget and loses the span lengths during the sweep, the fixed
+  // reserve in cycle 10 and the margin of every repaired span from cycle 14, all on one subtractor.
+  // Stage 4, a span is repaired if its cost beyond the tapered zero still fits.
+  always_comb
+    if (decide[4])
+      taken = margin;
+    else if (sweep[1])
+      taken = 13'(read_length);
+    else
+      taken = 13'(reserve_fixed);
+
+  assign remaining = free - $signed({2'b00, taken});
   assign fits = repairable[4] && remaining >= 0;
 
   always_ff @(posedge clk) begin
-    if (running && cycle == 6'(DECIDE_FIRST - 1))
-      free <= budget_left - $signed({5'd0, total_length});
-    else if (decide[4] && valid_q[4] && fits)
+    if (start)
+      free <= $signed({2'b00, budget});
+    else if ((sweep[1] && read_valid) || (running && cycle == 6'(DECIDE_FIRST)) || (decide[4] && valid_q[4] && fits))
       free <= remaining;
 
     if (start) begin
       zero_length <= '0;
+      repaired_length <= '0;
       zero_filled <= 1'b0;
       repair <= '0;
     end else if (decide[4] && valid_q[4]) begin
       if (fits) begin
         repair[index_q[4]] <= 1'b1;
+        repaired_length <= repaired_length + length_q[4];
       end else begin
         zero_length <= zero_length + length_q[4];
         zero_filled <= 1'b1;
@@ -274,7 +280,7 @@ module burg_planner
       zero_filled_samples <= '0;
     end else if (running && cycle == 6'(LAST_CYCLE)) begin
       cost_total <= {2'b00, 14'($signed({2'b00, budget}) - free)};
-      repaired_samples <= {6'd0, total_length - zero_length};
+      repaired_samples <= {6'd0, repaired_length};
       zero_filled_samples <= {6'd0, zero_length};
     end
 
@@ -284,9 +290,11 @@ module burg_planner
   logic hold;
   logic in_span;
   logic [8:0] walk_address;
+  logic [9:0] walk_next;
   logic hit;
 
   assign hit = read_valid && (in_span || 10'(walk_address) == read_start);
+  assign walk_next = 10'(walk_address) + 10'd1;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -312,9 +320,9 @@ module burg_planner
     end else if (walking) begin
       hold <= 1'b0;
       if (!hold) begin
-        walk_address <= walk_address + 9'd1;
+        walk_address <= walk_next[8:0];
         in_span <= hit;
-        if (hit && 10'(walk_address) + 10'd1 == read_end) begin
+        if (hit && walk_next == read_end) begin
           walk_index <= walk_index + 4'd1;
           in_span <= 1'b0;
           hold <= 1'b1;

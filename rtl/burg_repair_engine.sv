@@ -20,20 +20,21 @@ module burg_repair_engine
   output chirp_status_t chirp_status
 );
 
-  // buffer roles rotate capture -> repair -> read at every tick
-  logic [1:0] capture_buffer;
-  logic [1:0] repair_buffer;
-  logic [1:0] read_buffer;
+  // buffer roles rotate capture -> repair -> read at every tick. Each role has its own one-hot
+  // register, so synthesis cannot prove the capture and repair writes of a buffer exclusive and keeps
+  // them on separate ports instead of merging them through a data select.
+  logic [2:0] capture_role;
+  logic [2:0] repair_role;
+  logic [2:0] read_role;
   logic capture_written;
   logic repair_written;
   logic read_written;
 
-  assign repair_buffer = capture_buffer == 2'd0 ? 2'd2 : capture_buffer - 2'd1;
-  assign read_buffer = capture_buffer == 2'd2 ? 2'd0 : capture_buffer + 2'd1;
-
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      capture_buffer <= 2'd0;
+      capture_role <= 3'b001;
+      repair_role <= 3'b100;
+      read_role <= 3'b010;
       capture_written <= 1'b0;
       repair_written <= 1'b0;
       read_written <= 1'b0;
@@ -41,7 +42,9 @@ module burg_repair_engine
       if (clean_valid && clean_first)
         capture_written <= 1'b1;
       if (tick) begin
-        capture_buffer <= read_buffer;
+        capture_role <= read_role;
+        repair_role <= capture_role;
+        read_role <= repair_role;
         capture_written <= 1'b0;
         repair_written <= capture_written;
         read_written <= repair_written;
@@ -167,42 +170,52 @@ module burg_repair_engine
     .map_data(map_data)
   );
 
-  // chirp buffers
+  // chirp buffers. Port A reads for the repair and the FFT side and takes the capture writes, port B
+  // takes the repair writes, so neither write port needs a data select. A capture write steers port A
+  // away from the read address, which is safe because no sample arrives in the tick cycle, the only
+  // cycle whose read of the capture buffer is used (by the repair side after the rotation).
   logic signed [15:0] buffer_data [3];
 
   for (genvar index = 0; index < 3; index++) begin : buffers
-    logic write_enable;
-    logic [8:0] write_address;
-    logic [15:0] write_data;
-    logic [8:0] address;
+    logic capture_write;
+    logic repair_write;
+    logic [8:0] port_address;
+    logic [15:0] word;
+    (* no_rw_check *)
+    logic [15:0] memory [512];
+
+    initial
+      for (int entry = 0; entry < 512; entry++)
+        memory[entry] = '0;
+
     always_comb begin
-      if (capture_buffer == 2'(index)) begin
-        write_enable = capture_enable;
-        write_address = clean_first ? 9'd0 : capture_address[8:0];
-        write_data = clean_data;
-      end else begin
-        write_enable = repair_write_enable && repair_buffer == 2'(index);
-        write_address = repair_write_address;
-        write_data = repair_write_data;
-      end
-      address = repair_buffer == 2'(index) ? repair_read_address : read_address;
+      capture_write = capture_enable && capture_role[index];
+      repair_write = repair_write_enable && repair_role[index];
+      if (capture_write)
+        port_address = clean_first ? 9'd0 : capture_address[8:0];
+      else if (repair_role[index])
+        port_address = repair_read_address;
+      else
+        port_address = read_address;
     end
-    burg_ram #(
-      .WIDTH(16),
-      .DEPTH(512)
-    ) chirp (
-      .clk(clk),
-      .write_enable(write_enable),
-      .write_address(write_address),
-      .write_data(write_data),
-      .read_address(address),
-      .read_data(buffer_data[index])
-    );
+
+    always_ff @(posedge clk) begin
+      if (capture_write)
+        memory[port_address] <= clean_data;
+      word <= memory[port_address];
+    end
+
+    assign buffer_data[index] = word;
+
+    always_ff @(posedge clk)
+      if (repair_write)
+        memory[repair_write_address] <= repair_write_data;
   end
 
   // the block RAM clock-to-out is long, so the repair side takes its data from a register
   always_ff @(posedge clk)
-    repair_read_data <= buffer_data[repair_buffer];
+    repair_read_data <= (repair_role[0] ? buffer_data[0] : '0) | (repair_role[1] ? buffer_data[1] : '0)
+                        | (repair_role[2] ? buffer_data[2] : '0);
 
   // span maps of the repair and read chirps, an entry is 1 inside a span
   logic map_slot;
@@ -257,7 +270,8 @@ module burg_repair_engine
     if (cover_all || (beyond && map_read))
       read_data <= '0;
     else
-      read_data <= buffer_data[read_buffer];
+      read_data <= (read_role[0] ? buffer_data[0] : '0) | (read_role[1] ? buffer_data[1] : '0)
+                   | (read_role[2] ? buffer_data[2] : '0);
 
   // status of the chirp in the read buffer, kept at zero until a chirp has been repaired
   always_ff @(posedge clk or posedge reset) begin
