@@ -29,8 +29,8 @@ module burg_trainer (
   localparam int STAGES = 10;
 
   // Pass 0 reads the chirp buffer, one position per cycle on lane A. Every later pass reads the error
-  // memory, positions n and n + 1 per cycle on lanes A and B, which is why the memory is split into an
-  // even and an odd bank.
+  // memory, positions n and n + 1 per cycle on lanes A and B, which is why the memory is split into
+  // two banks.
   logic streaming;
   logic side;
   logic next_side;
@@ -40,88 +40,88 @@ module burg_trainer (
   logic [5:0] next_remaining;
   logic at_end;
   logic next_at_end;
-  logic [6:0] length_chosen;
-  logic [6:0] pass_plus_one;
-  logic [6:0] pass_plus_two;
-  logic [6:0] first_plus_one;
-  logic [6:0] first_plus_two;
+  logic opening;
+  logic [6:0] left_last;
+  logic [6:0] right_last;
+  logic left_short;
+  logic right_short;
+  logic [5:0] right_remaining;
+  logic right_at_end;
   logic [8:0] address_q;
   logic [8:0] address_plus;
   logic [5:0] first_position;
   logic first_pass;
-  logic dual;
-  logic next_dual;
   logic signed [17:0] reflection_q;
 
   logic [STAGES:1] valid;
   logic [6:1] second_valid;
-  logic [9:1] summed;
-  logic [9:1] second_summed;
+  logic [8:1] summed;
+  logic [8:1] second_summed;
   logic [6:0] address [6];
-  logic [2:1] dual_q;
 
   logic signed [35:0] word [2];
   logic signed [35:0] error_a;
   logic signed [35:0] error_b;
-  logic signed [15:0] sample_read;
   logic signed [17:0] forward_read [2];
   logic signed [17:0] backward_read [2];
   logic signed [17:0] forward_old [2][3:5];
   logic signed [17:0] backward_old [2][3:5];
-  logic signed [18:0] forward_step [2];
-  logic signed [18:0] backward_step [2];
+  // |k| < 2^17 and every error is at least -2^17, so the product over 2^17 fits 18 bits
+  logic signed [17:0] forward_step [2];
+  logic signed [17:0] backward_step [2];
   logic forward_round [2];
   logic backward_round [2];
   logic signed [17:0] forward_new [2];
   logic signed [17:0] backward_new [2];
   logic signed [17:0] backward_previous;
   logic signed [35:0] cross_product [2];
-  logic signed [36:0] power [2];
+  // a square is at most 2^34, so two of them fit 36 bits and four 37 bits
+  logic [35:0] power [2];
   logic signed [36:0] cross_sum;
-  logic signed [37:0] power_sum;
+  logic [36:0] power_sum;
 
-  // positions run over the left segment, then the right one, each from the pass number up. The chirp
+  // Positions run over the left segment, then the right one, each from the pass number up. The chirp
   // buffer answers a cycle later than the error memory, so it is given the next position's address.
-  // Only pass 0 reads the chirp buffer and no pass starts while one streams, so the address ignores
-  // the pass start and pass 0 is started from a plain state decode.
-  // The remaining positions of the side are counted down, and the end flag of the next cycle is decided
-  // by comparing registers only. A side ends in its first cycle when its length is P + 1, or P + 2 with
-  // two lanes, and P + 1 and P + 2 are registered while the pass number waits for its pass.
-  assign length_chosen = use_left ? left_length : right_length;
+  // The address holds between passes, because the read buffer takes it over for one cycle when a tick
+  // swaps the buffers. Only pass 0 reads the chirp buffer, so pass 0 is started from a plain state
+  // decode. The remaining positions of a side are counted down.
+  // A side ends in its first cycle when L - 1 - P is 0, or 1 with two lanes, and the end flag of the
+  // right side is registered at the pass start.
+  assign left_last = left_length + ~7'(pass);
+  assign right_last = right_length + ~7'(pass);
+  assign left_short = left_last[6:1] == '0 && (!left_last[0] || !start_first);
+  assign right_short = right_last[6:1] == '0 && (!right_last[0] || !start_first);
 
   always_comb begin
     next_side = side;
     next_position = position;
     next_remaining = remaining;
-    next_dual = dual;
     next_at_end = at_end;
     if (start_pass) begin
       next_side = !use_left;
       next_position = 6'(pass);
-      next_remaining = 6'(length_chosen - 7'd1 - 7'(pass));
-      next_dual = pass != 5'd0;
-      next_at_end = start_first ? length_chosen == 7'd1
-                                : length_chosen == pass_plus_one || length_chosen == pass_plus_two;
+      next_remaining = 6'(use_left ? left_last : right_last);
+      next_at_end = use_left ? left_short : right_short;
     end else if (streaming) begin
       if (at_end) begin
         next_side = 1'b1;
         next_position = first_position;
-        next_remaining = 6'(right_length - 7'd1 - 7'(first_position));
-        next_at_end = right_length == first_plus_one || (dual && right_length == first_plus_two);
+        next_remaining = right_remaining;
+        next_at_end = right_at_end;
       end else begin
-        next_position = position + (dual ? 6'd2 : 6'd1);
-        next_remaining = remaining - (dual ? 6'd2 : 6'd1);
-        next_at_end = remaining <= (dual ? 6'd3 : 6'd1);
+        next_position = position + (first_pass ? 6'd1 : 6'd2);
+        next_remaining = remaining - (first_pass ? 6'd1 : 6'd2);
+        next_at_end = remaining <= (first_pass ? 6'd1 : 6'd3);
       end
     end
-    if (!streaming)
+    if (start_first)
+      buffer_address = first_base;
+    else if (!streaming)
       buffer_address = address_q;
     else if (at_end)
       buffer_address = right_base;
     else
       buffer_address = address_plus;
-    if (start_first)
-      buffer_address = first_base;
   end
 
   always_ff @(posedge clk or posedge reset) begin
@@ -132,7 +132,7 @@ module burg_trainer (
       sums_valid <= 1'b0;
     end else begin
       valid <= {valid[STAGES-1:1], streaming};
-      second_valid <= {second_valid[5:1], streaming && dual && remaining != '0};
+      second_valid <= {second_valid[5:1], streaming && !first_pass && remaining != '0};
       sums_valid <= valid[STAGES] && !valid[STAGES-1] && !streaming;
       if (start_pass) begin
         streaming <= 1'b1;
@@ -153,17 +153,15 @@ module burg_trainer (
     side <= next_side;
     position <= next_position;
     remaining <= next_remaining;
-    dual <= next_dual;
     at_end <= next_at_end;
-    pass_plus_one <= 7'(pass) + 7'd1;
-    pass_plus_two <= 7'(pass) + 7'd2;
+    opening <= start_pass || at_end;
     address_q <= buffer_address;
     address_plus <= buffer_address + 9'd1;
     if (start_pass) begin
       first_position <= 6'(pass);
       first_pass <= pass == 5'd0;
-      first_plus_one <= start_first ? 7'd1 : pass_plus_one;
-      first_plus_two <= pass_plus_two;
+      right_remaining <= 6'(right_last);
+      right_at_end <= right_short;
     end
     // a pass starts two cycles before its coefficient is known, pass 0 runs with k = 0
     if (start_pass && pass == 5'd0)
@@ -171,17 +169,17 @@ module burg_trainer (
     else if (load_reflection)
       reflection_q <= reflection;
 
-    summed <= {summed[8:1], streaming && position != first_position};
-    second_summed <= {second_summed[8:1], streaming && dual && remaining != '0};
+    summed <= {summed[7:1], streaming && !opening};
+    second_summed <= {second_summed[7:1], streaming && !first_pass && remaining != '0};
     address[0] <= {side, position};
     for (int stage = 1; stage < 6; stage++)
       address[stage] <= address[stage-1];
-    dual_q <= {dual_q[1], dual};
 
-    // stages 1 and 2, old errors, lane A from the bank of the pass parity, pass 0 starts from 4x
-    error_a <= address[0][0] ? word[1] : word[0];
-    error_b <= address[0][0] ? word[0] : word[1];
-    sample_read <= buffer_data;
+    // Stages 1 and 2, old errors. Pass 0 starts from 4x and runs with k = 0, and lane A takes the
+    // previous sample as its backward error, so that both lanes' words are the same and either bank
+    // can be written from lane B's word.
+    error_a <= first_pass ? {buffer_data, 2'b00, error_a[35:18]} : word[0];
+    error_b <= word[1];
     for (int lane = 0; lane < 2; lane++) begin
       forward_old[lane][3] <= forward_read[lane];
       backward_old[lane][3] <= backward_read[lane];
@@ -191,35 +189,40 @@ module burg_trainer (
       backward_old[lane][5] <= backward_old[lane][4];
 
       // stage 4, update terms, the rounding bit enters the next sum as a carry
-      forward_step[lane] <= 19'(product[5 * lane] >>> 17);
+      forward_step[lane] <= 18'(product[5 * lane] >>> 17);
       forward_round[lane] <= product[5 * lane][16];
-      backward_step[lane] <= 19'(product[5 * lane + 1] >>> 17);
+      backward_step[lane] <= 18'(product[5 * lane + 1] >>> 17);
       backward_round[lane] <= product[5 * lane + 1][16];
     end
 
-    // stage 5, new errors. Lane A pairs with the backward error lane B left a cycle earlier, or with
-    // its own in pass 0, lane B with the one lane A forms now.
+    // stage 5, new errors. Lane A pairs with the backward error lane B left a cycle earlier, or in
+    // pass 0 with its own, lane B with the one lane A forms now.
     if (valid[5]) begin
       for (int lane = 0; lane < 2; lane++) begin
         forward_new[lane] <= update(forward_old[lane][5], forward_step[lane], forward_round[lane]);
         backward_new[lane] <= update(backward_old[lane][5], backward_step[lane], backward_round[lane]);
       end
-      backward_previous <= dual_q[2] ? backward_new[1] : backward_new[0];
+      backward_previous <= first_pass ? update(backward_old[0][5], backward_step[0], backward_round[0])
+                                      : backward_new[1];
     end
 
-    // stages 8 to 10, sums, which stay below 2^42 for 126 positions of 18-bit errors
+    // Stages 8 to 10, sums, which stay below 2^42 for 126 positions of 18-bit errors. Products of
+    // positions outside the sums are cleared by the register's reset, which costs no logic.
     for (int lane = 0; lane < 2; lane++) begin
-      cross_product[lane] <= product[5 * lane + 2];
-      power[lane] <= 37'(product[5 * lane + 3]) + 37'(product[5 * lane + 4]);
+      if (lane == 0 ? summed[8] : second_summed[8]) begin
+        cross_product[lane] <= product[5 * lane + 2];
+        power[lane] <= 36'(product[5 * lane + 3][34:0]) + 36'(product[5 * lane + 4][34:0]);
+      end else begin
+        cross_product[lane] <= '0;
+        power[lane] <= '0;
+      end
     end
-    cross_sum <= (summed[9] ? 37'(cross_product[0]) : '0) + (second_summed[9] ? 37'(cross_product[1]) : '0);
-    power_sum <= (summed[9] ? 38'(power[0]) : '0) + (second_summed[9] ? 38'(power[1]) : '0);
-    if (start_pass) begin
-      numerator <= '0;
-      denominator <= '0;
-    end else if (load_tail) begin
-      numerator <= 42'sd1;
-      denominator <= {41'(span_length) + 41'd1, 1'b0};
+    cross_sum <= 37'(cross_product[0]) + 37'(cross_product[1]);
+    power_sum <= 37'(power[0]) + 37'(power[1]);
+    // the tail values only set low bits, so the rest of both sums is cleared by the register's reset
+    if (start_pass || load_tail) begin
+      numerator <= {41'd0, load_tail && !start_pass};
+      denominator <= {30'd0, load_tail && !start_pass ? {11'(span_length) + 11'd1, 1'b0} : 12'd0};
     end else if (valid[STAGES]) begin
       numerator <= numerator + 42'(cross_sum);
       denominator <= denominator + 42'(power_sum);
@@ -227,38 +230,32 @@ module burg_trainer (
   end
 
   // old + step + round, saturated to 18 bits
-  function automatic logic signed [17:0] update(input logic signed [17:0] old, input logic signed [18:0] step,
+  function automatic logic signed [17:0] update(input logic signed [17:0] old, input logic signed [17:0] step,
                                                 input logic round);
-    logic [19:0] total;
-    total = 20'(({20'(old), 1'b1} + {20'(step), round}) >> 1);
-    if (total[19:17] == 3'b000 || total[19:17] == 3'b111)
+    logic [18:0] total;
+    total = 19'(({19'(old), 1'b1} + {19'(step), round}) >> 1);
+    if (total[18] == total[17])
       return $signed(total[17:0]);
-    return total[19] ? -18'sd131072 : 18'sd131071;
+    return total[18] ? -18'sd131072 : 18'sd131071;
   endfunction
 
-  // word n holds f[n] and b[n-1], read before it is rewritten. Lane A writes its own position, lane B
-  // the next one, so the two writes of a pair always go to different banks.
+  // Word n holds f[n] and b[n-1], read before it is rewritten. Bank 0 holds the positions lane A reads
+  // in the next pass, at word n / 2, and bank 1 those of lane B, at word (n - 1) / 2, so both lanes read
+  // the same word address and each lane writes the other lane's bank. Pass 0 writes every position to
+  // both banks, and the later position of a word pair stays.
   logic write_enable [2];
   logic [5:0] write_address [2];
   logic signed [35:0] write_data [2];
-  logic [5:0] read_address [2];
-  logic [6:1] second_address;
-
-  assign second_address = 6'(address[5][6:1] + {5'd0, address[5][0]});
+  logic [5:0] read_address;
 
   always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (address[5][0] == 1'(bank)) begin
-        write_enable[bank] = valid[6];
-        write_address[bank] = {address[5][6], address[5][5:1]};
-        write_data[bank] = {forward_new[0], backward_previous};
-      end else begin
-        write_enable[bank] = second_valid[6];
-        write_address[bank] = second_address;
-        write_data[bank] = {forward_new[1], backward_new[0]};
-      end
-      read_address[bank] = {side, position[0] == 1'(bank) ? position[5:1] : 5'(6'(position + 6'd1) >> 1)};
-    end
+    write_enable[0] = first_pass ? valid[6] : second_valid[6];
+    write_address[0] = {address[5][6], 5'(6'(address[5][5:0] + 6'(!first_pass)) >> 1)};
+    write_data[0] = {first_pass ? forward_new[0] : forward_new[1], backward_new[0]};
+    write_enable[1] = valid[6];
+    write_address[1] = {address[5][6], 5'(6'(address[5][5:0] - 6'd1) >> 1)};
+    write_data[1] = {forward_new[0], backward_previous};
+    read_address = {side, position[5:1]};
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : banks
@@ -270,7 +267,7 @@ module burg_trainer (
       .write_enable(write_enable[bank]),
       .write_address(write_address[bank]),
       .write_data(write_data[bank]),
-      .read_address(read_address[bank]),
+      .read_address(read_address),
       .read_data(word[bank])
     );
   end
@@ -279,13 +276,13 @@ module burg_trainer (
   // the error memory is read with no_rw_check
   always_ff @(posedge clk)
     for (int bank = 0; bank < 2; bank++)
-      if (streaming && write_enable[bank] && write_address[bank] == read_address[bank])
-        $error("error memory read of bank %0d word %0d collides with its write", bank, read_address[bank]);
+      if (streaming && !first_pass && write_enable[bank] && write_address[bank] == read_address)
+        $error("error memory read of bank %0d word %0d collides with its write", bank, read_address);
 `endif
 
   always_comb begin
-    forward_read[0] = first_pass ? {sample_read, 2'b00} : error_a[35:18];
-    backward_read[0] = first_pass ? {sample_read, 2'b00} : error_a[17:0];
+    forward_read[0] = error_a[35:18];
+    backward_read[0] = error_a[17:0];
     forward_read[1] = error_b[35:18];
     backward_read[1] = error_b[17:0];
     for (int lane = 0; lane < 2; lane++) begin
