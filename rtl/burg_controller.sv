@@ -152,7 +152,7 @@ module burg_controller
         b = plan_b;
       end
     end
-    burg_multiplier multiplier (
+    dsp_multiplier multiplier (
       .clk(clk),
       .a(a),
       .b(b),
@@ -256,7 +256,7 @@ module burg_controller
   );
 
   // second Levinson multiplier, idle outside training
-  burg_multiplier levinson_multiplier (
+  dsp_multiplier levinson_multiplier (
     .clk(clk),
     .a(shared_a),
     .b(shared_b),

@@ -48,7 +48,7 @@ module burg_levinson (
   assign shared_a = reflection_q;
   assign shared_b = 18'($signed(operand[23:12]));
 
-  burg_multiplier multiplier (
+  dsp_multiplier multiplier (
     .clk(clk),
     .a(reflection_q),
     .b($signed({6'b000000, operand[11:0]})),

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Compares the synthesized multiplier, block registers included, with its behavioural description."""
+"""Compares the synthesized multiplier, block registers included, with its behavioural description, signed
+and unsigned."""
 import argparse
 import shutil
 import subprocess
@@ -27,10 +28,19 @@ def main():
             return 2
     BUILD.mkdir(parents=True, exist_ok=True)
     cells = run(["yosys-config", "--datdir"], 60).stdout.strip() + "/ecp5/cells_bb.v"
-    netlist = BUILD / "netlist.v"
-    result = run(["yosys", "-q", "-p", f"read_slang rtl/burg_multiplier.sv -v {cells} --top burg_multiplier; "
-                  "synth_ecp5 -nowidelut -top burg_multiplier; rename burg_multiplier burg_multiplier_netlist; "
-                  f"write_verilog -noattr {netlist}"], 600)
+    status = 0
+    for signed in (1, 0):
+        status = max(status, check(cells, signed, args.corrupt))
+    return status
+
+
+def check(cells, signed, corrupt):
+    build = BUILD / f"signed_{signed}"
+    build.mkdir(parents=True, exist_ok=True)
+    netlist = build / "netlist.v"
+    result = run(["yosys", "-q", "-p", f"read_slang rtl/dsp_multiplier.sv -v {cells} --top dsp_multiplier "
+                  f"-G SIGNED={signed}; synth_ecp5 -nowidelut -top dsp_multiplier; "
+                  f"rename dsp_multiplier dsp_multiplier_netlist; write_verilog -noattr {netlist}"], 600)
     if result.returncode != 0 or not netlist.exists():
         print(result.stdout[-2000:], result.stderr[-2000:])
         return 2
@@ -38,23 +48,22 @@ def main():
     if "MULT18X18D" not in text:
         print("the netlist holds no MULT18X18D")
         return 1
-    if args.corrupt:
+    if corrupt:
         netlist.write_text(text.replace('.REG_OUTPUT_CLK("CLK0")', '.REG_OUTPUT_CLK("NONE")'))
 
-    result = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                  "-Mdir", str(BUILD / "obj"), str(HERE / "MULT18X18D.v"), str(netlist),
-                  str(ROOT / "rtl/burg_multiplier.sv"), str(HERE / "tb_multiplier.sv"),
+    result = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", f"-GSIGNED={signed}",
+                  "-Mdir", str(build / "obj"), str(HERE / "MULT18X18D.v"), str(netlist),
+                  str(ROOT / "rtl/dsp_multiplier.sv"), str(HERE / "tb_multiplier.sv"),
                   "--top-module", "tb_multiplier", "-o", "tb_multiplier"], 1200)
     if result.returncode != 0:
         print(result.stderr[-3000:])
         return 2
-    result = run([str(BUILD / "obj/tb_multiplier")], 600)
+    result = run([str(build / "obj/tb_multiplier")], 600)
     log = result.stdout + result.stderr
-    print(log, end="")
+    print(f"signed {signed}: " + log, end="")
     if result.returncode != 0 or "1 passed, 0 failed" not in log:
         return 1
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -1,7 +1,7 @@
 rtl/rim_pkg.sv
 rtl/burg_pkg.sv
 rtl/burg_ram.sv
-rtl/burg_multiplier.sv
+rtl/dsp_multiplier.sv
 rtl/burg_divider.sv
 rtl/burg_levinson.sv
 rtl/burg_trainer.sv

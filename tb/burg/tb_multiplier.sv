@@ -1,25 +1,29 @@
-module tb_multiplier;
+module tb_multiplier #(
+  parameter bit SIGNED = 1'b1
+);
 
   localparam int CYCLES = 20000;
 
   logic clk;
-  logic signed [17:0] a;
-  logic signed [17:0] b;
-  logic signed [35:0] expected;
-  logic signed [35:0] product;
+  logic [17:0] a;
+  logic [17:0] b;
+  logic [35:0] expected;
+  logic [35:0] product;
   int failures;
 
   initial clk = 1'b0;
   always #5 clk = !clk;
 
-  burg_multiplier reference (
+  dsp_multiplier #(
+    .SIGNED(SIGNED)
+  ) reference (
     .clk(clk),
     .a(a),
     .b(b),
     .product(expected)
   );
 
-  burg_multiplier_netlist netlist (
+  dsp_multiplier_netlist netlist (
     .clk(clk),
     .a(a),
     .b(b),
@@ -27,12 +31,12 @@ module tb_multiplier;
   );
 
   // operands change every cycle, the extremes come often
-  function automatic logic signed [17:0] operand();
+  function automatic logic [17:0] operand();
     case ($urandom_range(0, 7))
-      0: return 18'sh1FFFF;
-      1: return -18'sh20000;
-      2: return 18'sd0;
-      3: return -18'sd1;
+      0: return 18'h1FFFF;
+      1: return 18'h20000;
+      2: return 18'd0;
+      3: return 18'h3FFFF;
       default: return 18'($urandom);
     endcase
   endfunction

@@ -1,7 +1,7 @@
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/detector
 SIM := $(BUILD)/obj/Vtb_burst_detector
-RTL := $(addprefix $(ROOT)/rtl/,rim_pkg.sv detector_windows.sv detector_threshold.sv \
+RTL := $(addprefix $(ROOT)/rtl/,rim_pkg.sv dsp_multiplier.sv detector_windows.sv detector_threshold.sv \
        detector_spans.sv burst_detector.sv)
 
 # the detector feeding a repair engine, for ticks that come early

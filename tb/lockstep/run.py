@@ -26,10 +26,10 @@ class Unit:
 
 
 UNITS = {
-    "engine": Unit("burg_repair_engine", ["rim_pkg.sv", "burg_*.sv"], "tb/burg/tb_burg.sv", "tb_burg",
-                   ("tb/burg/MULT18X18D.v",)),
-    "detector": Unit("burst_detector", ["rim_pkg.sv", "detector_*.sv", "burst_detector.sv"],
-                     "tb/detector/tb_burst_detector.sv", "tb_burst_detector"),
+    "engine": Unit("burg_repair_engine", ["rim_pkg.sv", "dsp_multiplier.sv", "burg_*.sv"], "tb/burg/tb_burg.sv",
+                   "tb_burg", ("tb/burg/MULT18X18D.v",)),
+    "detector": Unit("burst_detector", ["rim_pkg.sv", "dsp_multiplier.sv", "detector_*.sv", "burst_detector.sv"],
+                     "tb/detector/tb_burst_detector.sv", "tb_burst_detector", ("tb/burg/MULT18X18D.v",)),
 }
 
 

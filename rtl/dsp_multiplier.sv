@@ -1,8 +1,10 @@
-module burg_multiplier (
+module dsp_multiplier #(
+  parameter bit SIGNED = 1'b1
+) (
   input logic clk,
-  input logic signed [17:0] a,
-  input logic signed [17:0] b,
-  output logic signed [35:0] product
+  input logic [17:0] a,
+  input logic [17:0] b,
+  output logic [35:0] product
 );
 
 `ifdef SYNTHESIS
@@ -28,7 +30,7 @@ module burg_multiplier (
     .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0),
     .C11(1'b0), .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0),
     .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
-    .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+    .SIGNEDA(SIGNED), .SIGNEDB(SIGNED), .SOURCEA(1'b0), .SOURCEB(1'b0),
     .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
     .CLK1(), .CLK2(), .CLK3(), .CE1(), .CE2(), .CE3(), .RST1(), .RST2(), .RST3(),
     .SRIA17(), .SRIA16(), .SRIA15(), .SRIA14(), .SRIA13(), .SRIA12(), .SRIA11(), .SRIA10(), .SRIA9(),
@@ -56,15 +58,18 @@ module burg_multiplier (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign product = $signed(result);
+  assign product = result;
 `else
-  logic signed [17:0] a_q;
-  logic signed [17:0] b_q;
+  logic [17:0] a_q;
+  logic [17:0] b_q;
 
   always_ff @(posedge clk) begin
     a_q <= a;
     b_q <= b;
-    product <= a_q * b_q;
+    if (SIGNED)
+      product <= $signed(a_q) * $signed(b_q);
+    else
+      product <= a_q * b_q;
   end
 `endif
 

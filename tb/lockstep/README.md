@@ -31,13 +31,14 @@ so a candidate tree needs only its `rtl/`. The build folder defaults to the cand
 `build/lockstep/<unit>` when the candidate tree has a `build` folder, and to this tree's otherwise.
 
 A revision is read with `git show` and nothing is checked out. The files taken from either side are
-`rtl/rim_pkg.sv` with `rtl/burg_*.sv` for the engine, and `rtl/rim_pkg.sv`, `rtl/detector_*.sv` and
-`rtl/burst_detector.sv` for the detector, so a rewrite may add or drop files under these names. Every
+`rtl/rim_pkg.sv` and `rtl/dsp_multiplier.sv` with `rtl/burg_*.sv` for the engine, and with
+`rtl/detector_*.sv` and `rtl/burst_detector.sv` for the detector, so a rewrite may add or drop files
+under these names. Every
 module and package defined in the reference files is renamed with the suffix `_reference` (the
 reference `rim_pkg` becomes `rim_pkg_reference`). The top-level ports of both copies must match in
 direction, name and order, otherwise the run fails before the build.
 
-With `--define SYNTHESIS` both copies take their vendor-cell branches, and the engine build adds the
+With `--define SYNTHESIS` both copies take their vendor-cell branches, and both builds add the
 behavioural model `tb/burg/MULT18X18D.v`. The simulation checks under `ifndef SYNTHESIS` are then
 left out.
 
