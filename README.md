@@ -156,3 +156,12 @@ Every miss, waiver and weakness found so far, with its reason.
     a window, adds the next chirp's sample 0 to the seed first, so the seed differs from the model's chirp
     mean. Found by a lockstep comparison of the detector rewrite (`runs/detector-area.md`), which keeps
     the behaviour; not checked against the model.
+22. Two cycles after a tick the engine's `read_data` carries a sample read at the repair side's address,
+    because the chirp buffers swap roles after the block RAM was addressed. The model testbench does not
+    check that cycle, and whether the FFT unit can read in it is not checked (`runs/engine-area.md`).
+23. The predictor assumes a span of at most 511 samples and a block exponent of at most 6. Both hold by
+    construction (the Levinson update never gives more than 6) and are stated at the registers; no
+    assertion checks them.
+24. After the area rewrite some ports between engine submodules differ from the earlier engine in cycles
+    where their receiver ignores them, and the lockstep comparison starts from zeroed registers, so other
+    power-up contents of registers without reset are not compared (`runs/engine-area.md`).
