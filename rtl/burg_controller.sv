@@ -104,8 +104,8 @@ module burg_controller
   // pass multipliers, shared by training, prediction and the fill. Training lane A uses 0 to 4 and
   // lane B 5 to 9, the fill 4. Tap j of both predictors goes to a pair of multipliers whose training
   // operands A are the same (0 and 1, 5 and 6, 2 and 3, 7 and 8), so a pair needs one A select.
-  localparam int FORWARD_LANE [4] = '{0, 5, 2, 7};
-  localparam int BACKWARD_LANE [4] = '{1, 6, 3, 8};
+  localparam logic [15:0] FORWARD_LANE = {4'd7, 4'd2, 4'd5, 4'd0};
+  localparam logic [15:0] BACKWARD_LANE = {4'd8, 4'd3, 4'd6, 4'd1};
 
   logic predicting;
   logic filling;
@@ -125,13 +125,15 @@ module burg_controller
   logic signed [17:0] predict_b [10];
 
   always_comb begin
-    predict_a = '{default: '0};
-    predict_b = '{default: '0};
+    for (int lane = 0; lane < 10; lane++) begin
+      predict_a[lane] = '0;
+      predict_b[lane] = '0;
+    end
     for (int lane = 0; lane < 4; lane++) begin
-      predict_a[FORWARD_LANE[lane]] = forward_a[lane];
-      predict_b[FORWARD_LANE[lane]] = forward_b[lane];
-      predict_a[BACKWARD_LANE[lane]] = backward_a[lane];
-      predict_b[BACKWARD_LANE[lane]] = backward_b[lane];
+      predict_a[FORWARD_LANE[4 * lane +: 4]] = forward_a[lane];
+      predict_b[FORWARD_LANE[4 * lane +: 4]] = forward_b[lane];
+      predict_a[BACKWARD_LANE[4 * lane +: 4]] = backward_a[lane];
+      predict_b[BACKWARD_LANE[4 * lane +: 4]] = backward_b[lane];
     end
   end
 
@@ -276,8 +278,8 @@ module burg_controller
   logic [1:0] tap_next;
 
   for (genvar lane = 0; lane < 4; lane++) begin : prediction_products
-    assign forward_product[lane] = product[FORWARD_LANE[lane]];
-    assign backward_product[lane] = product[BACKWARD_LANE[lane]];
+    assign forward_product[lane] = product[FORWARD_LANE[4 * lane +: 4]];
+    assign backward_product[lane] = product[BACKWARD_LANE[4 * lane +: 4]];
   end
 
   // the tap operands are registered a cycle ahead of the phase that uses them

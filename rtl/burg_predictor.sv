@@ -91,7 +91,8 @@ module burg_predictor (
       ring[write_address] <= write_data;
 
   always_comb begin
-    operand_a = coefficient;
+    for (int lane = 0; lane < 4; lane++)
+      operand_a[lane] = coefficient[lane];
     operand_b[0] = ring[near_address];
     operand_b[1] = ring[far_address - 4'd4];
     operand_b[2] = ring[far_address ^ 4'd8];
