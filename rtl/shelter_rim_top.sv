@@ -131,6 +131,7 @@ module shelter_rim_top
   // cycle after the tick, when the new set is already in place.
   logic frame_start;
   proc_settings_t detect_settings;
+  proc_settings_t next_settings;
   proc_settings_t repair_settings;
   proc_settings_t transform_settings;
 
@@ -189,6 +190,7 @@ module shelter_rim_top
     .spi_miso                (spi_miso),
     .frame_start             (frame_start),
     .proc_settings           (detect_settings),
+    .next_settings           (next_settings),
     .proc_sequencer          (proc_sequencer),
     .adc_left_clk            (adc_left_clk),
     .adc_left_reset          (adc_left_reset),
@@ -453,6 +455,27 @@ module shelter_rim_top
       engine_reset <= proc_reset;
     end
 
+    // Each detector and engine takes its own copy of its settings, loaded exactly like
+    // detect_settings and repair_settings, so that the clamps of the settings are built from local
+    // registers. With one shared register, synthesis merged the clamp logic of all eight units and
+    // the result crossed the die.
+    proc_settings_t channel_detect_settings;
+    proc_settings_t channel_repair_settings;
+
+    (* keep *)
+    always_ff @(posedge clk_proc or posedge detector_reset)
+      if (detector_reset)
+        channel_detect_settings <= PROC_SETTINGS_RESET;
+      else if (frame_start)
+        channel_detect_settings <= next_settings;
+
+    (* keep *)
+    always_ff @(posedge clk_proc or posedge engine_reset)
+      if (engine_reset)
+        channel_repair_settings <= PROC_SETTINGS_RESET;
+      else if (tick)
+        channel_repair_settings <= detect_settings;
+
     (* keep *)
     always_ff @(posedge clk_proc or posedge detector_reset) begin
       if (detector_reset) begin
@@ -487,7 +510,7 @@ module shelter_rim_top
     burst_detector u_detector (
       .clk               (clk_proc),
       .reset             (detector_reset),
-      .settings          (detect_settings),
+      .settings          (channel_detect_settings),
       .side_flagged      (side_flagged[channel / 4]),
       .capture_reset_seen(capture_reset_seen[channel / 4]),
       .tick              (local_tick),
@@ -508,7 +531,7 @@ module shelter_rim_top
     burg_repair_engine u_engine (
       .clk         (clk_proc),
       .reset       (engine_reset),
-      .settings    (repair_settings),
+      .settings    (channel_repair_settings),
       .tick        (local_tick),
       .clean_valid (clean_valid),
       .clean_first (clean_first),

@@ -15,6 +15,7 @@ module spi_registers
 
   input  logic frame_start,
   output proc_settings_t proc_settings,
+  output proc_settings_t next_settings,
   output adc_settings_t proc_sequencer,
 
   input  logic adc_left_clk,
@@ -414,6 +415,8 @@ module spi_registers
   always_ff @(posedge clk or posedge reset)
     if (reset) proc_settings <= PROC_SETTINGS_RESET;
     else if (frame_start) proc_settings <= live_settings;
+
+  assign next_settings = live_settings;
 
   // fft overruns, both units
   logic [31:0] fft_overruns;

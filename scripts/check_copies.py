@@ -21,6 +21,8 @@ GROUPS = {
     "channel tick copies": [f"g_channel[{channel}].local_tick" for channel in CHANNELS],
     "channel sample copies": [f"g_channel[{channel}].local_data" for channel in CHANNELS],
     "channel window flag copies": [f"g_channel[{channel}].local_window_flags" for channel in CHANNELS],
+    "detector settings copies": [f"g_channel[{channel}].channel_detect_settings" for channel in CHANNELS],
+    "engine settings copies": [f"g_channel[{channel}].channel_repair_settings" for channel in CHANNELS],
 }
 
 
@@ -40,21 +42,26 @@ def main():
 
     passed = failed = 0
     for group, names in GROUPS.items():
-        problems = []
-        seen = {}
-        for name in names:
-            if name not in nets:
-                problems.append(f"{name} not in the netlist")
-                continue
-            bit = nets[name]["bits"][0]
-            driver = drivers.get(bit)
-            if driver is None or driver[1] != "TRELLIS_FF":
-                problems.append(f"{name} not driven by a flip-flop ({driver[1] if driver else 'no driver'})")
-                continue
-            if driver[0] in seen:
-                problems.append(f"{name} shares its flip-flop {driver[0]} with {seen[driver[0]]}")
-            else:
-                seen[driver[0]] = name
+        problems = [f"{name} not in the netlist" for name in names if name not in nets]
+        bit = None
+        if not problems:
+            # a bit that every copy still drives from a flip-flop; unused fields are removed
+            width = min(len(nets[name]["bits"]) for name in names)
+            for index in range(width):
+                found = [drivers.get(nets[name]["bits"][index]) for name in names]
+                if all(driver is not None and driver[1] == "TRELLIS_FF" for driver in found):
+                    bit = index
+                    break
+            if bit is None:
+                problems.append("no bit driven by a flip-flop in every copy")
+        if not problems:
+            seen = {}
+            for name in names:
+                driver = drivers[nets[name]["bits"][bit]][0]
+                if driver in seen:
+                    problems.append(f"{name} shares its flip-flop {driver} with {seen[driver]}")
+                else:
+                    seen[driver] = name
         if problems:
             failed += 1
             print(f"{group}: FAIL")
@@ -64,7 +71,7 @@ def main():
                 print(f"  and {len(problems) - 8} more")
         else:
             passed += 1
-            print(f"{group}: {len(names)} flip-flops of their own, pass")
+            print(f"{group}: {len(names)} flip-flops of their own (bit {bit}), pass")
     print(f"{passed} passed, {failed} failed")
     sys.exit(0 if failed == 0 and passed > 0 else 1)
 

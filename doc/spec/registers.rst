@@ -38,6 +38,10 @@ Ports
      - out
      - proc
      - ``proc_settings_t``, the settings set of the chirp entering the detectors
+   * - ``next_settings``
+     - out
+     - proc
+     - ``proc_settings_t``, the register values that ``proc_settings`` takes at the next ``frame_start``
    * - ``proc_sequencer``
      - out
      - proc
@@ -191,6 +195,12 @@ frame. A write in the same cycle reaches it at the next frame. The detectors tak
 tick. The top level passes it on at every tick to a repair copy and from there to a transform copy, which
 the engines and the FFT units take one cycle after their ticks, so every stage of a chirp works with the
 set of that chirp, as the "Settings boundaries" section of the interface document requires.
+
+Every channel holds its own registers of the detection set and the repair set, loaded in the same cycles
+and from the same values as ``proc_settings`` (from ``next_settings``, the set the register file would
+load) and the repair copy, so they always hold the same values. Their clamps are then built per channel
+and stay next to the unit, where one shared register let synthesis merge the clamps of all eight units
+into logic that crossed the die (run c, ``runs/full-pnr-run-c.md``).
 
 The address registers write a staged network set, which is read back. A write to ``NETWORK_UPDATE``
 with bit 0 set copies it into the active set that feeds the tx and rx copies.

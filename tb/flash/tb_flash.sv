@@ -106,6 +106,7 @@ module tb_flash;
   logic flash_cs_n;
   logic flash_mosi;
   logic flash_miso = 1'b1;
+  proc_settings_t next_settings;
 
   spi_registers #(.HEARTBEAT_BIT(10)) dut (
     .clk(clk_proc),
@@ -116,6 +117,7 @@ module tb_flash;
     .spi_miso(spi_miso),
     .frame_start(1'b0),
     .proc_settings(proc_settings),
+    .next_settings(next_settings),
     .proc_sequencer(proc_sequencer),
     .adc_left_clk(clk_adc),
     .adc_left_reset(adc_reset),

@@ -146,6 +146,7 @@ module tb_registers;
   logic phy_int_n = 1'b1;
 
   proc_settings_t proc_settings;
+  proc_settings_t next_settings;
   adc_settings_t proc_sequencer;
   adc_settings_t adc_left_settings;
   adc_settings_t adc_right_settings;
@@ -176,6 +177,7 @@ module tb_registers;
     .spi_miso(fpga_miso),
     .frame_start(tick),
     .proc_settings(proc_settings),
+    .next_settings(next_settings),
     .proc_sequencer(proc_sequencer),
     .adc_left_clk(clk_adc_left),
     .adc_left_reset(adc_left_reset),
@@ -242,12 +244,19 @@ module tb_registers;
   end
 
   proc_settings_t settings_last;
+  proc_settings_t next_last;
   logic tick_last = 1'b0;
 
+  // the per-channel copies at the top level load next_settings at the tick, so it must be the set
+  // that proc_settings takes
   always @(posedge clk_proc) begin
     if (!proc_reset && proc_settings != settings_last)
       check(SETTINGS_AT_TICK, tick_last, "proc settings changed without a tick");
+    if (!proc_reset && tick_last)
+      check(SETTINGS_AT_TICK, proc_settings == next_last,
+        $sformatf("proc settings %h after a tick, next_settings %h", proc_settings, next_last));
     settings_last <= proc_settings;
+    next_last <= next_settings;
     tick_last <= tick;
   end
 
