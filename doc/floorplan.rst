@@ -25,22 +25,24 @@ of a group take the free sites nearest its multipliers.
 
 .. anchor table, written by scripts/floorplan.py --table
 
-=====  ======================================================  ===============  ==============
-side   order from the die edge                                 multiplier rows  block RAM rows
-=====  ======================================================  ===============  ==============
-left   channel 0, channel 1, FFT unit 0, channel 2, channel 3  10, 34, 58       22, 46, 70, 82
-right  channel 4, channel 5, FFT unit 1, channel 6, channel 7  10, 34, 58       22, 46, 70, 82
-       frame buffer, block RAMs nearest x 63, y 0                               all
-       streamer, block RAMs nearest x 0, y 95                                   all
-=====  ======================================================  ===============  ==============
+=====  ========================================================  ===============  ==============
+side   order from the die edge                                   multiplier rows  block RAM rows
+=====  ========================================================  ===============  ==============
+left   channel 0, channel 1, FFT unit 0, channel 2, channel 3    10, 34, 58       22, 46, 70, 82
+right  channel 4, channel 5, FFT unit 1, channel 6, channel 7    10, 34, 58       22, 46, 70, 82
+       frame buffer and row FIFOs, block RAMs nearest x 63, y 0                   all
+       streamer, block RAMs nearest x 0, y 95                                     all
+=====  ========================================================  ===============  ==============
 
 .. end of anchor table
 
 Each channel holds 14 multipliers (12 in the repair engine, 2 in the detector) and 8 block RAMs, and
-each FFT unit 18 multipliers and 13 block RAMs with its row FIFO, so a side anchors 74 of its 78
-multiplier sites and 45 of its 104 block RAM sites. The frame buffer's
-6 block RAMs take the free sites nearest the top middle of the die (x 63, y 0) and the streamer's 2 those
-nearest the lower left corner (x 0, y 95). Every logic cell is placed freely.
+each FFT unit 18 multipliers and 12 block RAMs, so a side anchors 74 of its 78 multiplier sites and 44
+of its 104 block RAM sites. The frame buffer's 6 block RAMs and the two row FIFOs take the free sites
+nearest the top middle of the die (x 63, y 0), and the streamer's 2 those nearest the lower left corner
+(x 0, y 95). A row FIFO sits with the frame buffer rather than with its FFT unit, because its read data
+feeds the mover's decisions in mem without a register, and in run c that path, from a FIFO anchored
+beside FFT unit 1, limited mem to 92 to 97 MHz. Every logic cell is placed freely.
 
 Placement
 ---------

@@ -19,18 +19,18 @@ MEMORY_ROWS = (22, 46, 70, 82)
 SIDES = [
     ("left", 0, [("channel 0", r"^g_channel\[0\]\.u_(engine|detector)\."),
                  ("channel 1", r"^g_channel\[1\]\.u_(engine|detector)\."),
-                 ("FFT unit 0", r"^g_unit\[0\]\.(u_fft|u_row_fifo)\."),
+                 ("FFT unit 0", r"^g_unit\[0\]\.u_fft\."),
                  ("channel 2", r"^g_channel\[2\]\.u_(engine|detector)\."),
                  ("channel 3", r"^g_channel\[3\]\.u_(engine|detector)\.")]),
     ("right", 1, [("channel 4", r"^g_channel\[4\]\.u_(engine|detector)\."),
                   ("channel 5", r"^g_channel\[5\]\.u_(engine|detector)\."),
-                  ("FFT unit 1", r"^g_unit\[1\]\.(u_fft|u_row_fifo)\."),
+                  ("FFT unit 1", r"^g_unit\[1\]\.u_fft\."),
                   ("channel 6", r"^g_channel\[6\]\.u_(engine|detector)\."),
                   ("channel 7", r"^g_channel\[7\]\.u_(engine|detector)\.")]),
 ]
 
 INTERFACES = [
-    ("frame buffer", r"^u_frame_buffer\.", (HALF, 0)),
+    ("frame buffer and row FIFOs", r"^(u_frame_buffer|g_unit\[\d\]\.u_row_fifo)\.", (HALF, 0)),
     ("streamer", r"^u_streamer\.", (0, 95)),
 ]
 
@@ -98,7 +98,8 @@ def anchor(ctx, strength):
             report.append((group, "DP16KD", locations))
 
     # block RAMs of the units by the pins, the frame buffer under the SDRAM banks along the top and
-    # the streamer beside the RGMII bank on the lower left
+    # the streamer beside the RGMII bank on the lower left. The row FIFOs go with the frame buffer,
+    # because their read data feeds the mover's decisions in mem without a register.
     free = sites(ctx, "DP16KD", MEMORY_ROWS, 0) + sites(ctx, "DP16KD", MEMORY_ROWS, 1)
     for group, pattern, centre in INTERFACES:
         wanted = sorted((name, cell) for name, cell in cells.get("DP16KD", []) if re.search(pattern, name))

@@ -42,7 +42,7 @@ def main():
     routed, output = sys.argv[1], sys.argv[2]
     cells = []
     if routed.endswith(".txt"):
-        # placement dumped before routing by dump_placement.py
+        # placement dumped before routing by pre_route.py
         with open(routed) as handle:
             for line in handle:
                 bel, name = line.split(maxsplit=1)

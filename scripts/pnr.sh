@@ -20,7 +20,7 @@ export PLACEMENT_OUT="$out/placement_$seed.txt"
 start=$(date +%s)
 timeout --signal=TERM --kill-after=60 "$((limit * 60))" \
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer "${PNR_PLACER:-static}" --seed "$seed" \
-    --json "$json" --lpf constraints/shelter_rim.lpf "${pre_place[@]}" --pre-route scripts/dump_placement.py \
+    --json "$json" --lpf constraints/shelter_rim.lpf "${pre_place[@]}" --pre-route scripts/pre_route.py \
     ${PNR_OPTIONS:-} \
     --report "$out/report_$seed.json" --detailed-timing-report --write "$out/routed_$seed.json" --textcfg "$out/top_$seed.config" \
     -l "$out/nextpnr_$seed.log" > "$out/stdout_$seed.txt" 2>&1
