@@ -527,6 +527,12 @@ of a period, less its clock to output and the setup of the second flop, to settl
 hand publish no metastability constants for this device, so no MTBF is computed. Every Gray
 pointer bit, single bit and acknowledge must have such a second flop.
 
+The placer treats a synchronizer pair as an ordinary path with a whole period of slack and put the
+two flops up to 3.3 ns apart in run c. ``scripts/pre_route.py``, which nextpnr runs after placement,
+therefore moves the second flop of every pair to a free flop site in the tile of the first, or the
+nearest tile with one. It finds a pair as a flop fed directly by a flop of the same clock whose own data
+comes directly from a flop of another clock, or from a stage of a ``reset_sync``.
+
 A crossing is a failure when its capturing flop is not in an instance of ``cdc_async_fifo``,
 ``cdc_handshake``, ``cdc_bit_sync`` or ``cdc_pulse``, when a FIFO or handshake flop is fed from
 outside its own instance, when a FIFO flop is fed from both storage and flops, when it enters a
@@ -560,5 +566,5 @@ capture section of the specification), which is a crossing on purpose and is not
 
 ``tests/test_routed_checks.py`` runs both scripts on the hand-written excerpts in
 ``tests/cases/routed/`` and on doctored copies of them, each of which must fail. Results are in
-``runs/routed-checks.md``. No routed full design was at hand when the checks were written, so they
-have run only on a test design, on two units out of context and on the placed full design.
+``runs/routed-checks.md``. The checks first ran on a routed full design in run c
+(``runs/full-pnr-run-c.md``).

@@ -25,9 +25,11 @@ The reference manual is in `doc/`: `specification.rst` (with the unit sections i
 
 The test command is `bash .ci/run`. It installs pytest, numpy and docutils if they are missing, then runs
 side by side the LPF check, Verilator lint, the model and specification tests (pytest), every unit
-testbench, the top-level testbench on short frames, the RTL four-state run under Icarus, and synthesis
-of the whole design followed by nextpnr packing for the device. The planted-fault check runs last. It
-ends with a line `N passed, N failed`.
+testbench, the lockstep comparison of the repair engine and the detector with the committed revision
+(which in a clean checkout compares the tree with itself and so exercises only the harness), the
+top-level testbench on short frames, the RTL four-state run under Icarus, and synthesis of the whole
+design with the check that its registered copies stayed apart, followed by nextpnr packing for the
+device. The planted-fault check runs last. It ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -36,8 +38,9 @@ ends with a line `N passed, N failed`.
 | `make test-units` | every unit testbench (`make -C tb/NAME`) |
 | `make test-top` | top-level testbench on short frames |
 | `make synth`, `make pack` | yosys synthesis of the whole design, nextpnr packing for LFE5U-85F CABGA554 |
-| `make pnr SEED=N`, `make pnr-seeds` | place and route with the floorplan on one seed, or on seeds 1 to 4 side by side, each under `PNR_LIMIT` minutes (150); a seed past it is a failed seed |
+| `make pnr SEED=N`, `make pnr-seeds` | place (HeAP, density 0.8) and route with the floorplan on one seed, or on seeds 1 to 4 side by side, each under `PNR_LIMIT` minutes (150); a seed past it is a failed seed |
 | `make routed-checks` | clock crossings and reset release bounded on the routed design of every seed in `PNR_OUT` |
+| `make -C tb/burg lockstep`, `make -C tb/detector lockstep` | every output of the engine or detector compared cycle by cycle with `REFERENCE` (default HEAD), `tb/lockstep/README.md` |
 | `make pins` | pin probe: a small design on the real pins, placed, routed and packed |
 | `make mutants` | planted faults of `tests/mutants.csv`, each must be caught by its check |
 | `make model` | Murphi model check of the frame-buffer protocol (needs rumur, outside CI) |
