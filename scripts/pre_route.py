@@ -4,14 +4,16 @@
 #
 # The placer sees a synchronizer as an ordinary flop-to-flop path with a whole period of slack and may
 # put the two flops some tiles apart, which eats the settling time that the crossing check bounds to 20%
-# of a period. A first flop is one whose data comes straight from a flop on another clock, or any flop of
-# a reset synchronizer.
+# of a period. A pair is two flops of one synchronizer module on one clock, the second fed directly by
+# the first, where the first takes its data straight from a flop on another clock or is a stage of a
+# reset synchronizer. Flops outside these modules, such as the registered reset copies, stay where the
+# placer put them.
 import os
 import re
 
 import nextpnrpy_ecp5
 
-RESET_SYNC = re.compile(r"(^|[/|])rtl/reset_sync\.sv:")
+SYNCHRONIZERS = re.compile(r"(?:^|[/|])rtl/(reset_sync|cdc_bit_sync|cdc_pulse|cdc_handshake|cdc_async_fifo)\.sv:")
 
 
 def items(mapping):
@@ -53,17 +55,25 @@ def source_text(cell):
     return ""
 
 
+def synchronizer_module(cell):
+    match = SYNCHRONIZERS.search(source_text(cell))
+    return match.group(1) if match else None
+
+
 def synchronizer_pairs():
     pairs = []
     for name, cell in ctx.cells:
         if cell.type != "TRELLIS_FF":
             continue
+        module = synchronizer_module(cell)
         first = flop_driver(cell)
-        if first is None or clock_name(first) != clock_name(cell):
+        if module is None or first is None or clock_name(first) != clock_name(cell):
+            continue
+        if synchronizer_module(first) != module:
             continue
         source = flop_driver(first)
         crosses = source is not None and clock_name(source) != clock_name(first)
-        if crosses or RESET_SYNC.search(source_text(first)):
+        if crosses or module == "reset_sync":
             pairs.append((first, cell))
     return pairs
 
