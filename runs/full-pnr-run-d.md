@@ -33,7 +33,8 @@ run c (seed 4, 1.44 ns logic and 8.38 ns routing), and on seeds 1 and 2 paths in
 detector's threshold flag through its span list and into the engine's capture (9.7 and 10.4 ns).
 
 Beside place and route, the full-frame worst-case run passed (1 of 1 in 395 s), line coverage was 95.1%
-of `rtl/` (4,340 of 4,562 lines) and the four-state run passed 22 of 22.
+of `rtl/` (4,340 of 4,562 lines), the four-state run passed 22 of 22 and the netlist smoke test 31 of
+31, its 32 packets equal to the RTL's bit for bit.
 
 ## Routed checks
 
