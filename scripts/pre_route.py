@@ -5,8 +5,8 @@
 # The placer sees a synchronizer as an ordinary flop-to-flop path with a whole period of slack and may
 # put the two flops some tiles apart, which eats the settling time that the crossing check bounds to 20%
 # of a period. A pair is two flops of one synchronizer module on one clock, the second fed directly by
-# the first, where the first takes its data straight from a flop on another clock or is a stage of a
-# reset synchronizer. Flops outside these modules, such as the registered reset copies, stay where the
+# the first, where the first takes its data from a flop on another clock, straight or through one LUT,
+# or is a stage of a reset synchronizer. Flops outside these modules, such as the registered reset copies, stay where the
 # placer put them.
 import os
 import re
@@ -71,11 +71,27 @@ def synchronizer_pairs():
             continue
         if synchronizer_module(first) != module:
             continue
-        source = flop_driver(first)
-        crosses = source is not None and clock_name(source) != clock_name(first)
-        if crosses or module == "reset_sync":
+        if module == "reset_sync" or crosses(first):
             pairs.append((first, cell))
     return pairs
+
+
+def crosses(first):
+    # data from a flop on another clock, directly or through one LUT
+    net = net_of(first, "DI") or net_of(first, "M")
+    if net is None or net.driver.cell is None:
+        return False
+    driver = net.driver.cell
+    if driver.type == "TRELLIS_FF":
+        return clock_name(driver) != clock_name(first)
+    if driver.type != "TRELLIS_COMB":
+        return False
+    for pin in ("A", "B", "C", "D"):
+        source = net_of(driver, pin)
+        if source is not None and source.driver.cell is not None and source.driver.cell.type == "TRELLIS_FF" \
+                and clock_name(source.driver.cell) != clock_name(first):
+            return True
+    return False
 
 
 def flop_sites():
