@@ -47,7 +47,7 @@ pack: $(BUILD)/synth/shelter_rim_top.json
 # a seed past PNR_LIMIT minutes is a failed seed
 SEED ?= 1
 SEEDS ?= 1 2 3 4
-PNR_LIMIT ?= 150
+PNR_LIMIT ?= 120
 PNR_OUT ?= $(BUILD)/pnr
 FLOORPLAN ?= scripts/floorplan.py
 PNR_PLACER ?= heap

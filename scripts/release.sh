@@ -12,8 +12,10 @@ fi
 commit=$(git rev-parse --short HEAD)
 out=build/release/$commit
 mkdir -p "$out"
-seeds=${SEEDS:-"1 2 3 4"}
-committed_seed=${COMMITTED_SEED:-1}
+# seed 2 met every clock in runs d and e, so it is the committed one; it is listed first, which is how
+# timing_summary.py knows it
+committed_seed=${COMMITTED_SEED:-2}
+seeds=${SEEDS:-"$committed_seed $(echo 1 2 3 4 | tr ' ' '\n' | grep -vx "$committed_seed" | tr '\n' ' ')"}
 status=0
 
 # synthesis

@@ -38,7 +38,7 @@ device. The planted-fault check runs last. It ends with a line `N passed, N fail
 | `make test-units` | every unit testbench (`make -C tb/NAME`) |
 | `make test-top` | top-level testbench on short frames |
 | `make synth`, `make pack` | yosys synthesis of the whole design, nextpnr packing for LFE5U-85F CABGA554 |
-| `make pnr SEED=N`, `make pnr-seeds` | place (HeAP, density 0.8) and route with the floorplan on one seed, or on seeds 1 to 4 side by side, each under `PNR_LIMIT` minutes (150); a seed past it is a failed seed |
+| `make pnr SEED=N`, `make pnr-seeds` | place (HeAP, density 0.8) and route with the floorplan on one seed, or on seeds 1 to 4 side by side, each under `PNR_LIMIT` minutes (120); a seed past it is a failed seed |
 | `make routed-checks` | clock crossings and reset release bounded on the routed design of every seed in `PNR_OUT` |
 | `make -C tb/burg lockstep`, `make -C tb/detector lockstep` | every output of the engine or detector compared cycle by cycle with `REFERENCE` (default HEAD), `tb/lockstep/README.md` |
 | `make pins` | pin probe: a small design on the real pins, placed, routed and packed |
