@@ -13,16 +13,17 @@ Info: 	          MULT18X18D:     148/    156    94%
 ```
 
 Seeds 2 and 4 routed and met every clock with no hold violation. Seeds 1 and 3 stalled in the router,
-with batches of 1,000 iterations taking 104 and 162 s, and were stopped by hand at 110 minutes in all,
-before the limit, once seeds 2 and 4 had shown the result and a corrected pull-in was ready (below).
+with batches of 1,000 iterations taking 104 and 162 s, and were stopped by hand after 2,501 and 2,264 s
+of routing (about 67 minutes in all), before the limit, once seeds 2 and 4 had shown the result and a
+corrected pull-in was ready (below).
 The release script therefore did not finish its own summary, and the committed seed of the script
 at that commit (1) did not route.
 
 | seed | proc (90) | mem (100) | tx (125) | rx (125) | adc left (80) | adc right (80) | hold | time |
 |---|---|---|---|---|---|---|---|---|
-| 1 | stopped, 26,691 arcs left | | | | | | | 110 min |
+| 1 | stopped, 26,691 arcs left | | | | | | | 67 min |
 | 2 | 103.78 | 111.93 | 179.08 | 156.52 | 126.74 | 113.10 | 0 violations | 3,691 s |
-| 3 | stopped, 44,162 arcs left | | | | | | | 110 min |
+| 3 | stopped, 44,162 arcs left | | | | | | | 67 min |
 | 4 | 106.20 | 118.85 | 149.21 | 158.53 | 129.47 | 110.82 | 0 violations | 3,877 s |
 
 Placement took 12 to 13 minutes of HeAP and 12 to 13 minutes of annealing, and routing 2,072 and
