@@ -50,10 +50,10 @@ device. The planted-fault check runs last. It ends with a line `N passed, N fail
 
 ## Status
 
-Figures come from the commits and runs named in each row. The RTL figures are from commit 6842363 or
-the commits named; the place-and-route figures are from the netlist of commit 8843503 (run b), which
-differs from the final RTL only in the frame buffer's frame-end bookkeeping (6842363, mem domain).
-No `make release` has been run from a clean checkout.
+Figures come from the commits and runs named in each row. The place-and-route figures are from the
+release of dd2d4d9 (run e, `runs/full-pnr-run-e.md`), run from a clean clone with `make release`; the
+commits after it change the synchronizer pull-in before routing, the committed seed and the seed time
+limit, not the RTL. The release of the current flow is recorded when it ends.
 
 | item | state |
 |---|---|
@@ -63,48 +63,45 @@ No `make release` has been run from a clean checkout.
 | repaired floor (within 3 dB of clean) | met in the model: +1.10 dB on the main case, -1.03 dB on the worst case, against +21.7 dB without repair; the floating-point chain with the same spans gives +1.94 dB (`runs/quality.md`) |
 | FFT rounding | unbiased (nearest, ties to odd): clean floor 0.86 dB above the floating-point chain, 0.83 dB derived (`runs/fft-rounding.md`) |
 | RTL against the model | bit-exact: every bin of every UDP packet over 13 top-level scenarios, and every unit testbench |
-| worst-case burst load | repaired in full: one 128-chirp frame on all eight channels with two bursts totalling 128 samples in every chirp, 1,024 packets bit-exact, no budget-forced tapered zero (flag 6 on 0 packets, 192 of 992 before), no deadline hit, at most 3,711 repair cycles a chirp (`runs/worstcase-full-frame.md`, 6842363) |
+| worst-case burst load | repaired in full: one 128-chirp frame on all eight channels with two bursts totalling 128 samples in every chirp, 1,024 packets bit-exact, no budget-forced tapered zero (flag 6 on 0 packets, 192 of 992 before), no deadline hit, at most 3,711 repair cycles a chirp (`runs/worstcase-full-frame.md`, 6842363); passed again with the rewritten engine in the releases of e5de73b and dd2d4d9 |
 | settings | processing settings taken with chirp 0 of a frame and carried with the chirp; network settings applied whole by `NETWORK_UPDATE` (`runs/settings-boundary.md`) |
 | status registers | side offset, misaligned and handover counts, FFT overruns, frame-buffer state, discarded packets and receive FCS errors mapped and read in the `status_registers` scenario |
 | frame-buffer protocol model check | passed with the writer's idle time-out: 101.4 million states in 126 s (`runs/murphi-frame-buffer.md`, 2f0a406); the model still assumes the last chirp is known at frame start |
-| units timed alone, a third above their clocks | all met after the last changes: repair engine 134.4/133.4/144.6 MHz, aligner 156.7/158.9, detector 154.8 to 160.5, FFT unit 160.0 to 167.2, frame buffer 150.1 to 150.7 (at 135), register file 140.2 to 144.7 (`runs/*-ooc.md`, `runs/burg-worst-case-load.md`, `runs/fft-rounding.md`, `runs/early-tick.md`, `runs/worstcase-full-frame.md`, `runs/registers-ooc.md`) |
-| line coverage | 94.9% of `rtl/` in the base scenario on the RTL of 8843503, bar 90%; 8 units below 90% listed in `runs/coverage.md` |
+| units timed alone, a third above their clocks | all met: repair engine 139.9/132.2/141.6 MHz after the area rewrite (`runs/engine-area.md`, 026e056), detector 139.7 to 147.3 (`runs/detector-area.md`), aligner 156.7/158.9, FFT unit 160.0 to 167.2, frame buffer 150.1 to 150.7 (at 135), register file 140.2 to 144.7 (`runs/*-ooc.md`) |
+| line coverage | 95.1% of `rtl/` in the base scenario (4,350 of 4,572 lines, release of dd2d4d9), bar 90%; the units below 90% on 8843503 are listed in `runs/coverage.md` |
 | four-state run | RTL under Icarus: 22 checks, no unknown control output after reset, in CI (`runs/fourstate-rtl.md`) |
-| synthesized netlist | netlist smoke test on the final RTL: 31 checks pass, the 32 packets equal the RTL's cycle for cycle (`runs/netlist-smoke.md`, 4093ba7) |
+| synthesized netlist | netlist smoke test in the release of dd2d4d9: 31 checks pass, the 32 packets equal the RTL's bit for bit, start times included (`runs/full-pnr-run-e.md`); the registered copies of the top level stay apart in synthesis, checked in CI (`runs/reset-copies.md`) |
 | dual boot | flash image with ecpmulti's golden support (primary 0 and 0x800000, golden 0x400000, jump record at 0xFFFF00), structure checked; the device's own fall-back is assumed (`runs/dual-boot-image.md`) |
-| full place and route | NOT MET: no seed of runs a and b routed, and the last routed figures are from trial 4 (2d866c8); best proc placement estimate 83.19 MHz; see known issue 1 (`runs/full-pnr-run-a.md`, `runs/full-pnr-run-b.md`) |
-| crossings and reset release on the routed design | checks written and seen to fail on doctored reports; not yet run on a routed full design (`runs/routed-checks.md`) |
-| CI | `.ci/run` in a fresh clone with an empty HOME: 17 passed, 0 failed in about 13 minutes on commit 040f1c0, beside six place-and-route processes |
+| full place and route | every clock met on two seeds of four: in the release of dd2d4d9 seeds 2 and 4 meet every clock with no hold violation (proc 103.78 and 106.20 MHz, mem 111.93 and 118.85, tx 179.08 and 149.21, rx 156.52 and 158.53, ADC 110.82 to 129.47), at 74% of TRELLIS_COMB; seeds 1 and 3 stalled in the router and were stopped; the release script's committed seed then was 1, so the release bar was not met at that commit (`runs/full-pnr-run-e.md`; runs c and d in `runs/full-pnr-run-c.md`, `runs/full-pnr-run-d.md`) |
+| crossings and reset release on the routed design | reset release met on every routed seed of runs c, d and e (59 of 59); crossings 151 of 153 on seeds 2 and 4 of run e, the two misses being synchronizer pairs placed apart, which the pull-in of 2404ec1 addresses (`runs/full-pnr-run-e.md`) |
+| CI | `.ci/run` in a fresh clone with an empty HOME: 19 passed, 0 failed in about 15 minutes on 0fdc2d6 (RTL of dd2d4d9), beside eight place-and-route processes |
 
 ## Known issues
 
 Every miss, waiver and weakness found so far, with its reason.
 
-1. The full design does not route, so proc (90 MHz) is not closed and no clock of the full design has a
-   routed figure since trial 4 (2d866c8: proc 71.75 MHz, best ever 81.71 MHz in trial 2, every other
-   clock met, no hold violation). In run b (8843503, `runs/full-pnr-run-b.md`) the best placement
-   estimate for proc is 83.19 MHz (HeAP with the hard-block floorplan, seed 1), but no seed of any flow
-   routed: router1 was stopped with 116,600 to 321,000 of about 340,000 arcs unrouted after 19 to 106
-   minutes of routing, its arc counts no longer falling, and router2 stayed between 24,000 and 62,000
-   overused wires.
-   What limits it is routability. Run a (94792f4, 73% of TRELLIS_COMB) stalled in router1 on all four
-   seeds and router2 settled near 500 overused wires and then diverged. The faster repair engine of
-   c609942, needed to repair the worst-case load in full, took the design to 89% of TRELLIS_COMB and
-   148 of 156 MULT18X18D. Four attempts have now missed: the area cut of the earlier trials, keeping the
-   replicated units apart, the per-channel aligner stream and per-unit reset copies (run a), and the
-   hard-block floorplan with both placers (run b). Rectangular region constraints could not be
-   legalised by either placer (`runs/floorplan-attempts.md`). The next step is to cut the engine's
-   area, whose largest parts are the trainer, the Levinson update, the planner, the two predictors and
-   the divider (about 480 to 860 LUT4 and carry cells each, per engine), and to move the register file
-   and the MAC out of the right side's engines: router2's heat map puts 21% of the overuse on 5% of the
-   die, where the placer put the register file, the streamer and two engines together.
-2. No `make release` from a clean checkout has run, so there is no four-seed release report, no
-   bitstream or flash image of the full design, and the crossing and reset-release checks have not run
-   on a routed full design. The netlist smoke test passes on the final RTL (31 checks, packets equal to
-   the RTL cycle for cycle, `runs/netlist-smoke.md`, 4093ba7) but stays out of CI, because its build
-   takes 32 minutes.
-3. Utilization: 89% of TRELLIS_COMB and 148 of 156 multipliers leave 8 multipliers and little logic for
-   the two-pulse canceller, which the plan keeps to subtraction.
+1. The release bar (every clock on the committed seed and on one of three others) has not yet been met
+   at one commit. In the release of dd2d4d9 (run e, 74% of TRELLIS_COMB) seeds 2 and 4 met every clock
+   with no hold violation (proc 103.78 and 106.20 MHz), but seeds 1 and 3 stalled in router1 and the
+   release script's committed seed was then 1. Releases now commit seed 2, which met every clock in runs
+   d and e; the release of the current flow is running. Router1 still stalls on about half the seeds
+   (runs c, d and e: 5 of 10 seeds routed or near the end in 24 to 77 minutes of routing, the others
+   stopped with 164 to 44,000 arcs left), so a seed is ended at 120 minutes.
+   What made the design routable was found in three steps after four missed attempts: the 22 proc reset
+   copies had been merged by synthesis into one net of 13,106 reset pins (run c routed at 89% once they
+   were kept apart), the engine and detector were rewritten to 4,592 and 1,054 TRELLIS_COMB (89% to 73%),
+   and per-channel settings registers and the row FIFOs beside the mover removed the last cross-die
+   paths (`runs/full-pnr-run-c.md` to `runs/full-pnr-run-e.md`).
+2. The crossing check still failed two synchronizer pairs placed apart on each routed seed of run e
+   (up to 3.39 ns against 2.00 ns, and 1.89 against 1.60 ns). `scripts/pre_route.py` now pulls the
+   second flop of every pair into the tile of its first, including a first flop fed through one LUT
+   (2404ec1); its effect on the routed check is shown by the running release only. A few pairs may find
+   no free flop site within two tiles and stay where they are (0 to 2 per seed with e13ffc6). The
+   `u_stream_sync` input is an AND of two tx registers, not a register, so a coincident change of both
+   could present a glitch to the synchronizer; both come from one register copy and change in the same
+   cycle only at the first copy after a reset.
+3. Utilization: 74% of TRELLIS_COMB and 148 of 156 multipliers leave 8 multipliers for the two-pulse
+   canceller, which the plan keeps to subtraction.
 4. The 18-bit predictor taps put a pure tone's poles just outside the unit circle. A clean tone at 2.9 rad
    with context 20 is filled with up to 20% error (floating point 4 to 8%), and a prediction growing past
    131,071 on a long span would still clip inside the loop (`runs/burg-full-scale-tone.md`).
