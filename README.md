@@ -84,9 +84,9 @@ Every miss, waiver and weakness found so far, with its reason.
    at one commit. In the release of dd2d4d9 (run e, 74% of TRELLIS_COMB) seeds 2 and 4 met every clock
    with no hold violation (proc 103.78 and 106.20 MHz), but seeds 1 and 3 stalled in router1 and the
    release script's committed seed was then 1. Releases now commit seed 2, which met every clock in runs
-   d and e; the release of the current flow is running. Router1 still stalls on about half the seeds
-   (runs c, d and e: 5 of 10 seeds routed or near the end in 24 to 77 minutes of routing, the others
-   stopped with 164 to 44,000 arcs left), so a seed is ended at 120 minutes.
+   d and e; the release of the current flow is running. Router1 still stalls on some seeds (runs c, d
+   and e: 7 of 12 seeds routed, in 24 to 77 minutes of routing, and 5 were stopped with 291 to 44,162
+   arcs left), so a seed is ended at 120 minutes.
    What made the design routable was found in three steps after four missed attempts: the 22 proc reset
    copies had been merged by synthesis into one net of 13,106 reset pins (run c routed at 89% once they
    were kept apart), the engine and detector were rewritten to 4,592 and 1,054 TRELLIS_COMB (89% to 73%),
