@@ -47,9 +47,12 @@ beside FFT unit 1, limited mem to 92 to 97 MHz. Every logic cell is placed freel
 Placement
 ---------
 
-.. image:: ../runs/full-pnr-run-b-placement.png
-   :alt: placement of run b, one colour per unit
+.. image:: ../runs/full-pnr-run-e-placement.png
+   :alt: routed placement of run e, seed 2, one colour per unit
 
-The picture shows the placement of seed 1 of run b (``runs/full-pnr-run-b.md``), one colour per unit:
-engines blue, detectors green, FFT units purple, aligner yellow, frame buffer cyan, streamer magenta,
-captures red and orange.
+The picture shows the routed placement of seed 2 of run e (``runs/full-pnr-run-e.md``), which met every
+clock, one colour per unit: engines blue, detectors green, FFT units purple, aligner yellow, frame
+buffer cyan, streamer magenta, captures red and orange. The engines fill most of the die, the FFT
+units lie in a band across the upper middle of their halves, the frame buffer sits in the centre above
+the aligner, the streamer at the lower left, and the detectors in patches along the side edges and
+among the engines.
