@@ -8,7 +8,7 @@ limited a seed to 150 minutes. Utilization is that of run e (62,276 TRELLIS_COMB
 |---|---|---|---|---|---|---|---|---|
 | 1 | 100.21 | 118.68 | 165.95 | 173.58 | 121.18 | 111.98 | 0 violations | 2,646 s |
 | 2 | 102.31 | 111.72 | 179.08 | 155.71 | 127.63 | 113.58 | 0 violations | 1,626 s |
-| 3 | still routing at 2,686 s, 1,132 arcs left (see below) | | | | | | | |
+| 3 | stopped by hand after 3,495 s of routing, 653 arcs left, batches of 1,000 iterations taking 274 s | | | | | | | |
 | 4 | 103.09 | 114.90 | 145.14 | 158.65 | 129.42 | 108.25 | 0 violations | 1,423 s |
 
 Every clock was met on the committed seed (1) and on seeds 2 and 4, so the timing bar of the release
