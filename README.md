@@ -50,10 +50,9 @@ device. The planted-fault check runs last. It ends with a line `N passed, N fail
 
 ## Status
 
-Figures come from the commits and runs named in each row. The place-and-route figures are from the
-release of dd2d4d9 (run e, `runs/full-pnr-run-e.md`), run from a clean clone with `make release`; the
-commits after it change the synchronizer pull-in before routing, the committed seed and the seed time
-limit, not the RTL. The release of the current flow is recorded when it ends.
+Figures come from the commits and runs named in each row. The place-and-route, coverage, netlist and
+bitstream figures are from `make release` of f8f00b3 from a clean clone (run g,
+`runs/full-pnr-run-g.md`); the commits after it change only documents and run records.
 
 | item | state |
 |---|---|
@@ -63,40 +62,36 @@ limit, not the RTL. The release of the current flow is recorded when it ends.
 | repaired floor (within 3 dB of clean) | met in the model: +1.10 dB on the main case, -1.03 dB on the worst case, against +21.7 dB without repair; the floating-point chain with the same spans gives +1.94 dB (`runs/quality.md`) |
 | FFT rounding | unbiased (nearest, ties to odd): clean floor 0.86 dB above the floating-point chain, 0.83 dB derived (`runs/fft-rounding.md`) |
 | RTL against the model | bit-exact: every bin of every UDP packet over 13 top-level scenarios, and every unit testbench |
-| worst-case burst load | repaired in full: one 128-chirp frame on all eight channels with two bursts totalling 128 samples in every chirp, 1,024 packets bit-exact, no budget-forced tapered zero (flag 6 on 0 packets, 192 of 992 before), no deadline hit, at most 3,711 repair cycles a chirp (`runs/worstcase-full-frame.md`, 6842363); passed again with the rewritten engine in the releases of e5de73b and dd2d4d9 |
+| worst-case burst load | repaired in full: one 128-chirp frame on all eight channels with two bursts totalling 128 samples in every chirp, 1,024 packets bit-exact, no budget-forced tapered zero (flag 6 on 0 packets, 192 of 992 before), no deadline hit, at most 3,711 repair cycles a chirp (`runs/worstcase-full-frame.md`, 6842363); passed again with the rewritten engine in the releases of e5de73b, dd2d4d9 and f8f00b3 (runs d, e and g) |
 | settings | processing settings taken with chirp 0 of a frame and carried with the chirp; network settings applied whole by `NETWORK_UPDATE` (`runs/settings-boundary.md`) |
 | status registers | side offset, misaligned and handover counts, FFT overruns, frame-buffer state, discarded packets and receive FCS errors mapped and read in the `status_registers` scenario |
 | frame-buffer protocol model check | passed with the writer's idle time-out: 101.4 million states in 126 s (`runs/murphi-frame-buffer.md`, 2f0a406); the model still assumes the last chirp is known at frame start |
 | units timed alone, a third above their clocks | all met: repair engine 139.9/132.2/141.6 MHz after the area rewrite (`runs/engine-area.md`, 026e056), detector 139.7 to 147.3 (`runs/detector-area.md`), aligner 156.7/158.9, FFT unit 160.0 to 167.2, frame buffer 150.1 to 150.7 (at 135), register file 140.2 to 144.7 (`runs/*-ooc.md`) |
-| line coverage | 95.1% of `rtl/` in the base scenario (4,350 of 4,572 lines, release of dd2d4d9), bar 90%; the units below 90% on 8843503 are listed in `runs/coverage.md` |
+| line coverage | 95.1% of `rtl/` in the base scenario (4,350 of 4,572 lines, run g), bar 90%; the units below 90% on 8843503 are listed in `runs/coverage.md` |
 | four-state run | RTL under Icarus: 22 checks, no unknown control output after reset, in CI (`runs/fourstate-rtl.md`) |
-| synthesized netlist | netlist smoke test in the release of dd2d4d9: 31 checks pass, the 32 packets equal the RTL's bit for bit, start times included (`runs/full-pnr-run-e.md`); the registered copies of the top level stay apart in synthesis, checked in CI (`runs/reset-copies.md`) |
-| dual boot | flash image with ecpmulti's golden support (primary 0 and 0x800000, golden 0x400000, jump record at 0xFFFF00), structure checked; the device's own fall-back is assumed (`runs/dual-boot-image.md`) |
-| full place and route | every clock met on two seeds of four: in the release of dd2d4d9 seeds 2 and 4 meet every clock with no hold violation (proc 103.78 and 106.20 MHz, mem 111.93 and 118.85, tx 179.08 and 149.21, rx 156.52 and 158.53, ADC 110.82 to 129.47), at 74% of TRELLIS_COMB; seeds 1 and 3 stalled in the router and were stopped; the release script's committed seed then was 1, so the release bar was not met at that commit (`runs/full-pnr-run-e.md`; runs c and d in `runs/full-pnr-run-c.md`, `runs/full-pnr-run-d.md`) |
-| crossings and reset release on the routed design | reset release met on every routed seed of runs c, d and e (59 of 59); crossings 151 of 153 on seeds 2 and 4 of run e, the two misses being synchronizer pairs placed apart, which the pull-in of 2404ec1 addresses (`runs/full-pnr-run-e.md`) |
+| synthesized netlist | netlist smoke test in run g: 31 checks pass, the 32 packets equal the RTL's bit for bit, start times included; the registered copies of the top level stay apart in synthesis, checked in CI (`runs/reset-copies.md`) |
+| dual boot | bitstream of the committed seed packed (1,577,008 bytes, run g); flash image with ecpmulti's golden support (primary 0 and 0x800000, golden 0x400000, jump record at 0xFFFF00), structure checked; the device's own fall-back is assumed (`runs/dual-boot-image.md`) |
+| full place and route | met: every clock, setup and hold, on the committed seed 2 and on seed 4 (run g, f8f00b3, 74% of TRELLIS_COMB): proc 103.57 and 103.99 MHz (90), mem 111.91 and 118.61 (100), tx 179.08 and 145.14 (125), rx 155.71 and 157.55 (125), ADC 106.70 to 129.75 (80), no hold violation; seeds 1 and 3 were still routing when the record was written (`runs/full-pnr-run-g.md`; runs c to f before it) |
+| crossings and reset release on the routed design | met on the committed seed: crossings 153 of 153 and reset release 59 of 59 (run g, seed 2); seed 4 152 of 153, one synchronizer pair left apart (known issue 2) |
 | CI | `.ci/run` in a fresh clone with an empty HOME: 19 passed, 0 failed in about 15 minutes on 0fdc2d6 (RTL of dd2d4d9), beside eight place-and-route processes |
 
 ## Known issues
 
 Every miss, waiver and weakness found so far, with its reason.
 
-1. The release bar (every clock on the committed seed and on one of three others) has not yet been met
-   at one commit. In the release of dd2d4d9 (run e, 74% of TRELLIS_COMB) seeds 2 and 4 met every clock
-   with no hold violation (proc 103.78 and 106.20 MHz), but seeds 1 and 3 stalled in router1 and the
-   release script's committed seed was then 1. Releases now commit seed 2, which met every clock in runs
-   d and e; the release of the current flow is running. Router1 still stalls on some seeds (runs c, d
-   and e: 7 of 12 seeds routed, in 24 to 77 minutes of routing, and 5 were stopped with 291 to 44,162
-   arcs left), so a seed is ended at 120 minutes.
-   What made the design routable was found in three steps after four missed attempts: the 22 proc reset
-   copies had been merged by synthesis into one net of 13,106 reset pins (run c routed at 89% once they
-   were kept apart), the engine and detector were rewritten to 4,592 and 1,054 TRELLIS_COMB (89% to 73%),
-   and per-channel settings registers and the row FIFOs beside the mover removed the last cross-die
-   paths (`runs/full-pnr-run-c.md` to `runs/full-pnr-run-e.md`).
-2. The crossing check still failed two synchronizer pairs placed apart on each routed seed of run e
-   (up to 3.39 ns against 2.00 ns, and 1.89 against 1.60 ns). `scripts/pre_route.py` now pulls the
-   second flop of every pair into the tile of its first, including a first flop fed through one LUT
-   (2404ec1); its effect on the routed check is shown by the running release only. A few pairs may find
-   no free flop site within two tiles and stay where they are (0 to 2 per seed with e13ffc6). The
+1. Router1 stalls on some seeds. In runs c to g, 12 of 20 seeds routed, in 24 to 77 minutes of routing,
+   and the others were stopped, or were still routing when their records were written, with 291 to
+   44,162 arcs left. A seed is ended at 120 minutes. In run g seeds 1 and 3 had not routed when the
+   record was written. What made the design routable at all was found in three steps after four
+   missed attempts (runs a, b and trials 1 to 4): the 22 proc reset copies had been merged by synthesis
+   into one net of 13,106 reset pins (run c routed at 89% once they were kept apart), the engine and
+   detector were rewritten to 4,592 and 1,054 TRELLIS_COMB (89% to 73%), and per-channel settings
+   registers and the row FIFOs beside the mover removed the last cross-die paths (`runs/full-pnr-run-c.md`
+   to `runs/full-pnr-run-g.md`).
+2. `scripts/pre_route.py` pulls the second flop of each synchronizer into a free flop site within two
+   tiles of its first. Where none is free with a matching clock and reset, the pair stays as placed (0 to
+   2 pairs per seed in run g), and on seed 4 of run g one such pair missed the crossing check (1.831 ns
+   against 1.60 ns). Searching further out, or moving the first flop instead, has not been tried. The
    `u_stream_sync` input is an AND of two tx registers, not a register, so a coincident change of both
    could present a glitch to the synchronizer; both come from one register copy and change in the same
    cycle only at the first copy after a reset.
