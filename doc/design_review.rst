@@ -7,7 +7,7 @@ show. A second reading of the plan and the requirements added R15 to R18, and th
 added R19 and R20. Known issues of the register map added R21 and R22, and directed tests of the RTL
 added R23 to R26. The full-frame worst-case run and the specification tests added R27 and R28, the
 preparation of the release flow R29 and R30, a later full-frame run R31, and the synthesized
-netlist of the full image R32. The table keeps each
+netlist and routed runs of the full image R32 to R34. The table keeps each
 failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -313,3 +313,22 @@ failing case, its severity, the fix and the test or run that covers it.
        detector's own, 986 pins.
      - ``scripts/check_copies.py`` on the synthesized netlist in CI, which fails on the netlist of
        8843503 (``runs/reset-copies.md``).
+   * - R33
+     - The detection and repair settings were one register each, shared by the eight channels. Synthesis
+       merged the settings clamps of all eight units into one cone of logic, and its results crossed the
+       die to every unit: the worst proc path of run c seed 2 (87.41 MHz) and run d seed 4.
+     - serious
+     - Each channel holds its own registers of both sets, loaded in the same cycles from the same values
+       (``next_settings`` of the register file, and the detection set at the tick), so the clamps are
+       built per channel.
+     - 13 top-level scenarios; the register testbench checks ``next_settings`` against the set that
+       ``proc_settings`` takes and fails when it differs; ``scripts/check_copies.py``; run g
+       (``runs/full-pnr-run-g.md``), where no settings path is among the worst.
+   * - R34
+     - The placer put the two flops of a synchronizer up to 3.4 ns apart, because their path has a whole
+       period of slack, which left less than 80% of a period to settle (runs c to e).
+     - moderate
+     - ``scripts/pre_route.py`` moves the second flop of each pair into a free flop site in the tile of
+       the first or within two tiles, before routing.
+     - Routed crossing check, 153 of 153 on the committed seed of run g; a pair with no free site nearby
+       stays as placed (known issue 2 of the README).
