@@ -71,18 +71,18 @@ bitstream figures are from `make release` of f8f00b3 from a clean clone (run g,
 | four-state run | RTL under Icarus: 22 checks, no unknown control output after reset, in CI (`runs/fourstate-rtl.md`) |
 | synthesized netlist | netlist smoke test in run g: 31 checks pass, the 32 packets equal the RTL's bit for bit, start times included; the registered copies of the top level stay apart in synthesis, checked in CI (`runs/reset-copies.md`) |
 | dual boot | bitstream of the committed seed packed (1,577,008 bytes, run g); flash image with ecpmulti's golden support (primary 0 and 0x800000, golden 0x400000, jump record at 0xFFFF00), structure checked; the device's own fall-back is assumed (`runs/dual-boot-image.md`) |
-| full place and route | met: every clock, setup and hold, on the committed seed 2 and on seed 4 (run g, f8f00b3, 74% of TRELLIS_COMB): proc 103.57 and 103.99 MHz (90), mem 111.91 and 118.61 (100), tx 179.08 and 145.14 (125), rx 155.71 and 157.55 (125), ADC 106.70 to 129.75 (80), no hold violation; seeds 1 and 3 were still routing when the record was written (`runs/full-pnr-run-g.md`; runs c to f before it) |
-| crossings and reset release on the routed design | met on the committed seed: crossings 153 of 153 and reset release 59 of 59 (run g, seed 2); seed 4 152 of 153, one synchronizer pair left apart (known issue 2) |
+| full place and route | met: every clock, setup and hold, on the committed seed 2 and on seed 4 (run g, f8f00b3, 74% of TRELLIS_COMB): proc 103.57 and 103.99 MHz (90), mem 111.91 and 118.61 (100), tx 179.08 and 145.14 (125), rx 155.71 and 157.55 (125), ADC 106.70 to 129.75 (80), no hold violation; seed 3 met every clock as well, and seed 1 was still routing when the record was written (`runs/full-pnr-run-g.md`; runs c to f before it) |
+| crossings and reset release on the routed design | met on the committed seed: crossings 153 of 153 and reset release 59 of 59 (run g, seed 2), and on seed 3; seed 4 152 of 153, one synchronizer pair left apart (known issue 2) |
 | CI | `.ci/run` in a fresh clone with an empty HOME: 19 passed, 0 failed in about 15 minutes on 0fdc2d6 (RTL of dd2d4d9), beside eight place-and-route processes |
 
 ## Known issues
 
 Every miss, waiver and weakness found so far, with its reason.
 
-1. Router1 stalls on some seeds. In runs c to g, 12 of 20 seeds routed, in 24 to 77 minutes of routing,
+1. Router1 stalls on some seeds. In runs c to g, 13 of 20 seeds routed, in 24 to 77 minutes of routing,
    and the others were stopped, or were still routing when their records were written, with 291 to
-   44,162 arcs left. A seed is ended at 120 minutes. In run g seeds 1 and 3 had not routed when the
-   record was written. What made the design routable at all was found in three steps after four
+   44,162 arcs left. A seed is ended at 120 minutes. In run g seed 1 had not routed when the record was
+   written. What made the design routable at all was found in three steps after four
    missed attempts (runs a, b and trials 1 to 4): the 22 proc reset copies had been merged by synthesis
    into one net of 13,106 reset pins (run c routed at 89% once they were kept apart), the engine and
    detector were rewritten to 4,592 and 1,054 TRELLIS_COMB (89% to 73%), and per-channel settings

@@ -18,13 +18,13 @@ Info: 	          MULT18X18D:     148/    156    94%
 | 2, committed | 103.57 | 111.91 | 179.08 | 155.71 | 127.71 | 114.39 | 0 violations | 1,408 s, 1,799 s |
 | 4 | 103.99 | 118.61 | 145.14 | 157.55 | 129.75 | 106.70 | 0 violations | 1,309 s, 1,527 s |
 | 1 | routing, 26,858 arcs left after 2,208 s, batches of 91 s | | | | | | | |
-| 3 | routing, 12,198 arcs left after 2,215 s | | | | | | | |
+| 3 | 103.69 | 116.92 | 179.95 | 161.94 | 130.43 | 117.34 | 0 violations | 2,609 s routing, 4,117 s in all |
 
 Setup slack of the committed seed: proc +1.456 ns, mem +1.064, tx +2.416, rx +1.578, ADC left +4.670
 and right +3.758. `scripts/timing_summary.py` on seeds 2 and 4: `committed seed 2: met; other seeds met:
-4`. So every clock, setup and hold, is met on the committed seed and on one of the three others. Seeds
-1 and 3 were still routing when this record was written; the release script reports them when they end
-or reach the limit.
+4`. So every clock, setup and hold, is met on the committed seed and on one of the three others. Seed 3
+routed later and met every clock too. Seed 1 was still routing when this record was written; the
+release script reports it when it ends or reaches the limit.
 
 ## Worst paths
 
@@ -43,15 +43,15 @@ LUTs; an output register on the row FIFO would take 4 ns off it at one cycle of 
 
 ## Routed checks and images
 
-| check | seed 2 | seed 4 |
-|---|---|---|
-| reset release (`check_reset_release.py`) | 59 of 59 | 59 of 59 |
-| crossings (`check_crossings.py`) | 153 of 153 | 152 of 153 |
+| check | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|
+| reset release (`check_reset_release.py`) | 59 of 59 | 59 of 59 | 59 of 59 |
+| crossings (`check_crossings.py`) | 153 of 153 | 153 of 153 | 152 of 153 |
 
 On seed 4 the acknowledge synchronizer of `u_rx_fcs_errors_sync` missed, 1.831 ns against 1.60 ns: the
 pull-in found no free flop site within two tiles of its first flop for one pair on that seed (2, 0, 0
-and 1 on seeds 1 to 4). The checks were run by hand on the two routed seeds while seeds 1 and 3 were
-still routing, with the same targets the release script runs afterwards.
+and 1 on seeds 1 to 4). The checks were run by hand on each routed seed while seed 1 was still
+routing, with the same targets the release script runs afterwards.
 
 `ecppack --compress --bootaddr 0` packed the committed seed into a 1,577,008-byte bitstream in 6.5 s,
 and `scripts/multiboot.sh` built the flash image and passed its 14 checks (golden image at 0x400000,
