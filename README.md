@@ -73,7 +73,7 @@ bitstream figures are from `make release` of f8f00b3 from a clean clone (run g,
 | dual boot | bitstream of the committed seed packed (1,577,008 bytes, run g); flash image with ecpmulti's golden support (primary 0 and 0x800000, golden 0x400000, jump record at 0xFFFF00), structure checked; the device's own fall-back is assumed (`runs/dual-boot-image.md`) |
 | full place and route | met: every clock, setup and hold, on the committed seed 2 and on seed 4 (run g, f8f00b3, 74% of TRELLIS_COMB): proc 103.57 and 103.99 MHz (90), mem 111.91 and 118.61 (100), tx 179.08 and 145.14 (125), rx 155.71 and 157.55 (125), ADC 106.70 to 129.75 (80), no hold violation; seed 3 met every clock as well, and seed 1 was still routing when the record was written (`runs/full-pnr-run-g.md`; runs c to f before it) |
 | crossings and reset release on the routed design | met on the committed seed: crossings 153 of 153 and reset release 59 of 59 (run g, seed 2), and on seed 3; seed 4 152 of 153, one synchronizer pair left apart (known issue 2) |
-| CI | `.ci/run` in a fresh clone with an empty HOME: 19 passed, 0 failed in about 15 minutes on 0fdc2d6 (RTL of dd2d4d9), beside eight place-and-route processes |
+| CI | `.ci/run` in a fresh clone with an empty HOME: 19 passed, 0 failed in about 15 minutes on 1af74e5 (RTL and flow of f8f00b3), beside two place-and-route processes |
 
 ## Known issues
 
