@@ -17,7 +17,7 @@ Info: 	          MULT18X18D:     148/    156    94%
 |---|---|---|---|---|---|---|---|---|
 | 2, committed | 103.57 | 111.91 | 179.08 | 155.71 | 127.71 | 114.39 | 0 violations | 1,408 s, 1,799 s |
 | 4 | 103.99 | 118.61 | 145.14 | 157.55 | 129.75 | 106.70 | 0 violations | 1,309 s, 1,527 s |
-| 1 | routing, 26,858 arcs left after 2,208 s, batches of 91 s | | | | | | | |
+| 1 | still routing when the record was written: 746 arcs left after 3,273 s of routing, batches of 1,000 iterations taking 149 s | | | | | | | |
 | 3 | 103.69 | 116.92 | 179.95 | 161.94 | 130.43 | 117.34 | 0 violations | 2,609 s routing, 4,117 s in all |
 
 Setup slack of the committed seed: proc +1.456 ns, mem +1.064, tx +2.416, rx +1.578, ADC left +4.670
