@@ -23,8 +23,10 @@ Info: 	          MULT18X18D:     148/    156    94%
 Setup slack of the committed seed: proc +1.456 ns, mem +1.064, tx +2.416, rx +1.578, ADC left +4.670
 and right +3.758. `scripts/timing_summary.py` on seeds 2 and 4: `committed seed 2: met; other seeds met:
 4`. So every clock, setup and hold, is met on the committed seed and on one of the three others. Seed 3
-routed later and met every clock too. Seed 1 was still routing when this record was written; the
-release script reports it when it ends or reaches the limit.
+routed later and met every clock too. Seed 1 was still routing when this record was written and
+was ended with the session, before its 120-minute limit. The release script waits for every seed
+before its own summary, routed checks and bitstream, so that summary was not produced; the figures
+here come from the per-seed logs and from the same scripts and targets run by hand.
 
 ## Worst paths
 
