@@ -82,7 +82,8 @@ Every miss, waiver and weakness found so far, with its reason.
 1. Router1 stalls on some seeds. In runs c to g, 13 of 20 seeds routed, in 24 to 77 minutes of routing,
    and the others were stopped, or were still routing when their records were written, with 291 to
    44,162 arcs left. A seed is ended at 120 minutes. In run g seed 1 had not routed when the record was
-   written. What made the design routable at all was found in three steps after four
+   written, so the release script's own summary, which waits for every seed, was not produced; run g's
+   figures come from the per-seed logs and the same checks run by hand. What made the design routable at all was found in three steps after four
    missed attempts (runs a, b and trials 1 to 4): the 22 proc reset copies had been merged by synthesis
    into one net of 13,106 reset pins (run c routed at 89% once they were kept apart), the engine and
    detector were rewritten to 4,592 and 1,054 TRELLIS_COMB (89% to 73%), and per-channel settings
