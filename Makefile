@@ -54,12 +54,14 @@ PNR_PLACER ?= heap
 PNR_OPTIONS ?= --placer-heap-beta 0.8
 export FLOORPLAN PNR_PLACER PNR_OPTIONS
 
-pnr: $(BUILD)/synth/shelter_rim_top.json
-	mkdir -p $(PNR_OUT) && $(PYTHON) scripts/pnr_netlist.py $< $(PNR_OUT)/design.json
+# the netlist is made once, so that seeds started side by side share it
+$(PNR_OUT)/design.json: $(BUILD)/synth/shelter_rim_top.json scripts/pnr_netlist.py
+	mkdir -p $(PNR_OUT) && $(PYTHON) scripts/pnr_netlist.py $< $@
+
+pnr: $(PNR_OUT)/design.json
 	PNR_JSON=$(PNR_OUT)/design.json scripts/pnr.sh $(SEED) $(PNR_OUT) $(PNR_LIMIT)
 
-pnr-seeds: $(BUILD)/synth/shelter_rim_top.json
-	mkdir -p $(PNR_OUT) && $(PYTHON) scripts/pnr_netlist.py $< $(PNR_OUT)/design.json
+pnr-seeds: $(PNR_OUT)/design.json
 	status=0; pids=""; \
 	for seed in $(SEEDS); do PNR_JSON=$(PNR_OUT)/design.json scripts/pnr.sh $$seed $(PNR_OUT) $(PNR_LIMIT) & \
 		pids="$$pids $$!"; done; \
@@ -74,7 +76,7 @@ model:
 	scripts/run_murphi.sh
 
 release:
-	scripts/release.sh
+	PNR_LIMIT=$(PNR_LIMIT) scripts/release.sh
 
 clean:
 	rm -rf $(BUILD)/*

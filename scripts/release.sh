@@ -1,50 +1,98 @@
 #!/usr/bin/env bash
-# full-size runs of a release, from a clean checkout: place and route on four seeds, bitstream,
-# and beside them the full-frame Verilator run, coverage, netlist smoke test and four-state run
+# full-size runs of a release from a clean checkout, judged by scripts/release_summary.py into
+# build/release/COMMIT/summary.md and summary.json
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
-  echo "release needs a clean checkout"
-  exit 1
-fi
 commit=$(git rev-parse --short HEAD)
 out=build/release/$commit
-mkdir -p "$out"
-# seed 2 met every clock in runs d and e, so it is the committed one; it is listed first, which is how
-# timing_summary.py knows it
+rm -rf "$out/status"
+mkdir -p "$out/status"
+date=$(date -u +"%Y-%m-%d %H:%M UTC")
+limit=${PNR_LIMIT:-120}
+
+# seed 2 met every clock in runs d to g, so it is the committed one and goes first
 committed_seed=${COMMITTED_SEED:-2}
 seeds=${SEEDS:-"$committed_seed $(echo 1 2 3 4 | tr ' ' '\n' | grep -vx "$committed_seed" | tr '\n' ' ')"}
-status=0
+
+# every step leaves its exit status and seconds in status/NAME, which the summary reads
+run_step() {
+  local name=$1 log=$2
+  shift 2
+  local start=$SECONDS
+  "$@" > "$out/$log" 2>&1
+  echo "$? $((SECONDS - start))" > "$out/status/$name"
+}
+
+summarize() {
+  python3 scripts/release_summary.py "$out" --seeds "$seeds" --committed-seed "$committed_seed" \
+    --limit "$limit" --commit "$(git rev-parse HEAD)" --date "$date"
+  exit $?
+}
+
+# clean checkout and tools
+git status --porcelain --untracked-files=no > "$out/clean_checkout.txt"
+[ ! -s "$out/clean_checkout.txt" ]
+echo "$? 0" > "$out/status/clean-checkout"
+{ yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version; iverilog -V 2>&1 | head -n 1; } > "$out/tools.txt"
+echo "${PNR_PLACER:-} ${PNR_OPTIONS:-}" > "$out/pnr_options.txt"
+if [ -s "$out/clean_checkout.txt" ]; then
+  echo "release needs a clean checkout"
+  summarize
+fi
 
 # synthesis
-make synth || exit 1
+run_step synthesis synthesis.log make synth
 cp build/synth/stat.txt "$out/stat.txt"
+read -r code _ < "$out/status/synthesis"
+[ "$code" -eq 0 ] || summarize
 
 # simulation at full size, side by side with place and route
-simulations=()
+jobs=()
 for target in worstcase-full coverage fourstate; do
-  make -C tb/top "$target" > "$out/$target.log" 2>&1 &
-  simulations+=($!)
+  run_step "$target" "$target.log" make -C tb/top "$target" &
+  jobs+=($!)
 done
-make -C tb/netlist > "$out/netlist.log" 2>&1 &
-simulations+=($!)
+run_step netlist netlist.log make -C tb/netlist &
+jobs+=($!)
+(
+  run_step fieldrate fieldrate.log make -C tb/top fieldrate
+  cp build/top/fieldrate/fieldrate.json "$out/fieldrate.json"
+) &
+jobs+=($!)
 
-# place and route, one process per seed, with the floorplan, then the routed crossing and reset checks
-make pnr-seeds PNR_OUT="$out" SEEDS="$seeds" || status=1
-make routed-checks PNR_OUT="$out" SEEDS="$seeds" || status=1
+# place and route, one process per seed. Each routed seed is checked as soon as it ends, and the
+# committed one is packed then, so that a seed still routing holds up only its own steps.
+seed_steps() {
+  local seed=$1
+  run_step "pnr-$seed" "pnr_$seed.log" make pnr SEED="$seed" PNR_OUT="$out" PNR_LIMIT="$limit"
+  if ! grep -q '^Info: Routing complete' "$out/nextpnr_$seed.log" 2>/dev/null; then
+    return
+  fi
+  run_step "crossings-$seed" "crossings_$seed.log" python3 scripts/check_crossings.py "$out" "$seed" \
+    --netlist "$out/design.json" --details "$out/crossings_$seed.txt"
+  run_step "reset-release-$seed" "reset_release_$seed.log" python3 scripts/check_reset_release.py "$out" "$seed" \
+    --netlist "$out/design.json" --details "$out/reset_release_$seed.txt"
+  if [ "$seed" != "$committed_seed" ]; then
+    return
+  fi
+  run_step placement placement.log python3 scripts/placement_png.py "$out/routed_$seed.json" "$out/placement.png"
+  run_step bitstream bitstream.log ecppack --compress --bootaddr 0 "$out/top_$seed.config" "$out/shelter_rim.bit"
+  run_step flash-image flash.log scripts/multiboot.sh "${GOLDEN_CONFIG:-$out/top_$seed.config}" \
+    "$out/top_$seed.config" "$out/flash.bin"
+  run_step io-timing io_timing.log python3 scripts/io_timing.py "$out" "$seed"
+}
+run_step pnr-netlist pnr_netlist.log make PNR_OUT="$out" "$out/design.json"
+read -r code _ < "$out/status/pnr-netlist"
+if [ "$code" -eq 0 ]; then
+  for seed in $seeds; do
+    seed_steps "$seed" &
+    jobs+=($!)
+  done
+fi
 
-# picture and bitstream of the committed seed
-python3 scripts/placement_png.py "$out/routed_$committed_seed.json" "$out/placement.png" || status=1
-ecppack --compress --bootaddr 0 "$out/top_$committed_seed.config" "$out/shelter_rim.bit" || status=1
-scripts/multiboot.sh "${GOLDEN_CONFIG:-$out/top_$committed_seed.config}" "$out/top_$committed_seed.config" \
-  "$out/flash.bin" || status=1
-
-for pid in "${simulations[@]}"; do
-  wait "$pid" || status=1
+for job in "${jobs[@]}"; do
+  wait "$job"
 done
-tail -n 3 "$out"/worstcase-full.log "$out"/coverage.log "$out"/fourstate.log "$out"/netlist.log
-
-echo "release runs in $out, status $status"
-exit $status
+summarize
