@@ -81,7 +81,12 @@ seed_steps() {
   run_step bitstream bitstream.log ecppack --compress --bootaddr 0 "$out/top_$seed.config" "$out/shelter_rim.bit"
   run_step flash-image flash.log scripts/multiboot.sh "${GOLDEN_CONFIG:-$out/top_$seed.config}" \
     "$out/top_$seed.config" "$out/flash.bin"
-  run_step io-timing io_timing.log python3 scripts/io_timing.py "$out" "$seed"
+  if [ -f scripts/io_timing.py ]; then
+    run_step io-timing io_timing.log python3 scripts/io_timing.py "$out" "$seed"
+  else
+    echo "scripts/io_timing.py absent" > "$out/io_timing.log"
+    echo "127 0" > "$out/status/io-timing"
+  fi
 }
 run_step pnr-netlist pnr_netlist.log make PNR_OUT="$out" "$out/design.json"
 read -r code _ < "$out/status/pnr-netlist"

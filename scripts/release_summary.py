@@ -90,6 +90,8 @@ def counted_step(out, name, log, **figures):
     except Missing as error:
         counts = []
         problems.append(str(error))
+        last = (out / log).read_text(errors="replace").strip().splitlines()[-1:] if (out / log).is_file() else []
+        problems += [f"its last line: {line.strip()[:160]}" for line in last]
     if not problems:
         counts[0] += f" in {figures['seconds']} s"
     return step(name, not problems, "; ".join(counts + problems), **figures)
@@ -307,11 +309,11 @@ def routed_checks_step(out, records):
         for name, log in (("crossings", f"crossings_{seed}.log"), ("reset-release", f"reset_release_{seed}.log")):
             checked = counted_step(out, f"{name}-{seed}", log)
             figures = checked["figures"]
-            if "checks_passed" in figures:
-                total = figures["checks_passed"] + figures["checks_failed"]
-                results.append(f"{name} seed {seed} {figures['checks_passed']} of {total}")
             if not checked["passed"]:
                 problems.append(f"{name} seed {seed}: {checked['detail']}")
+                continue
+            total = figures["checks_passed"] + figures["checks_failed"]
+            results.append(f"{name} seed {seed} {figures['checks_passed']} of {total}")
     return step("routed checks", not problems, "; ".join(results + problems), seeds=routed, results=results)
 
 

@@ -98,8 +98,9 @@ def test_committed_seed_hold_violation_fails(release):
 
     Seen failing with hold violations counted only before routing finished."""
     log = release / "nextpnr_2.log"
-    text = log.read_text().replace("Info: Routing 283451 arcs.", "Info: 5 Hold/min time violations (showing 10 worst paths):\nInfo: Routing 283451 arcs.")
-    log.write_text(text.replace("Info: Program finished normally.", "Info: 3 Hold/min time violations (showing 10 worst paths):\n"))
+    violations = "Info: {} Hold/min time violations (showing 10 worst paths):\n"
+    text = log.read_text().replace("Info: Routing 283451 arcs.", violations.format(5) + "Info: Routing 283451 arcs.")
+    log.write_text(text.replace("Info: Program finished normally.", violations.format(3)))
     (release / "result_2.txt").write_text("seed 2: FAILED, nextpnr exit 1 after 3317 s\n")
     code, summary = summarize(release)
     assert code != 0 and not summary["bar_met"]
@@ -141,7 +142,8 @@ def test_missing_step_log_fails(release):
 def test_sim_count_line_not_a_pass_fails(release, text):
     """Only a last count line of N passed, 0 failed with N > 0 and no failing count before it passes.
 
-    Seen failing with the first count line taken and N = 0 accepted."""
+    Each case seen failing, in turn with N = 0 accepted, a failed count ignored, a log without a count
+    line accepted, and a failing earlier count line ignored."""
     (release / "netlist.log").write_text(text)
     code, summary = summarize(release)
     assert code != 0 and failed(summary) == ["netlist"]
@@ -210,7 +212,7 @@ def test_allow_fail_option_fails(release):
 def test_io_timing_absent_fails(release):
     """The I/O timing step of a release whose script is absent fails.
 
-    Seen failing with the step judged on its report file only."""
+    Seen failing with a summary that passed the step when the script had left no report."""
     (release / "io_timing.log").write_text("python3: can't open file 'scripts/io_timing.py': [Errno 2]\n")
     (release / "io_timing_2.txt").unlink()
     write_status(release, "io-timing", 2)
