@@ -332,3 +332,16 @@ failing case, its severity, the fix and the test or run that covers it.
        the first or within two tiles, before routing.
      - Routed crossing check, 153 of 153 on the committed seed of run g; a pair with no free site nearby
        stays as placed (known issue 2 of the README).
+   * - R35
+     - The release script failed as soon as any seed failed and judged nothing until the last seed
+       ended. In run g seed 1 had not routed when the run was stopped, so the release's own timing
+       summary, routed checks and bitstream were never produced, although the committed seed and two
+       others had met every clock.
+     - moderate
+     - Each seed is recorded as met, missed (failing clocks with slack, hold violations), not routed within
+       its limit or failed in nextpnr. Routed checks run on every routed seed, and the committed seed is
+       packed as soon as it routes. ``scripts/release_summary.py`` judges the bar and every step from the
+       files and always writes ``summary.md`` and ``summary.json``. A non-committed seed that does not
+       route no longer fails the release by itself.
+     - ``tests/test_release_summary.py`` in CI (19 cases): fails on a doctored release where the
+       committed seed has proc at 88.50 MHz, and on a missing step log; passes with seed 1 past its limit.

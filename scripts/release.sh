@@ -7,7 +7,8 @@ cd "$root"
 
 commit=$(git rev-parse --short HEAD)
 out=build/release/$commit
-rm -rf "$out/status"
+# outputs of an earlier release of the same commit are removed, so that none of them is judged again
+rm -rf "$out"
 mkdir -p "$out/status"
 date=$(date -u +"%Y-%m-%d %H:%M UTC")
 limit=${PNR_LIMIT:-120}
@@ -44,9 +45,9 @@ fi
 
 # synthesis
 run_step synthesis synthesis.log make synth
-cp build/synth/stat.txt "$out/stat.txt"
 read -r code _ < "$out/status/synthesis"
 [ "$code" -eq 0 ] || summarize
+cp build/synth/stat.txt "$out/stat.txt"
 
 # simulation at full size, side by side with place and route
 jobs=()

@@ -44,7 +44,14 @@ device. The planted-fault check runs last. It ends with a line `N passed, N fail
 | `make pins` | pin probe: a small design on the real pins, placed, routed and packed |
 | `make mutants` | planted faults of `tests/mutants.csv`, each must be caught by its check |
 | `make model` | Murphi model check of the frame-buffer protocol (needs rumur, outside CI) |
-| `make release` | full-size runs from a clean checkout: four seeds, routed checks, bitstream and flash image, full-frame Verilator run, coverage, netlist smoke test, four-state run |
+| `make release` | full-size runs from a clean checkout: four seeds, routed checks on every routed seed, picture, bitstream, flash image and I/O timing of the committed seed, and beside them the full-frame Verilator run, coverage, four-state run, netlist smoke test and field-rate run; judged in `build/release/COMMIT/summary.md` and `summary.json` |
+
+`make release` records each seed as met, missed (with its failing clocks, slack and hold violations),
+not routed within `PNR_LIMIT` or failed in nextpnr, and every step's exit status. `scripts/release_summary.py`
+then writes the summary, which holds the commit, the tool versions, every figure and every step's result.
+The release passes only when the committed seed (2) and at least one of the three others meet every clock,
+setup and hold, and every step passes. A seed other than the committed one that does not route is recorded
+but does not fail the release by itself.
 
 `build/` holds every output and is never committed.
 
