@@ -136,7 +136,9 @@ RGMII clocks
 The transmit data and TX_CTL leave through ODDRX1F on ``clk_tx``, and TXC through an ODDRX1F with
 D0 = 1 and D1 = 0 on ``clk_tx90``. All six outputs share one output path, so TXC edges trail data
 edges by 2.0 ns at the balls and the PHY transmit delay stays off. The PHY receive delay is on,
-and RXC enters on PCLKT6_0 and a global buffer to clock the IDDRX1F of RX_CTL and RXD.
+and RXC enters on PCLKT6_0 and a global buffer to clock the IDDRX1F of RX_CTL and RXD. Both
+directions, the ADC lanes with their delay trimming, SPI, MDIO and the configuration flash are budgeted
+in the external interface timing document (``io_timing.rst``).
 
 SDRAM clock phase
 -----------------
@@ -181,8 +183,12 @@ phase  command setup and hold  accepted u, fifth edge
 270°   7.0, 2.0 ns             1.0 to 6.1 ns
 =====  ======================  ======================
 
-The release run replaces the assumed figures by the data-sheet values of the PIO registers and
-the board trace lengths. If the window must move, CLKOS3_FPHASE shifts it in steps of 0.25 ns.
+The phase was chosen with the assumed figures above. ``scripts/io_timing.py`` checks it on each
+routed seed with the speed-grade figures of the I/O registers and buffers from the Trellis timing
+database and the routed delays from nextpnr (IDDRX1F setup and hold 0.305 and 0.197 ns, u of 3.9 to
+5.4 ns on seed 2 of run g). The SDRAM, board and clock tree figures stay assumed, and the budgets are
+given in the external interface timing document (``io_timing.rst``). If the window must move,
+CLKOS3_FPHASE shifts it in steps of 0.25 ns.
 
 Resets
 ------

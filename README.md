@@ -7,7 +7,8 @@ a packed 512-point range FFT and notches the lowest bins. Two frames are buffere
 streamed as UDP over RGMII at 25 frames a second. An MCU configures the image over SPI.
 
 The reference manual is in `doc/`: `specification.rst` (with the unit sections in `doc/spec/`),
-`interface.rst`, `clocks_resets.rst`, `pins.rst`, `floorplan.rst` and `design_review.rst`.
+`interface.rst`, `clocks_resets.rst`, `io_timing.rst`, `pins.rst`, `floorplan.rst` and
+`design_review.rst`.
 
 ## Layout
 
