@@ -7,7 +7,8 @@ show. A second reading of the plan and the requirements added R15 to R18, and th
 added R19 and R20. Known issues of the register map added R21 and R22, and directed tests of the RTL
 added R23 to R26. The full-frame worst-case run and the specification tests added R27 and R28, the
 preparation of the release flow R29 and R30, a later full-frame run R31, and the synthesized
-netlist and routed runs of the full image R32 to R34. The table keeps each
+netlist and routed runs of the full image R32 to R34, the release flow R35 and the hand-off documents R36 and R37. The table
+keeps each
 failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -345,3 +346,26 @@ failing case, its severity, the fix and the test or run that covers it.
        route no longer fails the release by itself.
      - ``tests/test_release_summary.py`` in CI (19 cases): fails on a doctored release where the
        committed seed has proc at 88.50 MHz, and on a missing step log; passes with seed 1 past its limit.
+   * - R36
+     - The ADC lanes at 320 Mb/s had no timing budget at the balls, and the SDRAM, RGMII, SPI and flash
+       budgets were written with assumed figures only, which the clock and reset document said a release
+       run would replace, though no run did. nextpnr gives 0.0 ns for every global and edge clock tree,
+       so with an edge clock insertion of 0.8 ns (assumed) the lanes miss hold by 0.086 ns at the reset
+       value of 0 DELAYF taps.
+     - serious
+     - ``scripts/io_timing.py`` fills one budget per interface from nextpnr's routed delays of the seed,
+       the speed grade 8 figures of the Trellis timing database and marked assumed figures, and fails on
+       a negative margin or a port without pad, delay or budget. The lanes need 4 to 57 taps, which the
+       MCU loads. The clock tree insertions stay assumed.
+     - ``tests/test_io_timing.py`` (typed-in pads and 12 doctored cases that must fail); run g, seed 2:
+       128 passed, 0 failed (``runs/io-timing.md``).
+   * - R37
+     - The interface document gave outcomes only where SPI requests meet. Where the frame buffer's writer
+       and reader, a refresh and a burst, an ARP reply and a data packet, or MDIO and flash requests meet,
+       the outcome seen at the ports and registers was not stated, so it could not be verified from.
+     - moderate
+     - "Where requests meet" in the interface document states each outcome, read from the RTL of the
+       frame buffer, the transmit path, the MDIO master and the flash access.
+     - No new test. ``make -C tb/streamer`` checks that replies alternate with waiting data packets, the
+       SDRAM model of ``make -C tb/frame_buffer`` checks the refresh interval, and the Murphi model checks
+       buffer ownership. The other outcomes were read from the RTL only.

@@ -623,6 +623,119 @@ update or a reset on one register, the outcome is the following.
      - the registers return to their reset values, the copies keep their old values until proc sends the reset
        values after leaving reset, and the settings set of every stage returns to its reset value at once
 
+Where requests meet
+-------------------
+
+Beside the SPI cases above, requests meet in the frame buffer, on the transmit path, in the MDIO master
+and at the configuration flash. The outcomes below were read from ``frame_buffer``, ``fb_writer``,
+``fb_reader``, ``sdram_controller``, ``eth_tx_frame``, ``eth_streamer_core``, ``mdio_master`` and
+``flash_access``. Resets are covered in the clock and reset document and are not repeated here.
+
+Frame buffer
+~~~~~~~~~~~~
+
+The writer and the reader never work on one buffer. Each buffer has one owner at a time (free, writing,
+full, reading), and the two hand the buffers on in the same fixed alternation, so the writer's rows and
+the reader's packets always lie in different SDRAM rows and no read can see a row that is still being
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The first row of a frame arrives while the writer's next buffer is full or being read
+     - the frame is dropped whole, ``FRAMES_DROPPED`` counts it and the next stored frame carries flag 8.
+       A buffer that the reader frees in the same mem cycle in which the writer decides still counts as
+       taken, so that frame is dropped too
+   * - The writer closes a frame while the reader waits
+     - the reader takes the buffer at the earliest in the next mem cycle, and reads its chirps from the
+       first
+   * - ``CONTROL.stream`` is low when a frame's first row arrives, or when a full buffer is next to read
+     - the frame is not stored and not counted, and a full buffer is freed unread. A readout in progress
+       stops after the SDRAM transfer it is running and frees its buffer
+   * - The metadata clear, a row write and a packet read are all waiting
+     - the controller takes the clear first, then the write, then the read. It takes a new transfer only
+       when none is waiting, so a write waits for at most one read transfer of one SDRAM row
+   * - A refresh falls due during a transfer
+     - the running transfer and a waiting one whose bank is open finish, no other transfer is accepted, and
+       the refresh is issued once every bank is precharged. A transfer is never split, the packet port only
+       pauses, and refreshes stay at most 1,494 mem cycles apart
+   * - Two units offer complete rows in the same cycle
+     - the writer takes them in turn, one unit after the other, and their order in the SDRAM does not
+       depend on which came first
+
+Transmit path
+~~~~~~~~~~~~~
+
+ARP replies and data packets share the transmitter, and a frame is chosen only when the transmitter is
+idle and the gap after the previous frame is over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - An ARP reply and a data packet can both start
+     - the reply goes first, unless the previous frame was also a reply, in which case the packet goes
+       first. Replies and packets alternate while both wait
+   * - A request arrives while a data packet is on the wire
+     - the reply waits for the end of the packet and its gap, and is never sent inside a packet
+   * - A data packet falls due while a reply is on the wire
+     - it starts after the reply and its gap, at most 84 tx cycles late, and ``PACKET_INTERVAL`` counts
+       from that later start
+   * - Several requests wait
+     - they are answered in the order of their arrival. The crossing holds four, and a request that finds it
+       full is not answered and counts in ``RX_DROPPED``
+   * - Two requests from one requester
+     - each is answered, two replies are sent
+   * - A request while ``CONTROL.stream`` is low
+     - it is answered. Neither replies nor packets are sent while the tx register copy is not valid
+
+MDIO
+~~~~
+
+The MDIO master runs one transaction at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``MDIO_STATUS`` is read while a read transaction runs
+     - bit 31 is set and bits 15:0 hold a mix of the previous result and the bits shifted in so far, so the
+       result is valid only once busy has cleared
+   * - A write transaction follows a read
+     - bits 15:0 keep the result of the read
+   * - A transaction while ``PHY_CONTROL`` holds the PHY in reset
+     - it runs on MDC and MDIO as usual. The PHY does not answer, and a read returns the idle line, all
+       ones with the board pull-up
+   * - ``PHY_CONTROL`` is written during a transaction
+     - ``phy_reset_n`` follows at once and the transaction runs to its end. Which bits the PHY took is not
+       defined, so the MCU waits for busy to clear before it resets the PHY
+
+Configuration flash
+~~~~~~~~~~~~~~~~~~~
+
+``FLASH_CONTROL`` and ``FLASH_DATA`` are written by separate SPI frames, so the two writes never meet in
+one proc cycle. The flash has no other user once the FPGA is configured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``REBOOT`` is written during a transfer
+     - the transfer runs on, because the reboot pulse does not stop it. The configuration restart that the
+       pulse causes on the board then takes the flash pins, which ends the selection in the same way as a
+       proc reset
+   * - ``FLASH_CONTROL`` clears the select bit between transfers
+     - ``flash_cs_n`` rises one proc cycle after the register changes, and a program or erase starts in the
+       flash
+   * - A transfer ends while the MCU reads ``FLASH_DATA``
+     - the read returns the value at the eighth SCK edge of the frame, so either the previous bytes or the
+       new ones, never a mix
+
 UDP packet
 ----------
 
