@@ -9,14 +9,47 @@ python3 -m pytest -q tests/model/test_quality.py tests/model/test_reference.py t
 
 on the main case (seed 2026, 1,024 chirps, 1,472 bursts of which 1,245 are of 10 dB INR or more, so
 9,960 burst-channel instances). One run takes 30 s on 15 otherwise idle cores and 60 to 90 s when the
-machine is shared. All figures below were taken after the last change of the repair cost constants
-(`COST_CHIRP` 38, `COST_SPAN` 52, `COST_ORDER` 22), and `model/burg.py`, `model/detector.py` and
-`model/fft.py` were unchanged over the batch of runs in the tables (checked by md5).
+machine is shared.
 
 ## Result
 
-The floor bar is met and the detection bar is missed with the edge replacement rule of the detector.
-The figures of the detector now in the model follow in "Edge clamp and edge extension in the model".
+Both bars are met with the defaults now in the model: SO, guard 100, training 32, scale 0x0440, margin
+20, gap 63, order 16, context 20, minimum context 16, budget 4,300 and notch 5. They were not changed by
+the unbiased FFT rounding (b7def67) or the faster repair engine (c609942).
+`python3 -m pytest -q -s tests/model/test_quality.py tests/model/test_reference.py` on commit 1bcf926
+printed the main case:
+
+```
+"detected_instances": 9861, "detection_rate": 0.9900602409638555,
+"floor_clean": 2.5252081360479797, "floor_repaired": 3.2566109088936237, "floor_excess_db": 1.1046869340385066,
+"unrepaired_excess_db": 21.712259742401336,
+"span_decisions": {"repair": 13235, "zero_context": 1, "zero_budget": 0}
+clean path: fixed floor +0.86 dB over float (derived +0.83 dB), error -6.76 dB re floor (derived -6.78 dB)
+float reference: repaired floor +1.94 dB over clean
+12 passed in 78.83s
+```
+
+| case | detection (bar 98%) | repaired floor over clean (bar 3 dB) | spans tapered for the budget |
+|---|---|---|---|
+| main, seed 2026 | 99.01% (9,861 of 9,960) | +1.10 dB (3.257 against 2.525 LSB²) | 0 |
+| seed 1 | 99.01% | +0.60 dB | 0 |
+| seed 7 | 99.06% | +0.61 dB | 0 |
+| worst case, seed 2027 | 98.54% | -1.03 dB | 0 |
+
+The main-case row comes from the run above; the other three rows are from `runs/burg-worst-case-load.md`
+on c609942, whose model is the same. The floating-point chain with the same spans now meets the floor
+bar too (+1.94 dB), so the reference check that was an expected failure is a plain test. The clean
+floor of the bit-exact chain is 0.86 dB above the floating-point chain, against 0.83 dB derived in the
+FFT section of the specification.
+
+## First measurement, before the detector change
+
+With the first detector, which replaced a window outside the chirp by the other window, the floor bar
+was met and the detection bar was missed. The detector was then changed as described in "Edge clamp and
+edge extension in the model". The figures of this section and of the tuning below were taken after the
+last change of the repair cost constants (`COST_CHIRP` 38, `COST_SPAN` 52, `COST_ORDER` 22), and
+`model/burg.py`, `model/detector.py` and `model/fft.py` were unchanged over the batch of runs in their
+tables (checked by md5).
 
 | figure | bar | measured |
 |---|---|---|
@@ -203,8 +236,8 @@ cross-fade with its weights swapped fails the repaired-path test (+14.9 dB again
 
 ## Open and unchecked
 
-- `test_repaired_path_floor` and `test_float_reference_meets_floor_bar` of `test_reference.py` fail
-  with the edge clamp and extension (above). The detection and floor bars of `test_quality.py` pass.
+- `test_repaired_path_floor` and `test_float_reference_meets_floor_bar` of `test_reference.py` failed
+  with the edge clamp and extension on d6e34f3. Both pass with the final defaults (see "Result").
 - Zero fills for the budget carry most of the floor excess. They come from false-alarm spans and from
   spans lengthened to the edge, and each costs 20 to 30 dB on its chirp, because the tapered zero cuts a
   hole into the leakage.
@@ -212,37 +245,8 @@ cross-fade with its weights swapped fails the repaired-path test (+14.9 dB again
   which was not measured against a bar.
 - The guard, training, margin and merge gap were tuned with the replacement rule and not tuned again
   after the clamp. Only the scale was varied (0x0400, 0x0440, 0x0480).
-- The fixed FFT raises the floor by 1.5 dB over float, mostly by rounding bias. This cancels in the floor
-  bar, which compares two outputs of the same chain, but not in absolute sensitivity.
+- With its first, biased rounding the fixed FFT raised the floor by 1.5 dB over float. This cancels in the
+  floor bar, which compares two outputs of the same chain, but not in absolute sensitivity. The unbiased
+  rounding brought it to 0.86 dB (see "Result").
 - Overlapping bursts, interferer chirps that start inside our band and channel-to-channel amplitude
   differences are not in the scene.
-
-## Both bars with the final defaults
-
-After the unbiased FFT rounding (b7def67) and the faster repair engine (c609942) the defaults are
-unchanged (SO, guard 100, training 32, scale 0x0440, margin 20, gap 63, order 16, context 20, minimum
-context 16, budget 4,300, notch 5). `python3 -m pytest -q -s tests/model/test_quality.py
-tests/model/test_reference.py` on commit 1bcf926 printed the main case:
-
-```
-"detected_instances": 9861, "detection_rate": 0.9900602409638555,
-"floor_clean": 2.5252081360479797, "floor_repaired": 3.2566109088936237, "floor_excess_db": 1.1046869340385066,
-"unrepaired_excess_db": 21.712259742401336,
-"span_decisions": {"repair": 13235, "zero_context": 1, "zero_budget": 0}
-clean path: fixed floor +0.86 dB over float (derived +0.83 dB), error -6.76 dB re floor (derived -6.78 dB)
-float reference: repaired floor +1.94 dB over clean
-12 passed in 78.83s
-```
-
-| case | detection (bar 98%) | repaired floor over clean (bar 3 dB) | spans tapered for the budget |
-|---|---|---|---|
-| main, seed 2026 | 99.01% (9,861 of 9,960) | +1.10 dB (3.257 against 2.525 LSB²) | 0 |
-| seed 1 | 99.01% | +0.60 dB | 0 |
-| seed 7 | 99.06% | +0.61 dB | 0 |
-| worst case, seed 2027 | 98.54% | -1.03 dB | 0 |
-
-The main-case row comes from the run above; the other three rows are from `runs/burg-worst-case-load.md`
-on c609942, whose model is the same. The floating-point chain with the same spans now meets the floor
-bar too (+1.94 dB), so the reference check that was an expected failure is a plain test. The clean
-floor of the bit-exact chain is 0.86 dB above the floating-point chain, against 0.83 dB derived in the
-FFT section of the specification.
