@@ -15,8 +15,8 @@ speed-grade figures from ``ECP5/timing/speed_8/cells.json`` of the installed Tre
 budgets below and writes ``OUT/io_timing_SEED.txt``, one line per port and per budget column and a final
 ``N passed, N failed``. It exits non-zero when a margin is negative, when a top-level port has no routed
 pad, no routed delay or no interface, when an I/O register is not in the mode or on the clock that the
-clock plan gives it, and when an input or a speed-grade entry is missing. A load of a full routed
-design takes about two minutes. ``tests/test_io_timing.py`` runs the script on the typed-in pads of
+clock plan gives it, and when an input or a speed-grade entry is missing. ``scripts/release.sh`` runs
+it on the committed seed, and a load of a full routed design takes about two minutes. ``tests/test_io_timing.py`` runs the script on the typed-in pads of
 ``tests/cases/io_timing/`` and on doctored copies, each of which must fail.
 
 Figures of the tools

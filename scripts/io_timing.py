@@ -106,7 +106,6 @@ def extract(context, path):
     Path(path).write_text(json.dumps({"pads": pads}, indent=1) + "\n")
 
 
-
 # interfaces and their ports
 
 ADC_LANES = ["fco_p", "data_p[0]", "data_p[1]", "data_p[2]", "data_p[3]"]

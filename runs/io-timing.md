@@ -53,6 +53,7 @@ The script was then run on the same seed with the pad of `sdram_dq[7]` removed f
 `123 passed, 2 failed`. A missing `routed_2.json` gave `0 passed, 1 failed`. `tests/test_io_timing.py`
 passed 14 of 14, and with the margin test of the script loosened to -100 ns two of its tests failed.
 
-Not run: the script on seeds 3 and 4 of run g, and from `scripts/release.sh`, which does not call it yet.
+Not run: the script on seeds 3 and 4 of run g, and a release run, in which `scripts/release.sh` calls it
+on the committed seed.
 Not checked: the clock tree insertions, the DELAYF tap count that the MCU loads, the skew between two pins
 of one cell type, simultaneous switching and the board.
