@@ -7,9 +7,8 @@ show. A second reading of the plan and the requirements added R15 to R18, and th
 added R19 and R20. Known issues of the register map added R21 and R22, and directed tests of the RTL
 added R23 to R26. The full-frame worst-case run and the specification tests added R27 and R28, the
 preparation of the release flow R29 and R30, a later full-frame run R31, and the synthesized
-netlist and routed runs of the full image R32 to R34, the release flow R35 and the hand-off documents R36 and R37. The table
-keeps each
-failing case, its severity, the fix and the test or run that covers it.
+netlist and routed runs of the full image R32 to R34, the release flow R35 and the hand-off
+documents R36 and R37. The table keeps each failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1

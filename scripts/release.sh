@@ -51,13 +51,16 @@ cp build/synth/stat.txt "$out/stat.txt"
 
 # simulation at full size, side by side with place and route
 jobs=()
-for target in worstcase-full coverage fourstate; do
+for target in coverage fourstate; do
   run_step "$target" "$target.log" make -C tb/top "$target" &
   jobs+=($!)
 done
 run_step netlist netlist.log make -C tb/netlist &
 jobs+=($!)
+
+# the full-frame and field-rate runs share one simulator build, so they go one after the other
 (
+  run_step worstcase-full worstcase-full.log make -C tb/top worstcase-full
   run_step fieldrate fieldrate.log make -C tb/top fieldrate
   cp build/top/fieldrate/fieldrate.json "$out/fieldrate.json"
 ) &
