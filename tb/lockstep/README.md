@@ -11,9 +11,19 @@ model comparison of the unit testbench alone does not show.
 ```
 python3 tb/lockstep/run.py --unit engine --candidate /path/to/tree
 python3 tb/lockstep/run.py --unit detector --reference HEAD~3 --candidate /path/to/tree
-make -C tb/burg lockstep REFERENCE=HEAD
+make -C tb/burg lockstep
 make -C tb/detector lockstep REFERENCE=HEAD
 ```
+
+The make targets, which CI runs, compare the tree with a fixed revision, `REFERENCE` in
+`tb/burg/Makefile` and `tb/detector/Makefile`. Both default to cb8c909, the last revision before the
+area rewrites of the engine and the detector. The model testbenches, the top-level scenarios and the
+netlist smoke test were run on that RTL, and the rewrites were written apart from it, so the comparison
+is between two designs. Against `HEAD` a clean checkout compares the tree with itself, which exercises
+only the harness. A change that alters an output on purpose fails the comparison and must move the
+reference to a revision that holds the change and has passed the model and top-level checks.
+The reference is read with `git show`, so the targets need a clone that holds that revision. In a
+shallow clone or a copy without `.git` they fail at setup.
 
 | Option | Default | Meaning |
 | --- | --- | --- |
