@@ -63,3 +63,36 @@ that drops a reset from a register visible at an output is only caught where zer
 value. The engine and detector lockstep targets were added to `.ci/run`, but the full CI script was
 not run. `scripts/mutants.py` runs checks in a copy without `.git`, so the lockstep targets were
 deliberately left out of the default targets of both Makefiles.
+
+## Fixed reference
+
+The make targets compared the tree with `HEAD`, which in a clean checkout is the tree itself, so the
+two lockstep steps of CI could not fail. `REFERENCE` in `tb/burg/Makefile` and `tb/detector/Makefile`
+now defaults to cb8c909 (2864c23). That revision holds the engine and the detector before their area
+rewrites. The engine model testbench, the detector cases, the top-level scenarios and the netlist smoke
+test were run on its RTL, and the present engine and detector were written apart from it and compared
+with it in lockstep (`runs/engine-area.md`, `runs/detector-area.md`). A change that alters an output on
+purpose has to move `REFERENCE` in the same commit, to a revision that holds the change and has passed
+the model and top-level checks.
+
+| Command, on 2864c23 | Result |
+| --- | --- |
+| `make -C tb/burg lockstep` (against cb8c909) | 1 passed, 0 failed, 1,470,529 cycles of 2 outputs equal, model check 338 chirps |
+| `make -C tb/detector lockstep` (against cb8c909) | 16 passed, 0 failed |
+| both, in a fresh `git clone` of the worktree checked out at 2864c23, with `HOME` set to an empty folder | the same counts, exit status 0 |
+| `run.py --unit engine --reference cb8c909 --candidate build/lockstep/bad`, `read_data` bit 0 inverted while `read_address` is 300 | FAIL, 0 passed, 1 failed, exit status 1 |
+
+```
+lockstep difference in cycle 9409 (testbench cycle 9409): port read_data, candidate e9a1, reference e9a0, bits 0001 differ
+chirp 0 sample 299: read -5727, expected -5728
+FAIL engine 300 random chirps, seed 1: outputs differ (1 ports in the first differing cycle), no model result
+0 passed, 1 failed
+```
+
+The clone was not shallow. A shallow clone without cb8c909 fails both steps at setup.
+
+Known consequence: the detector's DC offset seed after an early tick (README known issue 21) is being
+changed on its own. Once that change is merged, a detector case that reaches the corner differs from
+cb8c909 and `make -C tb/detector lockstep` fails until `REFERENCE` is moved to the merged revision,
+after its own lockstep comparison with cb8c909 has shown that only that corner differs. Which of the
+16 cases reach the corner was not checked here.
