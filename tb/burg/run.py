@@ -23,6 +23,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit to see the check fail")
     parser.add_argument("--build", default=str(BUILD), help="build folder")
+    parser.add_argument("--release-offset", type=int, default=None,
+                        help="cycles from the tick to the first read, RELEASE_OFFSET unless given")
+    parser.add_argument("--jobs", type=int, default=8, help="Verilator build jobs")
     args = parser.parse_args()
     build = Path(args.build)
 
@@ -42,7 +45,7 @@ def main():
         return 1 if result.returncode == 1 else 2
 
     sources = [ROOT / line for line in (HERE / "files.f").read_text().split()]
-    result = run(["verilator", "--binary", "--timing", "--assert", "-Wall", "-Wno-fatal", "-O2", "-j", "8",
+    result = run(["verilator", "--binary", "--timing", "--assert", "-Wall", "-Wno-fatal", "-O2", "-j", str(args.jobs),
                   "-Mdir", str(build / "obj"), str(HERE / "lint.vlt"), *sources, str(HERE / "tb_burg.sv"),
                   "--top-module", "tb_burg", "-o", "tb_burg"], 1200)
     (build / "verilator.log").write_text(result.stdout + result.stderr)
@@ -50,7 +53,10 @@ def main():
         print(result.stderr[-3000:])
         return 2
 
-    result = run([str(build / "obj/tb_burg"), f"+vectors={vectors}"], 1800)
+    plusargs = [f"+vectors={vectors}"]
+    if args.release_offset is not None:
+        plusargs.append(f"+release_offset={args.release_offset}")
+    result = run([str(build / "obj/tb_burg"), *plusargs], 1800)
     log = result.stdout + result.stderr
     (build / "sim.log").write_text(log)
     for line in log.splitlines():

@@ -104,7 +104,9 @@ module tb_burg;
   int next_tick;
   int checked;
   int sample_errors;
+  int read_cycle_errors;
   int capture_index;
+  int release_offset;
 
   task automatic check_status(int k, string when);
     int bad;
@@ -138,10 +140,15 @@ module tb_burg;
     int read_index;
     int pipeline_address [3];
     int pipeline_chirp [3];
+    bit pipeline_tick [3];
 
     if (!$value$plusargs("vectors=%s", path))
       path = "build/burg/vectors.txt";
     load(path);
+
+    // a moved release offset shows that the read-cycle check below can fail
+    release_offset = RELEASE_OFFSET;
+    void'($value$plusargs("release_offset=%d", release_offset));
 
     tick_time[0] = 100;
     tick_time[1] = tick_time[0] + 4500;
@@ -162,6 +169,7 @@ module tb_burg;
     for (int i = 0; i < 3; i++) begin
       pipeline_chirp[i] = -1;
       pipeline_address[i] = 0;
+      pipeline_tick[i] = 1'b0;
     end
 
     repeat (4) @(negedge clk);
@@ -186,9 +194,18 @@ module tb_burg;
           sample_errors++;
           failures[k]++;
         end
+        // The buffers swap roles at the tick edge, after the block RAM took its address, so data
+        // two cycles after a tick is a sample at the repair side's address.
+        if (pipeline_tick[1]) begin
+          if (read_cycle_errors < 20)
+            $display("chirp %0d sample %0d: read_data used two cycles after a tick", k, n);
+          read_cycle_errors++;
+          failures[k]++;
+        end
       end
       pipeline_chirp[1] = pipeline_chirp[0];
       pipeline_address[1] = pipeline_address[0];
+      pipeline_tick[1] = pipeline_tick[0];
       pipeline_chirp[0] = -1;
 
       tick = 1'b0;
@@ -265,11 +282,12 @@ module tb_burg;
         end
         // chirp c-2 is read from the release cycle
         if (c >= 2 && c - 2 < chirps) begin
-          offset = cycle - tick_time[c] - RELEASE_OFFSET;
+          offset = cycle - tick_time[c] - release_offset;
           if (offset >= 0 && offset < 512) begin
             read_address = 9'(offset);
             pipeline_chirp[0] = c - 2;
             pipeline_address[0] = offset;
+            pipeline_tick[0] = tick;
           end
           if (offset == 0)
             check_status(c - 2, "after the tick");
@@ -286,6 +304,7 @@ module tb_burg;
       if (failures[k] == 0)
         checked++;
     end
+    $display("sample mismatches %0d, reads two cycles after a tick %0d", sample_errors, read_cycle_errors);
     $display("%0d passed, %0d failed", checked, chirps - checked);
     if (checked != chirps)
       $fatal(1, "mismatches");
