@@ -368,3 +368,34 @@ documents R36 and R37. The table keeps each failing case, its severity, the fix 
      - No new test. ``make -C tb/streamer`` checks that replies alternate with waiting data packets, the
        SDRAM model of ``make -C tb/frame_buffer`` checks the refresh interval, and the Murphi model checks
        buffer ownership. The other outcomes were read from the RTL only.
+   * - R38
+     - Two cycles after a tick the engine's ``read_data`` carries a sample read at the repair side's
+       address, because the chirp buffers change roles at the tick edge after the block RAM took its
+       address. Neither the model testbench nor any other check showed that the FFT unit never uses that
+       cycle. With the first read moved into the tick cycle, the model comparison saw 21 wrong samples in
+       338 chirps, since the repair side mostly rests at address 0.
+     - moderate
+     - The engine is unchanged. The engine testbench fails any read presented in a tick cycle, and the
+       top-level testbench fails any engine tick that falls in its FFT unit's read window (counts 0 to 511
+       for lanes 0 and 1, 512 to 1023 for lanes 2 and 3).
+     - ``make -C tb/burg`` and every top-level scenario. Both checks fail on a release offset moved onto
+       the tick cycle (``runs/engine-read-cycle.md``).
+   * - R39
+     - The lockstep targets in CI compared the engine and the detector with ``HEAD``, which in a clean
+       checkout is the tree itself, so they could not fail and were still counted as passed.
+     - moderate
+     - The make targets compare with cb8c909, the RTL before both area rewrites, on which the model
+       testbenches, the top-level scenarios and the netlist smoke test were run. A change of an output on
+       purpose must move ``REFERENCE``.
+     - ``make -C tb/burg lockstep`` and ``make -C tb/detector lockstep`` in CI. A one-bit change of
+       ``read_data`` fails at cycle 9,409 (``runs/lockstep.md``).
+   * - R40
+     - No top-level scenario reached ``FLASH_CONTROL`` or ``FLASH_DATA``, and the top-level testbench tied
+       ``flash_miso`` low with no flash on the board, so the flash path through the pins and USRMCLK and a
+       proc reset during a transfer were tested only in the flash unit testbench.
+     - moderate
+     - The top-level testbench places the flash model behind the board delays of the flash timing budget,
+       and the ``flash_access`` scenario reads the identification and one page, cuts a page program with
+       a proc reset inside a byte and accesses the registers at once after the release.
+     - ``flash_access`` in the CI set of ``tb/top``. It fails on a wrong expected byte
+       (``runs/flash-access.md``).

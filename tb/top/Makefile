@@ -9,12 +9,12 @@ PACKAGES := $(RTL_DIR)/rim_pkg.sv $(filter-out $(RTL_DIR)/rim_pkg.sv,$(sort $(wi
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 PRIMITIVES := $(sort $(wildcard $(ROOT)/tb/primitives/*.v))
 MODELS := $(ROOT)/tb/models/adc_model.sv $(ROOT)/tb/models/sdram_model.sv $(ROOT)/tb/models/rgmii_phy_model.sv \
-          $(ROOT)/tb/models/spi_master.sv
+          $(ROOT)/tb/models/spi_master.sv $(ROOT)/tb/models/spi_flash_model.sv
 BENCH := tb_top.sv
 INCLUDES := probes.svh
 
 CI_SCENARIOS := base resets_pll resets_ports sides_loss sides_dropout skew_low skew_high skew_beyond worstcase \
-                settings_change status_registers frame_end_reset frame_config_change
+                settings_change status_registers frame_end_reset frame_config_change flash_access
 RESET_SCENARIOS := resets_pll resets_ports frame_end_reset
 SIDE_SCENARIOS := sides_loss sides_dropout skew_low skew_high skew_beyond
 

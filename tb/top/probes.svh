@@ -19,3 +19,11 @@
 `define PROBE_PACKET_MOVE (dut.packet_write && dut.packet_ready)
 `define PROBE_FORCE_MEM_RESET force dut.u_mem_reset.async_reset = 1'b1
 `define PROBE_RELEASE_MEM_RESET release dut.u_mem_reset.async_reset
+`define PROBE_FLASH_CLOCK dut.u_registers.flash.clock_pin.MCLK
+`define PROBE_FLASH_RESET dut.u_registers.flash.reset
+`define PROBE_FLASH_BUSY dut.u_registers.flash.busy
+`define PROBE_FLASH_CONTROL dut.u_registers.flash_control
+`define PROBE_FLASH_DATA dut.u_registers.flash_data
+`define PROBE_ENGINE_TICK(channel) dut.g_channel[channel].local_tick
+`define PROBE_FFT_BUSY(unit) dut.g_unit[unit].u_fft.busy
+`define PROBE_FFT_COUNT(unit) dut.g_unit[unit].u_fft.count

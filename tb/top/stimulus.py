@@ -2,6 +2,7 @@
 """Writes the scene table, its burst layout and the command file of one top-level scenario."""
 import argparse
 import json
+import random
 import sys
 from dataclasses import fields
 from pathlib import Path
@@ -47,6 +48,14 @@ RESET_VALUES = [
 ]
 
 DOMAINS = ("proc", "mem", "tx", "rx", "adc_left", "adc_right")
+
+# the board's configuration flash as the testbench models it
+FLASH_ID = 0xEF_4018
+FLASH_PAGE = 256
+FLASH_BUSY = 1 << 31
+FLASH_SELECT = 1
+# a transfer of four bytes lasts 2.84 us
+FLASH_WAIT_US = 3
 SIDES = {"left": 0, "right": 1}
 PLLS = {"A": 0, "B": 1}
 
@@ -99,6 +108,64 @@ def write_table(chirps, directory):
     layout = [[[b.start, b.length] for b in chirp.bursts] for chirp in chirps]
     with open(directory / "scene.json", "w") as handle:
         json.dump({"chirps": len(chirps), "bursts": layout}, handle)
+
+
+def flash_page(scenario):
+    """Address and bytes of the flash page the scenario reads, or None."""
+    flash = scenario.get("flash")
+    if flash is None:
+        return None
+    address = value(flash["address"])
+    if address % FLASH_PAGE:
+        raise ValueError(f"flash page address {address:#x} is not page-aligned")
+    generator = random.Random(int(flash["seed"]))
+    return address, [generator.randrange(256) for _ in range(FLASH_PAGE)]
+
+
+def write_flash(scenario, directory):
+    page = flash_page(scenario)
+    if page is None:
+        return
+    address, data = page
+    with open(directory / "flash.hex", "w") as handle:
+        for offset, byte in enumerate(data):
+            handle.write(f"{address + offset:06x} {byte:02x}\n")
+
+
+def flash_select(length):
+    return ["write", "FLASH_CONTROL", (length - 1) << 8 | FLASH_SELECT]
+
+
+def flash_commands(scenario, command):
+    """Register accesses of one flash command, composed from its bytes as the interface describes."""
+    opcode, arguments = command[0], command[1:]
+    page = flash_page(scenario)
+    if page is None:
+        raise ValueError(f"{opcode} needs a flash page in the scenario")
+    address, data = page
+    deselect = ["write", "FLASH_CONTROL", 0]
+    if opcode == "flash_id":
+        return [flash_select(4), ["write", "FLASH_DATA", 0x9F00_0000],
+                ["read", "FLASH_CONTROL", FLASH_BUSY | 0x301, 0xFFFF_FFFF],
+                ["poll", "FLASH_CONTROL", FLASH_BUSY, 0, 100],
+                ["read", "FLASH_DATA", 0xFF00_0000 | FLASH_ID, 0xFFFF_FFFF], deselect]
+    if opcode == "flash_read":
+        words = int(arguments[0])
+        commands = [flash_select(4), ["write", "FLASH_DATA", 0x0300_0000 | address], ["wait_us", FLASH_WAIT_US]]
+        for word in range(words):
+            expected = int.from_bytes(bytes(data[4 * word:4 * word + 4]), "big")
+            commands += [["write", "FLASH_DATA", 0], ["wait_us", FLASH_WAIT_US],
+                         ["read", "FLASH_DATA", expected, 0xFFFF_FFFF]]
+        return commands + [deselect]
+    if opcode == "flash_status":
+        return [flash_select(2), ["write", "FLASH_DATA", 0x0500], ["wait_us", FLASH_WAIT_US],
+                ["read", "FLASH_DATA", 0xFF00 | value(arguments[0]), 0xFF00 | value(arguments[1])], deselect]
+    if opcode == "flash_write_enable":
+        return [flash_select(1), ["write", "FLASH_DATA", 0x06], deselect]
+    if opcode == "flash_program_cut":
+        return [flash_select(4), ["write", "FLASH_DATA", 0x0200_0000 | address], ["wait_us", FLASH_WAIT_US],
+                ["flash_cut", 0, arguments[0], arguments[1]]]
+    raise ValueError(f"unknown flash command {opcode}")
 
 
 def value(item):
@@ -155,6 +222,8 @@ def command_lines(scenario):
             script += program(scenario)
         elif command[0] == "reprogram":
             script += reprogram(scenario)
+        elif command[0] in ("flash_id", "flash_read", "flash_status", "flash_write_enable", "flash_program_cut"):
+            script += flash_commands(scenario, command)
         else:
             script.append(command)
     lines = []
@@ -181,6 +250,7 @@ def main():
 
     chirps = scene_table(scenario)
     write_table(chirps, directory)
+    write_flash(scenario, directory)
     with open(directory / "commands.txt", "w") as handle:
         handle.write("\n".join(command_lines(scenario)) + "\n")
     with open(directory / "scenario.json", "w") as handle:

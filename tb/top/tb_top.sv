@@ -231,6 +231,7 @@ module tb_top;
   wire reboot_n;
   wire flash_cs_n;
   wire flash_mosi;
+  logic flash_miso = 1'b1;
   wire [3:0] led;
 
   shelter_rim_top dut (
@@ -272,11 +273,75 @@ module tb_top;
     .reboot_n        (reboot_n),
     .flash_cs_n      (flash_cs_n),
     .flash_mosi      (flash_mosi),
-    .flash_miso      (1'b0),
+    .flash_miso      (flash_miso),
     .led             (led)
   );
 
   `include "probes.svh"
+
+  // configuration flash
+  // The clock leaves through USRMCLK 3 to 10 ns after its register, MOSI and CS_N 5 to 9 ns, and MISO
+  // reaches the input register 2 to 4 ns after the flash drives it. The released clock pin is taken
+  // as low at the flash.
+  localparam logic [23:0] FLASH_ID = 24'hEF_4018;
+
+  wire flash_clock_pin;
+  logic flash_clock;
+  logic board_flash_clock = 1'b0;
+  logic board_flash_mosi = 1'b0;
+  logic board_flash_cs_n = 1'b1;
+  logic model_flash_miso;
+
+  assign flash_clock_pin = `PROBE_FLASH_CLOCK;
+  assign flash_clock = flash_clock_pin === 1'b1;
+
+  always @(flash_clock) board_flash_clock <= #(3000 + $urandom_range(7000)) flash_clock;
+  always @(flash_mosi) board_flash_mosi <= #(5000 + $urandom_range(4000)) flash_mosi;
+  always @(flash_cs_n) board_flash_cs_n <= #(5000 + $urandom_range(4000)) flash_cs_n;
+  always @(model_flash_miso) flash_miso <= #(2000 + $urandom_range(2000)) model_flash_miso;
+
+  spi_flash_model #(.JEDEC_ID(FLASH_ID)) config_flash (
+    .spi_sck (board_flash_clock),
+    .spi_cs_n(board_flash_cs_n),
+    .spi_mosi(board_flash_mosi),
+    .spi_miso(model_flash_miso)
+  );
+
+  int flash_clock_edges = 0;
+  int flash_transfers = 0;
+  int transfer_first_edge = 0;
+
+  always @(posedge flash_clock) flash_clock_edges++;
+
+  always @(posedge `PROBE_FLASH_BUSY) begin
+    flash_transfers++;
+    transfer_first_edge = flash_clock_edges;
+  end
+
+  // engine reads
+  // A read presented in an engine's tick cycle returns, two cycles later, a sample at the repair
+  // side's address, because the chirp buffers change roles at the tick edge. The FFT unit reads lanes
+  // 0 and 1 at counts 0 to 511 of a chirp and lanes 2 and 3 at counts 512 to 1023.
+  int engine_ticks = 0;
+  int ticks_in_reads = 0;
+  longint fft_reads = 0;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_read_cycle
+    always @(posedge `PROBE_PROC_CLOCK) begin
+      if (`PROBE_FFT_BUSY(channel / 4) && `PROBE_FFT_COUNT(channel / 4) < 11'd1024
+          && `PROBE_FFT_COUNT(channel / 4) / 512 == 11'(channel % 4 / 2)) begin
+        fft_reads++;
+        if (`PROBE_ENGINE_TICK(channel)) begin
+          ticks_in_reads++;
+          if (ticks_in_reads <= 10)
+            $display("%0t FAIL channel %0d: FFT unit %0d reads at count %0d in an engine tick cycle", $realtime,
+                     channel, channel / 4, `PROBE_FFT_COUNT(channel / 4));
+        end
+      end
+      if (`PROBE_ENGINE_TICK(channel))
+        engine_ticks++;
+    end
+  end
 
   function automatic longint encode_now();
     return adc_left.encode_index;
@@ -489,6 +554,60 @@ module tb_top;
     $fwrite(events_log, "event %s released %s\n", tag_time(), domain);
   endtask
 
+  // A FLASH_DATA write starts a transfer, and PLL A loses lock once the flash clock has risen
+  // `edges` times, so the proc reset falls inside the transfer. The flash unit's own reset is a
+  // registered copy, which asserts only once clk_proc runs again.
+  task automatic flash_cut(logic [31:0] data, int edges, longint duration_us);
+    int transfers;
+    int start;
+    int cut;
+    longint proc_time;
+    longint unit_time;
+    logic [31:0] control;
+    logic [31:0] received;
+    transfers = flash_transfers;
+    spi_write(7'h25, data);
+    wait (flash_transfers > transfers);
+    start = transfer_first_edge;
+    wait (flash_clock_edges - start >= edges || `PROBE_RESET_PROC);
+    fork force_unlock("A", duration_us); join_none
+    wait (`PROBE_RESET_PROC);
+    cut = flash_clock_edges - start;
+    proc_time = longint'($realtime);
+    wait (`PROBE_FLASH_RESET);
+    unit_time = longint'($realtime);
+    #1000;
+    control = `PROBE_FLASH_CONTROL;
+    received = `PROBE_FLASH_DATA;
+    $fwrite(events_log, "event %s flash_cut %0d %0d %0d\n", tag_time(), cut, proc_time, unit_time);
+    check(cut > 0 && cut < 32 && cut % 8 != 0, $sformatf("proc reset inside a flash byte, after %0d clock edges", cut));
+    check(flash_cs_n === 1'b1 && flash_clock_pin !== 1'b1,
+          $sformatf("flash_cs_n %b and flash clock %b 1 ns into the flash unit's reset, %0d ns after the proc reset",
+                    flash_cs_n, flash_clock_pin, (unit_time - proc_time) / 1000));
+    check(control == '0 && received == '0,
+          $sformatf("FLASH_CONTROL %08h and FLASH_DATA %08h in the flash unit's reset", control, received));
+    wait (!`PROBE_FLASH_RESET);
+    check(flash_clock_edges - start == cut && flash_cs_n === 1'b1,
+          $sformatf("%0d flash clock edges from the proc reset to its release, flash_cs_n %b at its end",
+                    flash_clock_edges - start - cut, flash_cs_n));
+  endtask
+
+  task automatic load_flash(string path);
+    int handle;
+    int address;
+    int data;
+    int bytes;
+    handle = $fopen(path, "r");
+    if (handle == 0) return;
+    bytes = 0;
+    while ($fscanf(handle, "%h %h", address, data) == 2) begin
+      config_flash.poke(address, 8'(data));
+      bytes++;
+    end
+    $fclose(handle);
+    check(bytes > 0, $sformatf("%0d flash bytes loaded from %s", bytes, path));
+  endtask
+
   task automatic run_commands(string path);
     int handle;
     string line;
@@ -579,6 +698,10 @@ module tb_top;
           while (udp_count + phy.udp_payloads.size() < int'(a) && longint'($realtime) < deadline) #1_000_000;
           check(udp_count + phy.udp_payloads.size() >= int'(a), $sformatf("%0d packets received", a));
         end
+        "flash_cut": flash_cut(32'(a), int'(b), c);
+        "flash_counts": check(config_flash.programs == int'(a) && config_flash.aborted == int'(b),
+                              $sformatf("flash model counts %0d programs and %0d aborted commands, expected %0d and %0d",
+                                        config_flash.programs, config_flash.aborted, a, b));
         "end": finished = 1'b1;
         default: check(1'b0, $sformatf("known command %s", opcode));
       endcase
@@ -594,6 +717,10 @@ module tb_top;
     check(!reboot_seen && reboot_n === 1'b1, "reboot_n stays high");
     check(!irq_seen && mcu_irq === 1'b0, "mcu_irq stays low with no source enabled");
     check(phy_reset_n === 1'b1 && flash_cs_n === 1'b1, "PHY out of reset and flash deselected");
+    check(config_flash.errors == 0, $sformatf("flash model reports %0d errors", config_flash.errors));
+    check(engine_ticks > 0 && fft_reads > 0 && ticks_in_reads == 0,
+          $sformatf("no FFT read in an engine tick cycle: %0d of %0d engine ticks fall in %0d reads", ticks_in_reads,
+                    engine_ticks, fft_reads));
     check(memory.initialized, "SDRAM initialized");
     check(memory.violations == skipped_refreshes,
           $sformatf("sdram model reports %0d violations besides %0d refreshes left out in a forced mem reset",
@@ -652,6 +779,7 @@ module tb_top;
     end
     $fclose(scene_handle);
     $readmemh({directory, "/scene.hex"}, scene, 0, table_chirps * CHANNELS * CHIRP_SAMPLES - 1);
+    load_flash({directory, "/flash.hex"});
 
     source = new();
     adc_left.source = source;

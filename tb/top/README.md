@@ -6,6 +6,10 @@ reference. An SDRAM model, an RGMII PHY model and an SPI master complete the boa
 reads a command file, programs the image over SPI, injects the scenario's faults and logs every
 ADC sample, pipeline tick, pin pulse, reset edge and decoded UDP packet into its run directory.
 
+The configuration flash is `tb/models/spi_flash_model.sv` behind the board delays of the flash timing
+budget, clocked from the USRMCLK pin of the register file's flash unit, which the flash sees as low
+while it is released. A scenario with a `flash` entry loads one page of seeded bytes into it.
+
 The sample stream follows the chirp trigger, as the radar front end would. Each trigger starts the
 next chirp of a scene table written by `stimulus.py` from `model/scene.py`, placed so that the
 processed window falls on the table's 512 samples. Outside the window the chirp is mirrored, which
@@ -31,6 +35,8 @@ first chirp of each run of chirps, and the checks below are made on every packet
 | addresses | MAC, IP and ports of every packet are one whole set taken by `NETWORK_UPDATE` (R13, R18), the packet interval is kept |
 | registers | values read by `observe` commands meet the bounds of the scenario's `register` expectations |
 | board | ARP replies, FCS errors only from transmit resets, SDRAM, PHY, SPI and pin checks of the bench itself |
+| engine read cycle | no engine tick falls in a cycle in which its FFT unit presents a read whose data it uses, so the FFT unit never takes `read_data` two cycles after a tick (R35) |
+| flash | the flash model reports no timing or protocol error, and a proc reset inside a transfer leaves `flash_cs_n` high, the flash clock stopped and both flash registers at zero |
 
 Rows may be missing only for chirps next to a proc, mem or tx reset, as the reset tables allow. A proc
 reset returns the tx copy to its reset value, so the stream stops until the MCU sets `CONTROL` again, and
@@ -48,7 +54,7 @@ reset and the 2 µs after it, and every violation outside it fails the run.
 
 | command | runs |
 |---|---|
-| `make -C tb/top` | the CI set in parallel: base, resets, sides, the short worst case and the register scenarios |
+| `make -C tb/top` | the CI set in parallel: base, resets, sides, the short worst case, the register scenarios and `flash_access` |
 | `make -C tb/top base`, `resets`, `sides`, `worstcase`, `registers` | one group |
 | `make -C tb/top worstcase-full` | one whole 128-chirp frame under the worst-case load, outside CI |
 | `make -C tb/top selftest` | the checker on the base run with one bin bit flipped, which must fail |
@@ -72,4 +78,5 @@ Scenario files are in `tests/cases/top/`. Each run leaves its logs, `sim.log` an
 | `worstcase_full` | the same over a whole frame of 128 chirps |
 | `frame_config_change` | `FRAME_CONFIG` written just after three frame starts, down, up and down, so that mem sees the new count before the rows of the frame in progress |
 | `settings_change` | proc settings written inside a frame before and after each of its ticks, and a destination address written in parts while streaming, with two active chirps in a period of three |
+| `flash_access` | flash identification and one page read through `FLASH_CONTROL` and `FLASH_DATA`, a page program cut inside a byte by a proc reset from PLL A, the registers read at once after the release, then the identification, the status and the first word of the page again, which show the cut program dropped |
 | `status_registers` | side offset, buffer states, FCS errors, misaligned counts and a handover from one-word dropouts, and a forced reset of mem alone that cuts a packet and holds a frame's rows, each read over SPI |
