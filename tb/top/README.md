@@ -35,7 +35,7 @@ first chirp of each run of chirps, and the checks below are made on every packet
 | addresses | MAC, IP and ports of every packet are one whole set taken by `NETWORK_UPDATE` (R13, R18), the packet interval is kept |
 | registers | values read by `observe` commands meet the bounds of the scenario's `register` expectations |
 | board | ARP replies, FCS errors only from transmit resets, SDRAM, PHY, SPI and pin checks of the bench itself |
-| engine read cycle | no engine tick falls in a cycle in which its FFT unit presents a read whose data it uses, so the FFT unit never takes `read_data` two cycles after a tick (R35) |
+| engine read cycle | no engine tick falls in a cycle in which its FFT unit presents a read whose data it uses, so the FFT unit never takes `read_data` two cycles after a tick (R38) |
 | flash | the flash model reports no timing or protocol error, and a proc reset inside a transfer leaves `flash_cs_n` high, the flash clock stopped and both flash registers at zero |
 
 Rows may be missing only for chirps next to a proc, mem or tx reset, as the reset tables allow. A proc
