@@ -3,6 +3,7 @@ module fb_row_mover
 (
   input  logic clk,
   input  logic reset,
+  input  logic source_reset,
 
   input  logic [35:0] word,
   input  logic word_valid,
@@ -13,6 +14,7 @@ module fb_row_mover
   output logic [7:0] header_chirp,
   output logic [2:0] header_channel,
   output logic [9:0] header_base,
+  output logic header_stale,
   input  logic header_release,
 
   input  logic [9:0] read_address,
@@ -120,6 +122,19 @@ module fb_row_mover
 
   always_ff @(posedge clk)
     if (commit) headers[header_write[1:0]] <= row;
+
+  // rows staged before a proc reset
+  // The count is taken again in every cycle of the notice, which lasts until the reset's release
+  // has reached mem. No row sent after the reset can be complete by then, so every row staged
+  // while the notice is high came before it.
+  logic [2:0] stale_rows;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) stale_rows <= '0;
+    else if (source_reset) stale_rows <= header_write + 3'(commit) - header_read - 3'(header_release);
+    else if (header_release && stale_rows != '0) stale_rows <= stale_rows - 1'b1;
+
+  assign header_stale = stale_rows != '0;
 
   // staging memory
   logic [31:0] memory [DEPTH];

@@ -5,6 +5,7 @@ module fb_writer
   input  logic reset,
   input  logic store_ready,
   input  logic stream_enable,
+  input  logic restart,
   input  logic ended_valid [2],
   input  logic [15:0] ended_frame [2],
   input  logic [7:0] ended_chirp [2],
@@ -14,6 +15,7 @@ module fb_writer
   input  logic [7:0] header_chirp [2],
   input  logic [2:0] header_channel [2],
   input  logic [9:0] header_base [2],
+  input  logic header_stale [2],
   output logic header_release [2],
 
   input  logic next,
@@ -82,6 +84,16 @@ module fb_writer
   logic counted;
   logic [IDLE_BITS-1:0] idle_cycles;
 
+  // A proc reset restarts the frame numbers. A frame opened before it is marked cut, and only
+  // rows staged before the reset may still join it, so a new frame with the same number never
+  // does. The cut frame closes as soon as no such row is left.
+  logic cut;
+  logic current;
+  logic cut_done;
+
+  assign current = !cut || header_stale[stream];
+  assign cut_done = open && cut && !restart && (!header_stale[0] || waiting[0]) && (!header_stale[1] || waiting[1]);
+
   assign age = open_frame - frame;
   assign counted = chirp == open_last_chirp;
   assign marker = {open_allocation, chirp, 5'd0, channel};
@@ -90,10 +102,14 @@ module fb_writer
   assign header_release[0] = state == RELEASE && !stream;
   assign header_release[1] = state == RELEASE && stream;
 
-  // a row in staging that the writer may look at
+  // a row in staging that the writer may look at, rows from before a proc reset first
   logic [1:0] ready;
+  logic any_stale;
+
+  assign any_stale = header_stale[0] || header_stale[1];
+
   for (genvar s = 0; s < 2; s++) begin : g_ready
-    assign ready[s] = header_valid[s] && !waiting[s];
+    assign ready[s] = header_valid[s] && !waiting[s] && (header_stale[s] || !any_stale);
   end
 
   always_ff @(posedge clk or posedge reset)
@@ -115,6 +131,7 @@ module fb_writer
       open_last_chirp <= '0;
       open_dropped_before <= 1'b0;
       frames_dropped <= '0;
+      cut <= 1'b0;
       allocate <= 1'b0;
       close <= 1'b0;
       idle_cycles <= '0;
@@ -130,14 +147,18 @@ module fb_writer
       // reaches mem before the frame's rows do. The last chirp therefore comes from the ticks,
       // in the list of the two frames whose active part ended last. An entry arrives a chirp
       // period before the rows of its chirp, and until then the frame is taken to run to 127.
-      if (open) begin
+      if (open && !cut) begin
         if (ended_valid[0] && ended_frame[0] == open_frame) open_last_chirp <= ended_chirp[0];
         else if (ended_valid[1] && ended_frame[1] == open_frame) open_last_chirp <= ended_chirp[1];
       end
 
       case (state)
         PICK:
-          if (ready != '0) begin
+          if (cut_done) begin
+            close <= mode == STORE;
+            open <= 1'b0;
+            waiting <= '0;
+          end else if (ready != '0) begin
             stream <= ready[turn] ? turn : !turn;
             turn <= !turn;
             frame <= header_frame[ready[turn] ? turn : !turn];
@@ -159,6 +180,7 @@ module fb_writer
             open <= 1'b1;
             open_frame <= frame;
             open_last_chirp <= 8'd127;
+            cut <= header_stale[stream];
             last_rows <= '0;
             seen <= '0;
             waiting <= '0;
@@ -173,11 +195,11 @@ module fb_writer
               drop_pending <= 1'b1;
               if (frames_dropped != 16'hFFFF) frames_dropped <= frames_dropped + 1'b1;
             end
-          end else if (frame == open_frame) begin
+          end else if (current && frame == open_frame) begin
             seen[stream] <= 1'b1;
             if (mode == STORE && chirp <= open_last_chirp) state <= META;
             else state <= RELEASE;
-          end else if (!seen[stream] && age != '0 && age <= LAG_FRAMES) begin
+          end else if (current && !seen[stream] && age != '0 && age <= LAG_FRAMES) begin
             state <= RELEASE;
           end else begin
             // this unit has moved on, the frame closes once both have
@@ -213,6 +235,8 @@ module fb_writer
 
         default: state <= PICK;
       endcase
+
+      if (restart) cut <= 1'b1;
     end
 
   // The allocation number marks the rows of a buffer. It has no reset and never repeats

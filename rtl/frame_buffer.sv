@@ -15,6 +15,7 @@ module frame_buffer
   input  logic [35:0] row_word [2],
   input  logic row_valid [2],
   output logic row_read [2],
+  input  logic row_source_reset [2],
 
   output logic [35:0] packet_word,
   output logic packet_write,
@@ -64,14 +65,20 @@ module frame_buffer
   logic [7:0] header_chirp [2];
   logic [2:0] header_channel [2];
   logic [9:0] header_base [2];
+  logic header_stale [2];
   logic header_release [2];
   logic [9:0] staging_address;
+  logic restart;
+
+  // both units always leave reset together, so either notice stands for the proc reset
+  assign restart = row_source_reset[0] || row_source_reset[1];
   logic [31:0] staging_data [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_stream
     fb_row_mover mover (
       .clk,
       .reset,
+      .source_reset  (restart),
       .word          (row_word[s]),
       .word_valid    (row_valid[s]),
       .word_read     (row_read[s]),
@@ -80,6 +87,7 @@ module frame_buffer
       .header_chirp  (header_chirp[s]),
       .header_channel(header_channel[s]),
       .header_base   (header_base[s]),
+      .header_stale  (header_stale[s]),
       .header_release(header_release[s]),
       .read_address  (staging_address),
       .read_data     (staging_data[s])
@@ -179,6 +187,7 @@ module frame_buffer
     .reset,
     .store_ready,
     .stream_enable,
+    .restart,
     .ended_valid,
     .ended_frame,
     .ended_chirp,
@@ -187,6 +196,7 @@ module frame_buffer
     .header_chirp,
     .header_channel,
     .header_base,
+    .header_stale,
     .header_release,
     .next               (write_next),
     .next_free          (state[write_next] == FREE),

@@ -552,6 +552,7 @@ module shelter_rim_top
   logic [35:0] mem_row_word [2];
   logic mem_row_valid [2];
   logic mem_row_read [2];
+  logic [1:0] unit_resets;
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_unit
     logic signed [15:0] unit_data [4];
@@ -568,6 +569,8 @@ module shelter_rim_top
     (* keep *) logic unit_reset;
 
     always_ff @(posedge clk_proc) unit_reset <= proc_reset;
+
+    assign unit_resets[unit] = unit_reset;
 
     (* keep *)
     always_ff @(posedge clk_proc or posedge unit_reset) begin
@@ -608,6 +611,20 @@ module shelter_rim_top
 
     assign row_full[unit] = !write_ready;
   end
+
+  // proc resets of the row crossings as seen in mem
+  logic [1:0] mem_unit_resets;
+  logic row_source_reset [2];
+
+  cdc_bit_sync #(.WIDTH(2)) u_unit_reset_sync (
+    .clk     (clk_mem),
+    .reset   (mem_reset),
+    .data_in (unit_resets),
+    .data_out(mem_unit_resets)
+  );
+
+  assign row_source_reset[0] = mem_unit_resets[0];
+  assign row_source_reset[1] = mem_unit_resets[1];
 
   // frame buffer
   logic [35:0] packet_word;
@@ -683,6 +700,7 @@ module shelter_rim_top
     .row_word      (mem_row_word),
     .row_valid     (mem_row_valid),
     .row_read      (mem_row_read),
+    .row_source_reset(row_source_reset),
     .packet_word   (packet_word),
     .packet_write  (packet_write),
     .packet_ready  (packet_ready),

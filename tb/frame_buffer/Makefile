@@ -3,7 +3,7 @@ RTL ?= $(ROOT)/rtl
 BUILD ?= $(ROOT)/build/frame_buffer/sim
 
 PACKAGE := $(RTL)/rim_pkg.sv
-LIBRARY := $(RTL)/reset_sync.sv $(RTL)/cdc_async_fifo.sv
+LIBRARY := $(RTL)/reset_sync.sv $(RTL)/cdc_async_fifo.sv $(RTL)/cdc_bit_sync.sv
 UNIT := $(RTL)/sdram_controller.sv $(RTL)/sdram_phy.sv $(RTL)/fb_row_mover.sv $(RTL)/fb_packet_queue.sv \
         $(RTL)/fb_writer.sv $(RTL)/fb_reader.sv $(RTL)/frame_buffer.sv
 PRIMITIVES := $(ROOT)/tb/primitives/ODDRX1F.v $(ROOT)/tb/primitives/IDDRX1F.v

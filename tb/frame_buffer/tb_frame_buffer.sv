@@ -46,6 +46,20 @@ module tb_frame_buffer;
   reset_sync tx_reset_sync (.clk(clk_tx), .async_reset(tx_reset_request), .reset(tx_reset));
   reset_sync tx_reset_in_mem (.clk(clk_mem), .async_reset(tx_reset), .reset(packet_peer_reset));
 
+  // the proc reset of the row FIFOs as seen in mem, as at the top level
+  logic [1:0] proc_reset_in_mem;
+  logic row_source_reset [2];
+
+  cdc_bit_sync #(.WIDTH(2)) proc_reset_sync_mem (
+    .clk     (clk_mem),
+    .reset   (mem_reset),
+    .data_in ({2{proc_reset}}),
+    .data_out(proc_reset_in_mem)
+  );
+
+  assign row_source_reset[0] = proc_reset_in_mem[0];
+  assign row_source_reset[1] = proc_reset_in_mem[1];
+
   // proc to mem crossings
   logic [35:0] fifo_data [2];
   logic fifo_valid [2];
@@ -107,6 +121,7 @@ module tb_frame_buffer;
     .row_word,
     .row_valid,
     .row_read,
+    .row_source_reset,
     .packet_word,
     .packet_write,
     .packet_ready,
@@ -346,6 +361,9 @@ module tb_frame_buffer;
   int data_errors = 0;
   int order_errors = 0;
   int last_key = -1;
+  int restart_frame = -1;
+  int restart_packets [2] = '{0, 0};
+  bit restart_seen = 0;
   logic [15:0] received_flags [int];
   logic [15:0] received_dropped [int];
 
@@ -360,6 +378,15 @@ module tb_frame_buffer;
     chirp = int'(packet[0][15:8]);
     channel = int'(packet[0][2:0]);
     key = key_of(frame, chirp, channel);
+
+    // frame numbers restart once, at the proc reset of the test that names the frame
+    if (frame == restart_frame) begin
+      if (key <= last_key && !restart_seen) begin
+        restart_seen = 1;
+        last_key = -1;
+      end
+      restart_packets[restart_seen]++;
+    end
     if (key <= last_key) begin
       order_errors++;
       $display("%0.3f us order: packet %0d/%0d/%0d after key %0h", $realtime / 1000.0, frame, chirp, channel, last_key);
@@ -637,10 +664,13 @@ module tb_frame_buffer;
                        int'(frames_dropped) - dropped_before));
     end
 
-    // proc reset in the middle of a row, and a row offered in its first cycle after
+    // Proc reset in the middle of a row, and a row offered in its first cycle after. The bench
+    // keeps its frame numbers over the reset, so the rows after it open a second buffer with the
+    // same number.
     errors_before = error_total();
     malformed_before = malformed;
     frame = tick_frame + 1;
+    restart_frame = frame;
     wait_chirp(frame, 1);
     repeat (RELEASE_CYCLES + 300) @(posedge clk_proc);
     proc_reset_request = 1;
@@ -783,6 +813,34 @@ module tb_frame_buffer;
            && error_total() == errors_before,
            $sformatf("%0d packets 500 us after the rows, %0d flagged row lost, next frame %0d", whole,
                      flagged_in(frame + 4, 4'(FLAG_ROW_LOST)), received_in(frame + 5)));
+
+    // A proc reset while a frame is open restarts the frame numbers. The rows of the next frame,
+    // with the same number, reach mem long before the idle time-out, and the open frame must
+    // leave with only the two chirps stored before the reset.
+    errors_before = error_total();
+    malformed_before = malformed;
+    restart_frame = frame + 6;
+    restart_seen = 0;
+    restart_packets = '{0, 0};
+    frame_ended(16'(restart_frame));
+    for (int c = 0; c < 2; c++)
+      for (int u = 0; u < 2; u++)
+        for (int k = 0; k < 4; k++) queue_row(1'(u), restart_frame, c, 4 * u + k, ROW_LENGTH, 0);
+    wait (dut.writer.open && dut.writer.idle_cycles > 13'd100);
+    first_access = int'(dut.writer.idle_cycles);
+    proc_reset_request = 1;
+    repeat (20) @(posedge clk_proc);
+    proc_reset_request = 0;
+    @(negedge proc_reset);
+    for (int c = 0; c < ACTIVE_CHIRPS; c++)
+      for (int u = 0; u < 2; u++)
+        for (int k = 0; k < 4; k++) queue_row(1'(u), restart_frame, c, 4 * u + k, ROW_LENGTH, 0);
+    wait_drained(2000);
+    report("proc_reset_open_frame", restart_seen && restart_packets[0] == 2 * CHANNELS
+           && restart_packets[1] == ACTIVE_CHIRPS * CHANNELS && error_total() == errors_before
+           && malformed == malformed_before,
+           $sformatf("frame %0d: %0d packets before the restart, %0d after, writer idle %0d cycles at the reset",
+                     restart_frame, restart_packets[0], restart_packets[1], first_access));
 
     report("buffers_released", buffer_state == 4'b0000, $sformatf("buffer state %b after the last frame", buffer_state));
     report("sdram_protocol", sdram.violations == 0, $sformatf("%0d violations, %0d refreshes",
