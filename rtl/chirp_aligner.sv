@@ -251,6 +251,7 @@ module chirp_aligner
   logic [9:0] slot_position;
   logic [9:0] slot_chirp;
   logic slot_last_chirp;
+  logic slot_active;
   logic slot_started;
   logic [9:0] synth_position;
   logic [9:0] synth_chirp;
@@ -290,7 +291,8 @@ module chirp_aligner
       synth_last_chirp <= next_chirp >= period_used - 10'd1;
       synth_frame_start <= next_position == 10'd0 && next_chirp == 10'd0;
       synth_window <= next_position == first_sample;
-      synth_active <= next_chirp < {2'b00, frame_config};
+      // an active part once ended stays ended until the next frame, whatever FRAME_CONFIG does
+      synth_active <= next_chirp < {2'b00, frame_config} && (next_chirp == '0 || slot_active);
     end
 
   // slot scheduling
@@ -482,7 +484,6 @@ module chirp_aligner
   logic tick_now;
   logic slot_fire;
   logic slot_window;
-  logic slot_active;
   logic slot_synthetic;
   logic [1:0] slot_used;
   logic slot_master_right;
