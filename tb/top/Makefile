@@ -14,8 +14,9 @@ BENCH := tb_top.sv
 INCLUDES := probes.svh
 
 CI_SCENARIOS := base resets_pll resets_ports sides_loss sides_dropout skew_low skew_high skew_beyond worstcase \
-                settings_change status_registers frame_end_reset frame_config_change flash_access
-RESET_SCENARIOS := resets_pll resets_ports frame_end_reset
+                settings_change status_registers frame_end_reset frame_config_change flash_access \
+                proc_reset_open_frame frame_config_no_side
+RESET_SCENARIOS := resets_pll resets_ports frame_end_reset proc_reset_open_frame
 SIDE_SCENARIOS := sides_loss sides_dropout skew_low skew_high skew_beyond
 
 VERILATOR_FLAGS := --binary --timing -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -I$(CURDIR) \

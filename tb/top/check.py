@@ -1197,6 +1197,17 @@ class Checker:
             elif kind == "real_chirps":
                 report.expect(name, len(later) >= int(item["count"]),
                               f"{len(later)} real chirps, {item['count']} wanted")
+            elif kind == "active_contiguous":
+                # a frame whose active part restarted after an idle chirp would be split over two buffers
+                frames = {}
+                for t in self.run.ticks:
+                    if t.time > after:
+                        frames.setdefault((t.epoch, t.frame), []).append(t)
+                broken = [f"frame {frame}: active chirps {[t.chirp for t in ticks if t.active]}"
+                          for (_, frame), ticks in sorted(frames.items())
+                          if [t.chirp for t in ticks if t.active] != list(range(sum(t.active for t in ticks)))]
+                report.expect(name, len(frames) >= int(item["count"]) and not broken,
+                              f"{len(frames)} frames, {item['count']} wanted, {'; '.join(broken) or 'no gap'}")
             elif kind == "register":
                 self.register_value(name, item, marks)
             elif kind == "settings_sets":

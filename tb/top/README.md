@@ -77,6 +77,8 @@ Scenario files are in `tests/cases/top/`. Each run leaves its logs, `sim.log` an
 | `worstcase` | two bursts totalling 128 samples in every window, order 16 |
 | `worstcase_full` | the same over a whole frame of 128 chirps |
 | `frame_config_change` | `FRAME_CONFIG` written just after three frame starts, down, up and down, so that mem sees the new count before the rows of the frame in progress |
+| `frame_config_no_side` | both sides stopped, `FRAME_CONFIG` raised after a frame's active part and lowered again, so that every frame's active chirps must run from chirp 0 without a gap |
+| `proc_reset_open_frame` | a proc reset while mem holds an open frame 0 stored after an earlier proc reset, so that the next frame 0 follows it with the same number, and the buffer state read 20 µs after the release |
 | `settings_change` | proc settings written inside a frame before and after each of its ticks, and a destination address written in parts while streaming, with two active chirps in a period of three |
 | `flash_access` | flash identification and one page read through `FLASH_CONTROL` and `FLASH_DATA`, a page program cut inside a byte by a proc reset from PLL A, the registers read at once after the release, then the identification, the status and the first word of the page again, which show the cut program dropped |
 | `status_registers` | side offset, buffer states, FCS errors, misaligned counts and a handover from one-word dropouts, and a forced reset of mem alone that cuts a packet and holds a frame's rows, each read over SPI |
