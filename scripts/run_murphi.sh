@@ -8,6 +8,7 @@ if [ ${#models[@]} -eq 0 ]; then
   models=(model/murphi/frame_buffer.m)
 fi
 limit=${MURPHI_TIME_LIMIT:-1200}
+threads=${MURPHI_THREADS:-0}
 out=build/frame_buffer/murphi
 mkdir -p "$out"
 
@@ -21,7 +22,7 @@ done
 status=0
 for model in "${models[@]}"; do
   name=$(basename "$model" .m)
-  rumur --deadlock-detection stuck "$model" --output "$out/$name.c"
+  rumur --threads "$threads" --deadlock-detection stuck "$model" --output "$out/$name.c"
   cc -std=c11 -O2 -mcx16 "$out/$name.c" -lpthread -o "$out/$name"
 
   # a run that times out or crashes is undecided, and counts as a failure

@@ -4,6 +4,9 @@
 --
 -- Production is bounded. The last frame is a closing frame that stands for the rest of an
 -- endless acquisition. Faults stop before it, and it may stay open at the end of a run.
+--
+-- A word also carries the frame number that the hardware sees, which restarts at 0 with the
+-- first frame after a proc reset. The writer decides on that number alone.
 
 const
   FRAMES: 4;
@@ -32,6 +35,7 @@ type
   word_t: record
     kind: kind_t;
     frame: frame_t;
+    number: frame_t;
     chirp: chirp_t;
     stream: stream_t;
   end;
@@ -57,13 +61,16 @@ type
   mover_t: record
     state: consumer_state_t;
     frame: frame_t;
+    number: frame_t;
     chirp: chirp_t;
     count: word_index_t;
   end;
 
   committed_t: record
     full: boolean;
+    stale: boolean;
     frame: frame_t;
+    number: frame_t;
     chirp: chirp_t;
   end;
 
@@ -79,7 +86,9 @@ type
 
   writer_t: record
     open: boolean;
+    cut: boolean;
     frame: frame_t;
+    number: frame_t;
     mode: writer_mode_t;
     last_rows: 0..STREAMS;
     waiting: array [stream_t] of boolean;
@@ -121,6 +130,8 @@ var
   tx: tx_t;
   resets_left: 0..RESETS;
   link_drops_left: 0..LINK_DROPS;
+  first_frame: frame_t;
+  restart_notice: boolean;
 
   -- ghosts
   allocated: array [frame_t] of boolean;
@@ -186,6 +197,7 @@ procedure idle_mover(s: stream_t; state: consumer_state_t);
 begin
   mover[s].state := state;
   undefine mover[s].frame;
+  undefine mover[s].number;
   undefine mover[s].chirp;
   undefine mover[s].count;
 end;
@@ -193,7 +205,9 @@ end;
 procedure empty_committed(s: stream_t);
 begin
   committed[s].full := false;
+  committed[s].stale := false;
   undefine committed[s].frame;
+  undefine committed[s].number;
   undefine committed[s].chirp;
 end;
 
@@ -215,7 +229,9 @@ end;
 procedure close_writer();
 begin
   writer.open := false;
+  writer.cut := false;
   undefine writer.frame;
+  undefine writer.number;
   undefine writer.mode;
   undefine writer.last_rows;
   for t: stream_t do
@@ -235,12 +251,14 @@ end;
 
 -- mem ownership
 
-procedure allocate(f: frame_t);
+procedure allocate(f: frame_t; number: frame_t; stale: boolean);
 begin
   assert !allocated[f] "frame split over two allocations";
   allocated[f] := true;
   writer.open := true;
+  writer.cut := stale;
   writer.frame := f;
+  writer.number := number;
   writer.last_rows := 0;
   if sdram_ready & buffer[writer.next].state = FREE then
     writer.mode := STORE;
@@ -293,6 +311,7 @@ procedure open_row(s: stream_t; w: word_t);
 begin
   mover[s].state := IN_ROW;
   mover[s].frame := w.frame;
+  mover[s].number := w.number;
   mover[s].chirp := w.chirp;
   mover[s].count := 1;
 end;
@@ -353,6 +372,7 @@ begin
   close_writer();
   writer.next := 0;
   writer.dropped := 0;
+  restart_notice := false;
   sdram_ready := false;
   for b: buffer_t do
     free_buffer(b);
@@ -388,6 +408,7 @@ begin
   tx.link := true;
   resets_left := RESETS;
   link_drops_left := LINK_DROPS;
+  first_frame := 0;
   sent_any := false;
   undefine last_sent;
 end;
@@ -397,13 +418,14 @@ end;
 ruleset s: stream_t do
 
   rule "proc writes a word"
-    producer[s].position < POSITIONS & to_mem[s].count < IN_DEPTH
+    producer[s].position < POSITIONS & to_mem[s].count < IN_DEPTH & !restart_notice
     & (producer[s].word > 0 | producer[s].position <= producer[1 - s].position + 1)
   ==>
   var w: word_t;
   begin
     w.kind := kind_of(producer[s].word);
     w.frame := producer[s].position / CHIRPS;
+    w.number := w.frame - first_frame;
     w.chirp := producer[s].position % CHIRPS;
     w.stream := s;
     to_mem[s].entry[to_mem[s].count] := w;
@@ -459,7 +481,9 @@ ruleset s: stream_t do
         if mover[s].count = ROW_WORDS - 1 then
           assert w.kind = LAST "row longer than a row";
           committed[s].full := true;
+          committed[s].stale := false;
           committed[s].frame := mover[s].frame;
+          committed[s].number := mover[s].number;
           committed[s].chirp := mover[s].chirp;
           idle_mover(s, IDLE);
         else
@@ -472,24 +496,32 @@ ruleset s: stream_t do
 
 -- mem: writer and frame ownership
 
+  -- Rows staged before a proc reset are handled first, and only they may join a frame
+  -- opened before it.
   rule "mem writes a row"
     committed[s].full & !writer.waiting[s]
+    & (committed[s].stale | forall t: stream_t do !committed[t].full | !committed[t].stale endforall)
   ==>
+  var current: boolean;
   begin
     if !writer.open then
-      allocate(committed[s].frame);
+      allocate(committed[s].frame, committed[s].number, committed[s].stale);
     endif;
-    if committed[s].frame != writer.frame & !writer.seen[s] & committed[s].frame < writer.frame then
-      -- tail of an earlier frame from a unit that lags, after a mem reset
+    current := !writer.cut | committed[s].stale;
+    if current & committed[s].number != writer.number & !writer.seen[s]
+       & committed[s].number < writer.number then
+      -- tail of an earlier frame from a unit that lags, after a reset
+      assert committed[s].frame < writer.frame "row of a later frame discarded as late";
       assert !allocated[committed[s].frame] "row of a stored frame discarded";
       empty_committed(s);
-    elsif committed[s].frame != writer.frame then
+    elsif !current | committed[s].number != writer.number then
       assert committed[s].frame > writer.frame "unit went back to an earlier frame";
       writer.waiting[s] := true;
       if forall t: stream_t do writer.waiting[t] endforall then
         close_frame();
       endif;
     else
+      assert committed[s].frame = writer.frame "row joins another frame";
       if writer.mode = STORE then
         assert sdram_ready "row written before the SDRAM is ready";
         assert buffer[writer.next].state = WRITING "row written to a buffer the writer does not own";
@@ -527,6 +559,31 @@ end;
 
 rule "mem closes the open frame after its idle time-out"
   writer.open & open_frame_finished()
+==>
+begin
+  close_frame();
+end;
+
+-- mem: a proc reset reaches mem after the row FIFOs were cleared and before any new word
+
+rule "mem sees the proc reset"
+  restart_notice
+==>
+begin
+  restart_notice := false;
+  for s: stream_t do
+    if committed[s].full then
+      committed[s].stale := true;
+    endif;
+  endfor;
+  if writer.open then
+    writer.cut := true;
+  endif;
+end;
+
+rule "mem closes a frame cut by a proc reset"
+  writer.open & writer.cut & !restart_notice
+  & forall s: stream_t do !committed[s].full | !committed[s].stale | writer.waiting[s] endforall
 ==>
 begin
   close_frame();
@@ -678,7 +735,10 @@ rule "proc reset"
 var resume: position_t;
 begin
   resets_left := resets_left - 1;
-  resume := resume_position();
+  -- production restarts at the next frame start, with frame number 0
+  resume := (resume_position() + CHIRPS - 1) / CHIRPS * CHIRPS;
+  first_frame := resume / CHIRPS;
+  restart_notice := true;
   for s: stream_t do
     if mover[s].state = IN_ROW then
       cut_row[s] := mover[s].frame * CHIRPS + mover[s].chirp;

@@ -35,7 +35,7 @@ graph has no cycle apart from that final state, and the deadlock check stands fo
 ## What it leaves out
 
 SDRAM timing and addresses, allocation numbers (a slot is marked empty at allocation), `stream_enable`,
-configuration changes, frame numbers that restart, the status outputs, more than one fault in a run, and
+configuration changes, the status outputs, more than one fault in a run, and
 deeper buffers: one word per proc to mem FIFO, one complete row per mover, two words in the mem to tx FIFO
 and one tx packet buffer. The testbench covers the RTL with the real depths.
 
@@ -106,3 +106,34 @@ The search took 401 s on three threads, past the old limit of 300 s, so the scri
 1,200 s. The model still takes the last chirp of a frame as known from its start; the writer now learns
 it from the frame-end entries that the top level sends to mem (6842363), and that each entry arrives a
 chirp period before the rows it describes rests on pipeline latency, not on this model.
+
+## With frame numbers that restart at a proc reset
+
+A proc reset restarts the frame numbers at 0, which the model left out until now. A frame 0 still open in
+mem could then take the rows of the next frame 0. The model now resumes production at the next frame start
+after a proc reset, gives every word the number the hardware sees besides the frame's identity, and lets
+the writer decide on the number alone. A rule of its own delivers the notice of the reset to mem, after the
+FIFOs are cleared and before any new word. Two checks were added: a row joins only the frame it belongs
+to, and no row of a later frame is discarded as a late row.
+
+| run | model | states | time | result |
+|---|---|---|---|---|
+| 11 | restarting numbers, writer as on 8d3203c | 21,204 | 0 s | `row joins another frame`: a row of the new frame 0 joins the open frame 0 |
+| 12 | first fix: rows staged before the notice are stale, a frame open at the notice takes only stale rows and closes once none is left | 10,818 | 0 s | `row joins another frame`: with no frame open at the reset, a row after it opens the new frame 0, and a stale row of the old frame 0 from the other unit then joins it |
+| 13 | stale rows taken before any other row | 103,433,921 | 632 s | no error |
+
+Run 13 is `scripts/run_murphi.sh` with `MURPHI_THREADS=3` on the model committed with this section, while
+other jobs loaded the machine (load average about 19):
+
+```
+frame_buffer: passed in 632 s, 103433921 states, 418067585 rules fired in 630s.
+```
+
+The state count grew by 2.0% over the model with the idle time-out (101,357,960 states, 401 s on three
+threads and 126 s on the whole machine). `make model` on every thread of the machine was not run with this
+model, so whether it stays under five minutes there is not measured. Run 11 is the same model with the
+writer's `current` test forced true and the close of a cut frame disabled, and run 12 is run 13 without
+the guard that takes stale rows first. Run 12 changed the RTL: `fb_writer` offers a unit's row only when it
+is stale or no unit holds a stale row.
+
+`scripts/run_murphi.sh` now passes `MURPHI_THREADS` (default 0, every thread) to `rumur --threads`.
