@@ -284,7 +284,9 @@ proc       The aligner, detectors, repair engines, FFT units, SPI slave, registe
            MCU sets ``CONTROL`` again. The row crossing to mem is dropped and its chirp flagged. Both
            capture sides keep running, and after release the sides are paired again at the next
            frame start. The sample index restarts, while the position of sample 0 after the chirp
-           trigger and the tick latency stay the same.
+           trigger and the tick latency stay the same. Frame numbers restart at 0. mem learns of
+           the reset through ``u_unit_reset_sync`` and closes the frame it holds open once the
+           rows staged before the reset have been handled, so no row after the reset joins it.
 mem        The frame buffer restarts and runs the SDRAM initialization again. Both buffers become
            free, so the frames they held are dropped and counted. proc drops its current row and
            flags the chirp, and tx drops the packet it was loading, so no partial packet is sent.
@@ -421,6 +423,12 @@ periods are 11.1 ns (proc), 10.0 ns (mem), 8.0 ns (tx and rx) and 12.5 ns (adc_l
      - stream enable of the tx register copy
      - two flops
      - ``u_stream_sync``
+     - 10.0 ns
+   * - proc
+     - mem
+     - proc reset of each row FIFO's write side, as a notice to the frame buffer
+     - two flops
+     - ``u_unit_reset_sync``
      - 10.0 ns
    * - mem
      - tx

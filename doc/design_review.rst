@@ -399,3 +399,26 @@ documents R36 and R37. The table keeps each failing case, its severity, the fix 
        a proc reset inside a byte and accesses the registers at once after the release.
      - ``flash_access`` in the CI set of ``tb/top``. It fails on a wrong expected byte
        (``runs/flash-access.md``).
+   * - R41
+     - A proc reset restarts the frame numbers at 0, while the frame open in mem stayed open until the
+       writer's idle time-out, 82 µs after its last row. A row of the new frame 0 reaching mem before that
+       joined an open frame 0, and a row of a new frame met by an open frame with a higher number was
+       discarded as a late row. On 8d3203c the open frame was still being written 20 µs after the reset;
+       with the new frames 140 µs or more behind the reset, the time-out hid the join at the ports.
+     - serious
+     - The write-side resets of both row FIFOs reach mem through ``u_unit_reset_sync``. Rows staged while
+       the notice is high are stale and are taken first, a frame open at the reset takes only stale rows,
+       and it closes as soon as none is left.
+     - Unit test ``proc_reset_open_frame`` (fails with the notice held low: 32 packets in one frame, none
+       after the restart); top-level ``proc_reset_open_frame`` (fails on 8d3203c: ``BUFFER_STATUS`` 4
+       after the reset); Murphi model with restarting frame numbers (``runs/murphi-frame-buffer.md``).
+   * - R42
+     - With no ADC side present the aligner took ``FRAME_CONFIG`` live. Raising it after a frame's active
+       part made a later chirp of the same frame active again, so the frame ended at its first idle tick
+       and the later chirp opened a second buffer with the same frame number. The next frame then found
+       no free buffer and was dropped.
+     - moderate
+     - A synthetic chirp is active only as chirp 0 or after an active chirp, so an active part once ended
+       stays ended until the next frame.
+     - Top-level ``frame_config_no_side`` (fails on 8d3203c: active chirps 0 to 3 and 6 in one frame, the
+       next frame dropped).

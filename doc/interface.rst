@@ -480,7 +480,9 @@ see the change as follows.
    * - proc
      - with the first chirp of the next frame, see "Settings boundaries"
    * - adc, adc_left, adc_right
-     - the copy arrives within 200 ns, the capture side applies it at its next frame start
+     - the copy arrives within 200 ns, the capture side applies it at its next frame start. With no side
+       present the synthetic timebase follows the proc values at once, except that a frame whose active
+       part has ended stays idle to its end, so a larger ``FRAME_CONFIG`` takes effect with the next frame
    * - tx
      - the copy arrives within 200 ns, the streamer applies it between packets. Address registers are
        copied only by ``NETWORK_UPDATE``
@@ -622,6 +624,10 @@ update or a reset on one register, the outcome is the following.
    * - Proc reset while the units run
      - the registers return to their reset values, the copies keep their old values until proc sends the reset
        values after leaving reset, and the settings set of every stage returns to its reset value at once
+   * - Proc reset while mem holds an open frame
+     - the open frame closes with the rows stored before the reset, within a few row writes, and is freed
+       unread because the stream stops. Frame numbers restart at 0, and no row of a frame after the reset
+       joins the open frame, whatever its number
 
 Where requests meet
 -------------------

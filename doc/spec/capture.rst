@@ -372,7 +372,9 @@ next slot follows without a gap, the trigger continues from the new side and fla
 
 With no side present proc makes zero samples with its own timebase, one slot alternately every 4 and 5
 cycles (20 MS/s at 90 MHz), continuing from the last slot's position and chirp with the proc copies of the
-sequencer registers. Ticks and flags continue, with flag bit 11.
+sequencer registers. Ticks and flags continue, with flag bit 11. A chirp is active when its number is below
+``FRAME_CONFIG`` and it is chirp 0 or follows an active chirp, so an active part that has ended stays ended
+until the next frame, and a frame is never split into two active runs.
 
 A side that becomes ready while no side is present rejoins alone. At the synthetic frame start the
 synthetic slots stop, the side's timebase is loaded to position 0 of chirp 0 at its latest counter plus

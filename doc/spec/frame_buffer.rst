@@ -55,6 +55,10 @@ Ports
      - in, in, out
      - read side of the two proc to mem FIFOs, a word moves when ``row_valid`` and ``row_read`` are high
        at a clock edge. ``row_read`` is low during reset.
+   * - ``row_source_reset[2]``
+     - in
+     - the write-side reset of each proc to mem FIFO, sampled by two mem flops. It is high from the
+       proc reset until its release has reached mem (see Proc reset and frame numbers).
    * - ``packet_word[35:0]``, ``packet_write``, ``packet_ready``
      - out, out, in
      - write side of the mem to tx crossing, a word moves when ``packet_write`` and ``packet_ready`` are
@@ -272,8 +276,9 @@ frame at its first idle tick, or at an active tick of a newer frame, and the ent
 period before the rows of that chirp. Two entries are kept, because with one active chirp in a period of
 two the next frame ends about 10 µs after a frame's first row reaches mem.
 
-The open frame closes when the eight rows of its last chirp have been handled, when both units wait, or
-when the writer has been idle for 8,192 cycles (82 µs) with a frame open. A stored frame then turns full
+The open frame closes when the eight rows of its last chirp have been handled, when both units wait, when
+the writer has been idle for 8,192 cycles (82 µs) with a frame open, or once a proc reset has cut it and no
+row from before the reset is left to join it (see below). A stored frame then turns full
 and keeps the last chirp for the reader.
 The idle time-out ends a frame whose last chirp lost rows, to a reset or to a side fault, so that it is
 read out at once and not when the next frame begins. It must not end a frame early, so it exceeds the
@@ -320,18 +325,22 @@ buffers, two units with one channel each, frames of two chirps, rows and packets
 mem FIFO of one word per unit, a mem to tx FIFO of two words and one tx packet buffer. Four frames are
 produced, the last one standing for the rest of an endless acquisition. A reset of proc, of mem or of tx
 (one in a run) and one link loss can happen at any point before that last frame, and the SDRAM becomes
-ready at any point after power-up and after a reset of mem. A word that a consumer state does not expect
+ready at any point after power-up and after a reset of mem. After a proc reset production resumes at the
+next frame start with frame number 0, and every word carries both the number the hardware sees and the
+frame's identity, on which the checks are made. The notice of the reset reaches mem in a step of its own,
+after the FIFOs are cleared and before any new word. A word that a consumer state does not expect
 is an error. The checks are ownership (no write to a buffer the writer does not own, no read of one the
 reader does not own, no row stored before the SDRAM is ready, no drop while the SDRAM is ready and a
-buffer is free, no frame split over two allocations), data (no row or packet mixed with another row's
+buffer is free, no frame split over two allocations, no row joining a frame it does not belong to, no
+row of a later frame discarded as late), data (no row or packet mixed with another row's
 words, no row or packet cut without a reset behind it, no packet of a dropped frame), order (packets
 leave strictly in frame, chirp and channel order) and deadlock freedom. Production, faults and link losses
 are bounded, so every run ends, and a final state must be one where every frame is sent, dropped or lost
 to a reset. ``make model`` runs ``scripts/run_murphi.sh``, which fails on any error, on a run that does not
-end within 300 s and on a missing tool. With the writer's idle time-out the model explores 101,357,960
-states, in 401 s on 3 threads (``runs/frame-end-readout.md``). ``make model`` itself, on every thread of the
-machine, has not been run since, and before the time-out it explored 86,341,970 states in 137 s on 15
-threads.
+end within its limit (1,200 s) and on a missing tool. With restarting frame numbers the model explores
+103,433,921 states, in 632 s on 3 threads of a loaded machine (``runs/murphi-frame-buffer.md``).
+``make model`` on every thread of the machine has not been run with this model. The model before it,
+with 101,357,960 states, took 126 s there.
 
 .. list-table:: What the model check found and decided
    :header-rows: 1
@@ -351,6 +360,13 @@ threads.
        frame is left to come, which the time-out's length guarantees. A time-out allowed at any moment
        splits a frame over two allocations (found in 8,038 states).
      - ``last_chirp_row_cut``, ``last_chirp_unit_silent``
+   * - A proc reset restarts the frame numbers, so a row of the new frame 0 joins a frame 0 that is still
+       open (found in 21,204 states). With a first fix, which let only rows staged before the reset join
+       the open frame, a stale row met a frame that a row after the reset had just opened with the same
+       number, and joined it (10,818 states).
+     - The notice of a proc reset marks the staged rows stale. Stale rows are taken first, a frame open
+       at the reset takes only stale rows and closes once none is left, and no other frame takes one.
+     - ``proc_reset_open_frame``
    * - After a mem reset a unit keeps sending the rest of its row, and a row whose start word reached mem
        can be cut by the next start word.
      - A start word inside a row abandons that row, and a consumer leaving reset discards words up to the
@@ -362,8 +378,30 @@ threads.
      - ``link_down_drops``
 
 The model leaves out the SDRAM timing and addressing, the allocation numbers (a row slot is simply marked
-empty when its buffer is allocated), ``stream_enable``, configuration changes, the status outputs, frame
-numbers that restart, more than one fault in a run, and FIFOs, staging and tx buffering deeper than stated.
+empty when its buffer is allocated), ``stream_enable``, configuration changes, the status outputs,
+more than one fault in a run, and FIFOs, staging and tx buffering deeper than stated. The two units'
+notices of a proc reset are one event in the model, and the RTL takes either of them.
+
+Proc reset and frame numbers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A proc reset restarts the frame numbers at 0, so a new frame can carry the number of the frame that is
+open in mem. The writer therefore keeps the rows from before and after every proc reset apart, with
+these rules.
+
+* Each row mover marks as stale the complete rows in its staging queue while ``row_source_reset`` is
+  high. The notice lasts until the reset's release has reached mem, and no row sent after the reset can
+  be complete before then, so exactly the rows from before the reset are stale.
+* The writer takes stale rows before any other row, from either unit.
+* A frame open at the reset, or opened by a stale row, is cut. Only stale rows may join a cut frame, by
+  the rules of the decision table, and a row that is not stale counts as a row of another frame for
+  which the unit waits. Only rows that are not stale may join a frame that is not cut.
+* A cut frame closes as soon as the notice has ended and neither unit holds a stale row that could
+  still join it. Its last chirp is no longer taken from ``ended_frame``.
+
+The frame open at a proc reset therefore closes within a few row writes of the reset, and not at the
+idle time-out. A proc reset also stops the stream (``CONTROL`` returns to its reset value), so a stored
+cut frame is normally freed unread. Rows of the frames after the reset reach mem 140 µs or more after it.
 
 Start marks and resets
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -380,7 +418,8 @@ discarded the same way. The packet queue keeps whole packets only and starts eac
      - Effect on the frame buffer
    * - proc
      - The row FIFOs are cleared. A row cut in staging is abandoned at the next start word. The missing
-       rows make their chirp's other packets carry flag 10.
+       rows make their chirp's other packets carry flag 10. The open frame is cut and closes as described
+       under Proc reset and frame numbers.
    * - mem
      - Buffers turn free, the open frame, the stored frames and the drop counter are lost, and the SDRAM
        is initialized again. Units keep sending the rest of their row, which is discarded. The next row
@@ -526,7 +565,12 @@ initialization sequence and bank state. Every complete packet is checked word by
        stored frame
    * - ``proc_reset_mid_row``
      - a row cut by a proc reset is missing, its chirp flagged, a row offered in the first cycle after the
-       reset arrives, the next frame whole
+       reset arrives, the next frame whole. The bench keeps its frame numbers over the reset, so the rows
+       after it leave from a second buffer with the same number, which the order check accepts once.
+   * - ``proc_reset_open_frame``
+     - two chirps of a frame stored, a proc reset while the frame is open and the writer idle, and the
+       same frame number again from the first cycle after the reset, well before the idle time-out.
+       The 16 packets from before the reset leave as one frame and the 32 after it as another.
    * - ``mem_reset_mid_traffic``
      - a mem reset while rows are written and packets read, the two next frames whole
    * - ``tx_reset_mid_packet``
