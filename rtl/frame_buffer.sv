@@ -68,11 +68,11 @@ module frame_buffer
   logic header_stale [2];
   logic header_release [2];
   logic [9:0] staging_address;
+  logic [31:0] staging_data [2];
   logic restart;
 
-  // both units always leave reset together, so either notice stands for the proc reset
+  // both units take their reset from the one proc reset, so either notice stands for it
   assign restart = row_source_reset[0] || row_source_reset[1];
-  logic [31:0] staging_data [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_stream
     fb_row_mover mover (
