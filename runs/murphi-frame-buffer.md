@@ -121,6 +121,7 @@ to, and no row of a later frame is discarded as a late row.
 | 11 | restarting numbers, writer as on 8d3203c | 21,204 | 0 s | `row joins another frame`: a row of the new frame 0 joins the open frame 0 |
 | 12 | first fix: rows staged before the notice are stale, a frame open at the notice takes only stale rows and closes once none is left | 10,818 | 0 s | `row joins another frame`: with no frame open at the reset, a row after it opens the new frame 0, and a stale row of the old frame 0 from the other unit then joins it |
 | 13 | stale rows taken before any other row | 103,433,921 | 632 s | no error |
+| 14 | run 13's model on eight threads | 103,433,921 | 173 s | no error |
 
 Run 13 is `scripts/run_murphi.sh` with `MURPHI_THREADS=3` on the model committed with this section, while
 other jobs loaded the machine (load average about 19):
@@ -130,8 +131,14 @@ frame_buffer: passed in 632 s, 103433921 states, 418067585 rules fired in 630s.
 ```
 
 The state count grew by 2.0% over the model with the idle time-out (101,357,960 states, 401 s on three
-threads and 126 s on the whole machine). `make model` on every thread of the machine was not run with this
-model, so whether it stays under five minutes there is not measured. Run 11 is the same model with the
+threads and 126 s on the whole machine). Run 14 is the same model, merged on main at 68cf17a, with
+`MURPHI_THREADS=8` while other jobs loaded the machine (load average about 11), under the five-minute bar:
+
+```
+frame_buffer: passed in 173 s, 103433921 states, 418067585 rules fired in 172s.
+```
+
+Run 11 is the same model with the
 writer's `current` test forced true and the close of a cut frame disabled, and run 12 is run 13 without
 the guard that takes stale rows first. Run 12 changed the RTL: `fb_writer` offers a unit's row only when it
 is stale or no unit holds a stale row.
