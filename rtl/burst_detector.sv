@@ -155,10 +155,13 @@ module burst_detector
   end
 
   // offset subtraction
+  // The offset is held with 128 added, so that its top bits are already the rounded offset.
   logic signed [23:0] offset;
-  logic signed [16:0] offset_round;
+  logic signed [15:0] offset_round;
   logic signed [17:0] difference;
   logic signed [15:0] corrected;
+
+  assign offset_round = offset[23:8];
 
   always_comb begin
     difference = 18'(sample_data) - 18'(offset_round);
@@ -184,6 +187,9 @@ module burst_detector
   end
 
   // chirp mean and offset update
+  // The next tick may come 4 cycles after sample 511, so the step is shifted in one cycle and the
+  // new offset is in place for its sample 0. The sum starts at 256, so that half of it is the mean
+  // with the 128 of the held offset already added.
   logic signed [24:0] chirp_sum;
   logic active;
   logic flagged;
@@ -191,14 +197,8 @@ module burst_detector
   logic update_start;
   logic update_seed;
   logic update_shift;
-  logic update_round;
-  logic [3:0] shift_count;
+  logic update_add;
   logic signed [24:0] mean_step;
-
-  // after the update the step is set to 128, so that the same adder gives the rounded offset
-  logic signed [24:0] offset_sum;
-
-  assign offset_sum = 25'(offset) + mean_step;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -208,10 +208,8 @@ module burst_detector
       update_start <= 1'b0;
       update_seed <= 1'b0;
       update_shift <= 1'b0;
-      update_round <= 1'b0;
-      shift_count <= '0;
-      offset <= '0;
-      offset_round <= '0;
+      update_add <= 1'b0;
+      offset <= 24'sd128;
     end else begin
       if (tick) begin
         active <= tick_info.active;
@@ -230,37 +228,23 @@ module burst_detector
         seeded <= 1'b0;
       end
 
-      // the step is shifted one bit per cycle, there is time to spare before the next chirp
-      update_round <= 1'b0;
-      if (update_start) begin
-        shift_count <= dc_alpha;
-        update_shift <= 1'b1;
-      end else if (update_shift) begin
-        if (shift_count != 4'd0) begin
-          shift_count <= shift_count - 4'd1;
-        end else begin
-          offset <= update_seed ? chirp_sum[24:1] : offset_sum[23:0];
-          update_shift <= 1'b0;
-          update_round <= 1'b1;
-        end
-      end
-
-      if (update_round)
-        offset_round <= offset_sum[24:8];
+      update_shift <= update_start;
+      update_add <= update_shift;
+      if (update_add)
+        offset <= 24'(25'(offset) + mean_step);
     end
   end
 
   // datapath registers, never read before they are written
+  // a seed takes the whole difference, so the sum replaces the offset
   always_ff @(posedge clk) begin
     if (accept)
-      chirp_sum <= ((sample_index == 9'd0) ? 25'sd0 : chirp_sum) + 25'(sample_data);
+      chirp_sum <= ((sample_index == 9'd0) ? 25'sd256 : chirp_sum) + 25'(sample_data);
 
-    if (update_shift && shift_count == 4'd0)
-      mean_step <= 25'sd128;
-    else if (update_start)
+    if (update_start)
       mean_step <= 25'(chirp_sum >>> 1) - 25'(offset);
-    else if (update_shift)
-      mean_step <= mean_step >>> 1;
+    else if (update_shift && !update_seed)
+      mean_step <= mean_step >>> dc_alpha;
   end
 
   // detection statistic

@@ -159,6 +159,9 @@ def generate(case, out_dir):
     # chirps whose window flags never come, and chirps cut short by an early tick
     missing_flags = set(case.get("missing_flags", []))
     early_ticks = {item["chirp"]: item for item in case.get("early_ticks", [])}
+    # chirps whose whole window is followed by the next tick within this many cycles, before the
+    # window flags and the span list, as after a change of FIRST_SAMPLE
+    quick_ticks = {item["chirp"]: item["gap"] for item in case.get("quick_ticks", [])}
 
     timeline = Timeline()
     timeline.at(0, reset=1, settings=base, side_flagged=0)
@@ -187,6 +190,9 @@ def generate(case, out_dir):
         if cut is not None:
             sample_cycles = sample_cycles[:cut["after_sample"] + 1]
             period = sample_cycles[-1] - tick + cut.get("gap", 4)
+        quick = quick_ticks.get(chirp)
+        if quick is not None:
+            period = sample_cycles[-1] - tick + quick
 
         # settings level during this period
         if random_from is not None and chirp >= random_from:
@@ -255,7 +261,7 @@ def generate(case, out_dir):
                 # flags offered without their strobe must be ignored
                 values.update(tick=1, tick_info=tick_word, window_flags=int(flag_rng.integers(1, 1 << 16)))
             timeline.at(cycle, **values)
-        if cut is None and chirp not in missing_flags:
+        if cut is None and quick is None and chirp not in missing_flags:
             timeline.at(window_cycle, window_flags_valid=1, window_flags=window_flags)
 
         if cut is not None:
@@ -281,7 +287,10 @@ def generate(case, out_dir):
             clean, spans, model_info = detector.process_chirp(raw, active, flagged, chirp_settings)
             for index, cycle in enumerate(sample_cycles):
                 clean_expected.append((cycle + 1, int(index == 0), clean[index]))
-            if chirp in missing_flags:
+            if quick is not None:
+                # the list is not complete at the next tick, so it is released empty
+                overdue = (tick, held_word, [], False)
+            elif chirp in missing_flags:
                 overdue = (tick, held_word, spans, model_info["overflow"])
             else:
                 spans_expected.append((tick, record_word, spans, model_info["overflow"], window_cycle,
