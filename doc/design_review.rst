@@ -422,3 +422,15 @@ documents R36 and R37. The table keeps each failing case, its severity, the fix 
        stays ended until the next frame.
      - Top-level ``frame_config_no_side`` (fails on 8d3203c: active chirps 0 to 3 and 6 in one frame, the
        next frame dropped).
+   * - R43
+     - A tick 4 to :math:`\alpha + 3` cycles after sample 511 met the detector's offset update still in
+       progress, because the step was shifted one bit per cycle. A seed then took the next chirp's sample 0
+       into the chirp sum, and the first one or two samples of the next chirp were corrected with the old
+       offset, so the RTL differed from the model. Only a change of ``FIRST_SAMPLE`` brings a tick this
+       close to the end of a window.
+     - minor
+     - The chirp sum starts at 256 and the offset is held with 128 added, so the seed goes through the
+       update adder and the rounded offset is a bit select. The shift by :math:`\alpha` takes one cycle, and
+       the new offset is in place 4 cycles after sample 511 for every :math:`\alpha`.
+     - Detector case ``quick_tick`` (fails on 8d3203c with 4,096 of 4,617 checks); top-level scenario
+       ``first_sample_change``; detector lockstep against 8d3203c, equal in every other case.

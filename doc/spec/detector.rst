@@ -147,9 +147,13 @@ for such bursts. Near the chirp edges one window of a cell is fixed at cells 0 t
 Offset
 ^^^^^^
 
-The offset used for a chirp is the one in place at its sample 0. At the last sample (511) of a chirp begun
-by a tick, the offset is seeded, updated or held by the rules below, and the new offset applies from the
-next chirp. The update takes at most :math:`\alpha + 4` cycles.
+Every sample of a chirp is corrected with the offset in place at its tick. At the last sample (511) of a
+chirp begun by a tick, the offset is seeded, updated or held by the rules below, always with the mean of
+that chirp's own 512 samples. The new offset is in place 4 cycles after sample 511 for every
+:math:`\alpha`, which is the earliest the next tick can come, so it applies to the whole next chirp even
+when a change of ``FIRST_SAMPLE`` starts the next window directly after this one. The chirp sum starts at
+256 and the offset is held with 128 added, so half the sum is the mean in the same form and the top 16 bits
+of the offset are the rounded offset. The shift by :math:`\alpha` is made in one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +236,11 @@ come by then, or whose window that tick cuts short, is released in the tick cycl
 still takes for that chirp. Its record carries both lost bits (0 and 1), because the events of its window
 are unknown. A complete list is released as it stands. The list of a cut window is released empty
 (count and overflow zero), because the samples after the cut in the engine's capture buffer belong to an
-earlier chirp, and the cut chirp skips its offset update. The aligner drops a strobe only when a change of
-``FIRST_SAMPLE`` cuts a window, so in normal operation no chirp is released this way.
+earlier chirp, and the cut chirp skips its offset update. A list that is still incomplete at the next tick
+is released empty in the same way when the window was whole, and that chirp's offset step follows the
+offset table, because its sample 511 has been seen. The aligner drops a strobe only when a change of
+``FIRST_SAMPLE`` brings the next tick before it, by cutting a window or by starting the next window within
+14 samples of its end, so in normal operation no chirp is released this way.
 
 .. list-table:: Release of a chirp at the next tick
    :header-rows: 1
@@ -250,6 +257,10 @@ earlier chirp, and the cut chirp skips its offset update. The aligner drops a st
      - the list
      - tick flags with bits 0 and 1 set
      - by the offset table, not held for the lost bits
+   * - window whole, list incomplete
+     - count 0, overflow 0
+     - tick flags with bits 0 and 1 set
+     - by the offset table
    * - window cut short, list incomplete
      - count 0, overflow 0
      - tick flags with bits 0 and 1 set
@@ -264,7 +275,7 @@ Structure
    * - Block
      - Function
    * - offset and statistic
-     - offset subtraction and saturation, chirp sum, offset update (one shift per cycle), :math:`d[n]`
+     - offset subtraction and saturation, chirp sum, offset update (shift by :math:`\alpha` in one cycle), :math:`d[n]`
    * - statistic memory
      - 512 × 16 EBR, :math:`d[1] \ldots d[511]`, address 0 reads address 1 so :math:`d[0] = d[1]`
    * - window builder
@@ -307,15 +318,15 @@ taken one cycle after the cell, which holds because cells are at least two cycle
    * - Resource, one detector
      - Count
    * - LUT4 (logic and carry, ``TRELLIS_COMB`` after placement)
-     - 1,054
+     - 1,084
    * - flip-flops
-     - 853
+     - 832
    * - EBR (``DP16KD``)
      - 2
    * - ``MULT18X18D``
      - 2 (:math:`16 \times 7` and :math:`18 \times 16` bits)
    * - out-of-context Fmax, three seeds, target 120 MHz
-     - 139.7 to 147.3 MHz (``runs/detector-area.md``)
+     - 141.0 to 146.3 MHz (``runs/detector-offset-step.md``)
 
 Verification
 ^^^^^^^^^^^^
@@ -339,7 +350,11 @@ only if every case then fails.
 
 The cases ``window_flags_missing`` (no strobe for chirps 2 and 5) and ``early_tick`` (ticks after sample 110
 of chirp 3 and after sample 300 of chirp 5) expect the release at the next tick of the table above, with the
-offset of a cut chirp held. ``tb_early_tick`` runs a detector into a repair engine on a tone with two bursts
+offset of a cut chirp held. The case ``quick_tick`` puts the next tick 4, 5, 9, 10, 12 and 4 cycles after
+sample 511 of six whole chirps, at :math:`\alpha` = 8 and then 3, with seeds after power-up and after two
+capture resets and updates between them. It expects each such chirp released empty with both lost bits at
+that tick, its offset step made, and the next chirp corrected with the new offset from its sample 0.
+``tb_early_tick`` runs a detector into a repair engine on a tone with two bursts
 per chirp. Chirp 1 gets no strobe, and chirp 4 is cut by a tick 300 cycles after its own, which also cuts
 the repair of chirp 3. It checks that chirp 1 is repaired with its list and both lost bits, that chirp 3
 reads as zero with ``deadline_hit``, that chirp 4 arrives with no span and both lost bits, and that every

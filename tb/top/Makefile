@@ -15,7 +15,7 @@ INCLUDES := probes.svh
 
 CI_SCENARIOS := base resets_pll resets_ports sides_loss sides_dropout skew_low skew_high skew_beyond worstcase \
                 settings_change status_registers frame_end_reset frame_config_change flash_access \
-                proc_reset_open_frame frame_config_no_side
+                proc_reset_open_frame frame_config_no_side first_sample_change
 RESET_SCENARIOS := resets_pll resets_ports frame_end_reset proc_reset_open_frame
 SIDE_SCENARIOS := sides_loss sides_dropout skew_low skew_high skew_beyond
 
@@ -44,7 +44,7 @@ worstcase: $(SIM)
 	$(RUN) --binary $(SIM) worstcase
 
 registers: $(SIM)
-	$(RUN) --binary $(SIM) settings_change status_registers frame_config_change
+	$(RUN) --binary $(SIM) settings_change status_registers frame_config_change first_sample_change
 
 worstcase-full: $(SIM)
 	$(RUN) --binary $(SIM) --timeout 14400 worstcase_full

@@ -840,6 +840,10 @@ class Checker:
         for tick in self.run.ticks:
             if not tick.active or not is_due(tick):
                 continue
+            # a window restarted by a FIRST_SAMPLE change keeps its chirp number, and only the later one is sent
+            following = self.next_tick(tick)
+            if following is not None and (following.frame, following.chirp) == (tick.frame, tick.chirp):
+                continue
             due += 1
             missing = sorted(set(range(CHANNELS)) - set(tick.packets))
             if not missing:
@@ -1027,17 +1031,22 @@ class Checker:
         # the pins are gated by CONTROL.acquire from a frame start on, so a frame that opens while
         # the MCU programs the image has ticks but no pulses
         first_frame = min([time for time, _ in self.run.frame_pulses], default=self.run.end_time)
+        # The window follows the FIRST_SAMPLE that the capture took at the frame pulse. With 0, the
+        # window of chirp 0 starts 10 samples before its pulse.
+        pulses = sorted(self.run.frame_pulses, key=lambda pulse: pulse[1])
         offsets = []
         latencies = []
         for tick in self.run.ticks:
             if not tick.active or tick.synthetic or tick.start is None or tick.time < first_frame:
                 continue
-            before = [e for e in triggers if tick.start - 1000 < e <= tick.start]
+            pulse = [time for time, e in pulses if e <= tick.start + 100]
+            mark = self.timeline.proc_values(pulse[-1]).get("FIRST_SAMPLE", 64) if pulse else 64
+            before = [e for e in triggers if tick.start - mark - 500 < e <= tick.start - mark + 500]
             if not before:
                 report.problem(trigger_name, f"no chirp trigger before the window of frame {tick.frame} "
                                              f"chirp {tick.chirp}")
                 continue
-            offsets.append((tick.start - before[-1], tick))
+            offsets.append((tick.start - mark - before[-1], tick))
             period = SAMPLE_PS / (1.0 + tick.ppm * 1.0e-6)
             first_sample = tick.encode_time - (tick.encode - tick.start) * period
             latencies.append((tick.time - first_sample, tick))

@@ -31,7 +31,7 @@ first chirp of each run of chirps, and the checks below are made on every packet
 | completeness | every active chirp of a frame that a later frame follows arrives with all eight channels, once (R3) |
 | order | frames leave one at a time and in order |
 | readout | every frame starts to leave within 7 chirp periods of its last active tick or of the frame before it, not counting time with mem in reset or the link down, so no frame waits for the next one |
-| fixed latency | one sample-index offset between proc resets and flagged rejoins, one trigger-to-window offset and one tick latency within synchronizer jitter across every reset (R1) |
+| fixed latency | one sample-index offset between proc resets and flagged rejoins, one trigger-to-window offset less the `FIRST_SAMPLE` taken at the frame pulse, and one tick latency within synchronizer jitter across every reset (R1) |
 | addresses | MAC, IP and ports of every packet are one whole set taken by `NETWORK_UPDATE` (R13, R18), the packet interval is kept |
 | registers | values read by `observe` commands meet the bounds of the scenario's `register` expectations |
 | board | ARP replies, FCS errors only from transmit resets, SDRAM, PHY, SPI and pin checks of the bench itself |
@@ -77,6 +77,7 @@ Scenario files are in `tests/cases/top/`. Each run leaves its logs, `sim.log` an
 | `worstcase` | two bursts totalling 128 samples in every window, order 16 |
 | `worstcase_full` | the same over a whole frame of 128 chirps |
 | `frame_config_change` | `FRAME_CONFIG` written just after three frame starts, down, up and down, so that mem sees the new count before the rows of the frame in progress |
+| `first_sample_change` | `FIRST_SAMPLE` changed at four frame starts, one of them from 488 to 0 so that a window follows the one before without a gap, then toggled while no side is present, which cuts and restarts windows |
 | `frame_config_no_side` | both sides stopped, `FRAME_CONFIG` raised after a frame's active part and lowered again, so that every frame's active chirps must run from chirp 0 without a gap |
 | `proc_reset_open_frame` | a proc reset while mem holds an open frame 0 stored after an earlier proc reset, so that the next frame 0 follows it with the same number, and the buffer state read 20 µs after the release |
 | `settings_change` | proc settings written inside a frame before and after each of its ticks, and a destination address written in parts while streaming, with two active chirps in a period of three |
