@@ -87,8 +87,8 @@ the master's next frame start, so two sides with different values never pair. Wi
 channel is flagged and holds its offset. A scenario that lost the right side, wrote `FIRST_SAMPLE`, brought
 the right side back and dropped a word on the left side to force a handover was tried twice and dropped
 for that reason, since the right side did not join before the next frame start. In both attempts the
-right side was flagged again one chirp after it joined and had not returned when the run ended, more than
-0.8 ms later. The word dropout on the left side came while the right side waited to join, and this was not
+right side was flagged again one chirp after it joined and had not returned when the run ended, at least
+0.6 ms later. The word dropout on the left side came while the right side waited to join, and this was not
 investigated further.
 
 ## Not checked
