@@ -432,5 +432,7 @@ documents R36 and R37. The table keeps each failing case, its severity, the fix 
      - The chirp sum starts at 256 and the offset is held with 128 added, so the seed goes through the
        update adder and the rounded offset is a bit select. The shift by :math:`\alpha` takes one cycle, and
        the new offset is in place 4 cycles after sample 511 for every :math:`\alpha`.
-     - Detector case ``quick_tick`` (fails on 8d3203c with 4,096 of 4,617 checks); top-level scenario
-       ``first_sample_change``; detector lockstep against 8d3203c, equal in every other case.
+     - Detector case ``quick_tick``, which fails on 8d3203c with 4,096 of 4,617 checks; detector lockstep
+       against 8d3203c, equal in every other case. The top-level scenario ``first_sample_change`` puts a
+       tick one slot after a window, but at the top level such a chirp is idle or flagged, so it passes on
+       8d3203c as well (``runs/detector-offset-step.md``).
