@@ -91,8 +91,18 @@ right side was flagged again one chirp after it joined and had not returned when
 0.6 ms later. The word dropout on the left side came while the right side waited to join, and this was not
 investigated further.
 
+## Other runs
+
+| run | result |
+|---|---|
+| `make -C tb/top JOBS=3 ci`, 14 scenarios with `first_sample_change` | 14 passed, 0 failed |
+| `make -C tb/top fourstate` | 22 passed, 0 failed |
+| `make test-model` | 889 passed |
+| `make lint`, `make -C tb/detector selftest` | clean, every one of the 17 corrupted cases caught |
+| `scripts/mutants.py run 2`, the planted fault in the offset width | caught |
+
 ## Not checked
 
-The detector was not placed in the full image, and the netlist was not simulated. `make -C tb/top ci`,
-the four-state run and `make mutants` were not run. The tick 20 to 75 cycles after sample 511, where the
-list may be complete before the window flags, is not in a detector case.
+The detector was not placed in the full image, and the netlist was not simulated. The other rows of
+`make mutants` were not run. The tick 20 to 75 cycles after sample 511, where the list may be complete
+before the window flags, is not in a detector case.
