@@ -26,7 +26,7 @@ SIM := $(BUILD)/sim/Vtb_top
 COVERAGE_SIM := $(BUILD)/coverage/Vtb_top
 RUN := $(PYTHON) run.py --jobs $(JOBS) --build $(BUILD)
 
-.PHONY: ci base resets sides worstcase worstcase-full registers selftest fourstate coverage lint clean
+.PHONY: ci base resets sides worstcase worstcase-full fieldrate registers selftest fourstate coverage lint clean
 
 ci: $(SIM)
 	$(RUN) --binary $(SIM) $(CI_SCENARIOS)
@@ -48,6 +48,9 @@ registers: $(SIM)
 
 worstcase-full: $(SIM)
 	$(RUN) --binary $(SIM) --timeout 14400 worstcase_full
+
+fieldrate: $(SIM)
+	$(RUN) --binary $(SIM) --timeout 14400 fieldrate
 
 $(SIM): $(RTL) $(PRIMITIVES) $(MODELS) $(BENCH) $(INCLUDES) Makefile
 	mkdir -p $(BUILD)/sim

@@ -1308,6 +1308,166 @@ class Checker:
         for message in self.run.bad_lines:
             report.problem("packet log readable", message)
 
+    # field rate
+    def field_rate(self):
+        """Frame starts, packets, readout and SDRAM demand of the frames at the field settings.
+
+        The rate is measured between the ticks of chirp 0 and must be 800,000 ADC samples within one
+        sample of tick jitter. Demand counts the data beats of the SDRAM model, 4 bytes each, over
+        windows of one chirp period, the span over which the staging FIFOs must keep up, and over
+        128 chirp periods, the chirps of a frame.
+        """
+        report = self.report
+        item = self.run.scenario["field_rate"]
+        frames_wanted = int(item.get("frames", 2))
+        active = int(item.get("active_chirps", 128))
+        chirp_periods = int(item.get("chirp_periods", 800))
+        rate_wanted = float(item.get("frame_rate_hz", 25.0))
+        tolerance = float(item.get("clock_tolerance_ppm", 200.0)) * 1e-6
+        usable = float(item.get("usable_mb_s", 280))
+        figures = self.field_figures = {"frame_rate_hz": None, "frames": [], "peak_sdram_mb_s": None,
+                                        "usable_sdram_mb_s": usable}
+
+        frames_name = f"field rate: {frames_wanted} consecutive whole frames of {active} chirps"
+        rate_name = f"field rate: {rate_wanted:g} frames a second from the ticks of chirp 0"
+        packets_name = "field rate: every packet of every field frame sent"
+        readout_name = "field rate: every field frame leaves within its frame period, before the next readout"
+        demand_name = f"field rate: peak SDRAM demand within {usable:g} MB/s usable"
+        for name in (frames_name, rate_name, packets_name, readout_name, demand_name):
+            report.declare(name)
+
+        after = self.marks().get(item.get("after"), 0 if not item.get("after") else None)
+        if after is None:
+            report.problem(frames_name, f"mark {item['after']} never reached")
+            return
+        ticks = defaultdict(list)
+        for tick in self.run.ticks:
+            if tick.active and tick.time > after - PERIOD_PS:
+                ticks[(tick.epoch, tick.frame)].append(tick)
+        keys = sorted((k for k in ticks if any(t.chirp == 0 for t in ticks[k])),
+                      key=lambda k: min(t.time for t in ticks[k]))
+        chosen = keys[:frames_wanted]
+        if len(chosen) < frames_wanted:
+            report.problem(frames_name, f"{len(chosen)} frames start after {item.get('after')}")
+        for previous, key in zip(chosen, chosen[1:]):
+            if key != (previous[0], previous[1] + 1):
+                report.problem(frames_name, f"frame {key[1]} of epoch {key[0]} follows frame {previous[1]}")
+        for key in chosen:
+            chirps = sorted(t.chirp for t in ticks[key])
+            if chirps != list(range(active)):
+                report.problem(frames_name, f"frame {key[1]} ticked {len(chirps)} chirps, not 0 to {active - 1} once")
+            if any(t.synthetic or not all(t.present) for t in ticks[key]):
+                report.problem(frames_name, f"frame {key[1]} has chirps without both sides")
+        report.note(frames_name, "frames " + ", ".join(str(k[1]) for k in chosen))
+
+        # frame starts, with the start of the frame after the last
+        starts = [min((t for t in ticks[k] if t.chirp == 0), key=lambda t: t.time) for k in keys[:frames_wanted + 1]]
+        if len(starts) < frames_wanted + 1:
+            report.problem(rate_name, f"{len(starts)} frame starts logged, {frames_wanted + 1} needed")
+        rates = []
+        for first, second in zip(starts, starts[1:]):
+            samples = second.encode - first.encode
+            rate = 1e12 / (second.time - first.time)
+            rates.append(rate)
+            if abs(samples - chirp_periods * 1000) > 1:
+                report.problem(rate_name, f"frames {first.frame} to {second.frame}: {samples} samples, "
+                                          f"{chirp_periods * 1000} wanted")
+            if abs(rate / rate_wanted - 1) > tolerance + SAMPLE_PS / (second.time - first.time):
+                report.problem(rate_name, f"frames {first.frame} to {second.frame}: {rate:.5f} Hz")
+        if rates:
+            figures["frame_rate_hz"] = sum(rates) / len(rates)
+            report.note(rate_name, ", ".join(f"{r:.5f} Hz" for r in rates))
+
+        # packets and readout of each frame
+        wire_ps = 1110 * 8000
+        interval_ps = int(item.get("packet_interval", 4500)) * 8000 * (1 - 2e-4)
+        for position, key in enumerate(chosen):
+            sent = sorted((p for p in self.run.packets if p.tick is not None and (p.tick.epoch, p.tick.frame) == key),
+                          key=lambda p: p.time)
+            expected = CHANNELS * len(ticks[key])
+            rows = {(p.chirp, p.channel) for p in sent}
+            entry = {"frame": key[1], "packets_expected": expected, "packets_sent": len(sent), "readout_ms": None,
+                     "last_tick_to_last_packet_ms": None}
+            figures["frames"].append(entry)
+            if expected != CHANNELS * active or len(sent) != expected or len(rows) != expected:
+                report.problem(packets_name, f"frame {key[1]}: {len(rows)} distinct of {expected} packets "
+                                             f"({CHANNELS * active} wanted), {len(sent)} sent")
+            report.note(packets_name, f"frame {key[1]} {len(sent)} of {expected}")
+            if not sent:
+                report.problem(readout_name, f"frame {key[1]} sent nothing")
+                continue
+            first_tick = min(t.time for t in ticks[key])
+            last_tick = max(t.time for t in ticks[key])
+            end = sent[-1].time + wire_ps
+            entry["readout_ms"] = (end - sent[0].time) / 1e9
+            entry["last_tick_to_last_packet_ms"] = (end - last_tick) / 1e9
+            gaps = [b.time - a.time for a, b in zip(sent, sent[1:])]
+            if gaps and min(gaps) < interval_ps:
+                report.problem(readout_name, f"frame {key[1]}: packets {min(gaps) / 1e6:.2f} us apart")
+            if position + 1 >= len(starts):
+                report.problem(readout_name, f"frame {key[1]}: no start of the next frame to judge against")
+                continue
+            period = starts[position + 1].time - starts[position].time
+            # the next frame's readout may start once its last chirp is over
+            next_readout = starts[position + 1].time + (last_tick - first_tick)
+            if end - sent[0].time > period or end - last_tick > period or end > next_readout:
+                report.problem(readout_name, f"frame {key[1]} takes {entry['readout_ms']:.3f} ms, ends "
+                                             f"{entry['last_tick_to_last_packet_ms']:.3f} ms after its last tick, "
+                                             f"{(next_readout - end) / 1e9:.3f} ms before the next readout")
+            report.note(readout_name, f"frame {key[1]} {entry['readout_ms']:.3f} ms on the wire, "
+                                      f"{entry['last_tick_to_last_packet_ms']:.3f} ms after its last tick, "
+                                      f"{(next_readout - end) / 1e9:.3f} ms to spare, "
+                                      f"{min(gaps) / 1e6 if gaps else 0:.2f} us apart at least")
+
+        # sdram demand from the bus counters logged every microsecond
+        samples = []
+        with open(self.run.directory / "events.txt") as handle:
+            for line in handle:
+                if line.startswith("sdram "):
+                    parts = line.split()
+                    samples.append((int(parts[1]), int(parts[4])))
+        if not chosen or len(samples) < 2:
+            report.problem(demand_name, f"{len(samples)} SDRAM bus samples")
+            return
+        times = np.array([t for t, _ in samples], dtype=np.int64)
+        beats = np.array([b for _, b in samples], dtype=np.int64)
+        low = min(min(t.time for t in ticks[k]) for k in chosen)
+        high = max([p.time for p in self.run.packets if p.tick is not None and (p.tick.epoch, p.tick.frame) in chosen]
+                   + [low])
+
+        def peak(window_us):
+            inside = np.nonzero((times >= low) & (times <= high))[0]
+            if len(inside) <= window_us:
+                return None, None
+            first = inside[:-window_us]
+            last = first + window_us
+            rates = 4 * (beats[last] - beats[first]) * 1e6 / (times[last] - times[first])
+            best = int(np.argmax(rates))
+            return float(rates[best]), int(times[first[best]])
+
+        window = int(item.get("demand_window_us", 50))
+        short, short_at = peak(window)
+        chirps, chirps_at = peak(active * PERIOD_PS // 1_000_000)
+        if short is None or chirps is None:
+            report.problem(demand_name, f"{len(samples)} SDRAM bus samples do not span the field frames")
+            return
+        figures.update({"peak_sdram_mb_s": short, "peak_window_us": window, "chirps_sdram_mb_s": chirps,
+                        "chirps_window_us": active * PERIOD_PS // 1_000_000,
+                        "required_sdram_mb_s": item.get("required_mb_s")})
+        if short > usable or chirps > usable:
+            report.problem(demand_name, f"{short:.1f} MB/s over {window} us, {chirps:.1f} MB/s over the chirps")
+        report.note(demand_name, f"{short:.1f} MB/s over {window} us from {short_at / 1e9:.3f} ms, "
+                                 f"{chirps:.1f} MB/s over {active} chirp periods from {chirps_at / 1e9:.3f} ms, "
+                                 f"{item.get('required_mb_s')} MB/s in the requirements")
+
+    def write_field_figures(self, passed):
+        figures = dict(getattr(self, "field_figures", None) or {"frame_rate_hz": None, "frames": [],
+                                                                "peak_sdram_mb_s": None})
+        figures["usable_sdram_mb_s"] = float(self.run.scenario["field_rate"].get("usable_mb_s", 280))
+        figures["passed"] = bool(passed)
+        with open(self.run.directory / "fieldrate.json", "w") as handle:
+            json.dump(figures, handle, indent=2)
+
     def check(self):
         self.bench_results()
         self.assign_epochs()
@@ -1320,6 +1480,8 @@ class Checker:
         self.settings_per_frame()
         self.addressing()
         self.expectations()
+        if "field_rate" in self.run.scenario:
+            self.field_rate()
 
 
 def main():
@@ -1335,12 +1497,20 @@ def main():
         report.problem("run outputs present and readable", str(error))
         report.finish()
         return 1
+    checker = None
     try:
-        Checker(run, report, corrupt=args.corrupt).check()
+        checker = Checker(run, report, corrupt=args.corrupt)
+        checker.check()
     except Exception:  # a crash of the checker is a failed check, never a pass
         report.problem("checker ran to completion", traceback.format_exc().splitlines()[-1])
         traceback.print_exc()
-    return 0 if report.finish() else 1
+    passed = report.finish()
+    if "field_rate" in run.scenario:
+        if checker is None:
+            checker = Checker.__new__(Checker)
+            checker.run = run
+        checker.write_field_figures(passed)
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -473,6 +473,12 @@ module tb_top;
     drain_phy();
   end
 
+  // sdram bus use every microsecond, for the demand figures
+  initial forever begin
+    #1_000_000;
+    $fwrite(events_log, "sdram %s %0d %0d %0d\n", tag_time(), memory.cycles, memory.data_cycles, memory.read_cycles);
+  end
+
   // scenario commands
   logic [31:0] written [128];
   logic [47:0] host_mac = 48'h02_00_00_00_00_AA;
