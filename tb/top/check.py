@@ -421,6 +421,7 @@ class Checker:
         self.compared = 0
         self.skipped_disturbed = 0
         self.corrupted = False
+        self.field_figures = {"frame_rate_hz": None, "frames": [], "peak_sdram_mb_s": None}
 
     # faults
     def fault_windows(self):
@@ -1325,8 +1326,7 @@ class Checker:
         rate_wanted = float(item.get("frame_rate_hz", 25.0))
         tolerance = float(item.get("clock_tolerance_ppm", 200.0)) * 1e-6
         usable = float(item.get("usable_mb_s", 280))
-        figures = self.field_figures = {"frame_rate_hz": None, "frames": [], "peak_sdram_mb_s": None,
-                                        "usable_sdram_mb_s": usable}
+        figures = self.field_figures
 
         frames_name = f"field rate: {frames_wanted} consecutive whole frames of {active} chirps"
         rate_name = f"field rate: {rate_wanted:g} frames a second from the ticks of chirp 0"
@@ -1460,14 +1460,6 @@ class Checker:
                                  f"{chirps:.1f} MB/s over {active} chirp periods from {chirps_at / 1e9:.3f} ms, "
                                  f"{item.get('required_mb_s')} MB/s in the requirements")
 
-    def write_field_figures(self, passed):
-        figures = dict(getattr(self, "field_figures", None) or {"frame_rate_hz": None, "frames": [],
-                                                                "peak_sdram_mb_s": None})
-        figures["usable_sdram_mb_s"] = float(self.run.scenario["field_rate"].get("usable_mb_s", 280))
-        figures["passed"] = bool(passed)
-        with open(self.run.directory / "fieldrate.json", "w") as handle:
-            json.dump(figures, handle, indent=2)
-
     def check(self):
         self.bench_results()
         self.assign_epochs()
@@ -1506,10 +1498,11 @@ def main():
         traceback.print_exc()
     passed = report.finish()
     if "field_rate" in run.scenario:
-        if checker is None:
-            checker = Checker.__new__(Checker)
-            checker.run = run
-        checker.write_field_figures(passed)
+        figures = dict(checker.field_figures) if checker is not None else {"frames": []}
+        figures["usable_sdram_mb_s"] = float(run.scenario["field_rate"].get("usable_mb_s", 280))
+        figures["passed"] = passed
+        with open(run.directory / "fieldrate.json", "w") as handle:
+            json.dump(figures, handle, indent=2)
     return 0 if passed else 1
 
 

@@ -37,6 +37,7 @@ first chirp of each run of chirps, and the checks below are made on every packet
 | board | ARP replies, FCS errors only from transmit resets, SDRAM, PHY, SPI and pin checks of the bench itself |
 | engine read cycle | no engine tick falls in a cycle in which its FFT unit presents a read whose data it uses, so the FFT unit never takes `read_data` two cycles after a tick (R38) |
 | flash | the flash model reports no timing or protocol error, and a proc reset inside a transfer leaves `flash_cs_n` high, the flash clock stopped and both flash registers at zero |
+| field rate | in a scenario with `field_rate`: consecutive whole frames of 128 chirps, 800,000 ADC samples (25 Hz within the clock tolerance) between the ticks of chirp 0, every packet of each frame sent, each frame on the wire and gone within its frame period and before the next frame's last chirp, packets at least the reset-value interval apart, and the SDRAM data beats (4 bytes each, logged every microsecond) within 280 MB/s over any 50 µs and any 6.4 ms; figures in `fieldrate.json` |
 
 Rows may be missing only for chirps next to a proc, mem or tx reset, as the reset tables allow. A proc
 reset returns the tx copy to its reset value, so the stream stops until the MCU sets `CONTROL` again, and
@@ -57,6 +58,7 @@ reset and the 2 µs after it, and every violation outside it fails the run.
 | `make -C tb/top` | the CI set in parallel: base, resets, sides, the short worst case, the register scenarios and `flash_access` |
 | `make -C tb/top base`, `resets`, `sides`, `worstcase`, `registers` | one group |
 | `make -C tb/top worstcase-full` | one whole 128-chirp frame under the worst-case load, outside CI |
+| `make -C tb/top fieldrate` | two 128-chirp frames at the field settings under the worst-case load, outside CI (about 30 minutes) |
 | `make -C tb/top selftest` | the checker on the base run with one bin bit flipped, which must fail |
 | `make -C tb/top coverage` | line coverage of `rtl/` from the base scenario (`COVERAGE_MINIMUM=90` makes it a gate) |
 | `make -C tb/top fourstate` | a short Icarus run that looks for unknown values after a board reset pressed once the PLLs lock, also a step of `.ci/run` |
@@ -76,6 +78,7 @@ Scenario files are in `tests/cases/top/`. Each run leaves its logs, `sim.log` an
 | `skew_beyond` | R2: 23 ns of skew, outside the pairing window, so the right side must stay out flagged |
 | `worstcase` | two bursts totalling 128 samples in every window, order 16 |
 | `worstcase_full` | the same over a whole frame of 128 chirps |
+| `fieldrate` | the same over two consecutive frames at 800 chirp periods and the reset value of `PACKET_INTERVAL` (4,500), after short frames of 2 chirps in 20 periods |
 | `frame_config_change` | `FRAME_CONFIG` written just after three frame starts, down, up and down, so that mem sees the new count before the rows of the frame in progress |
 | `first_sample_change` | `FIRST_SAMPLE` changed at four frame starts, one of them from 488 to 0 so that a window follows the one before without a gap, then toggled while no side is present, which cuts and restarts windows |
 | `frame_config_no_side` | both sides stopped, `FRAME_CONFIG` raised after a frame's active part and lowered again, so that every frame's active chirps must run from chirp 0 without a gap |
