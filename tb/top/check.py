@@ -1315,8 +1315,9 @@ class Checker:
 
         The rate is measured between the ticks of chirp 0 and must be 800,000 ADC samples within one
         sample of tick jitter. Demand counts the data beats of the SDRAM model, 4 bytes each, over
-        windows of one chirp period, the span over which the staging FIFOs must keep up, and over
-        128 chirp periods, the chirps of a frame.
+        windows of one chirp period, in which the rows of every channel arrive once, and over 128
+        chirp periods, the chirps of a frame. Any window lies inside a logged span one microsecond
+        longer, so the beats of that span over the window's length bound it from above.
         """
         report = self.report
         item = self.run.scenario["field_rate"]
@@ -1437,13 +1438,23 @@ class Checker:
 
         def peak(window_us):
             inside = np.nonzero((times >= low) & (times <= high))[0]
-            if len(inside) <= window_us:
+            if len(inside) <= window_us + 1:
                 return None, None
-            first = inside[:-window_us]
-            last = first + window_us
-            rates = 4 * (beats[last] - beats[first]) * 1e6 / (times[last] - times[first])
+            first = inside[:-window_us - 1]
+            last = first + window_us + 1
+            rates = 4 * (beats[last] - beats[first]) / window_us
             best = int(np.argmax(rates))
             return float(rates[best]), int(times[first[best]])
+
+        # chirps of one frame while the frame before is still read out, from its first row in mem
+        overlaps = []
+        for previous, key in zip(chosen, chosen[1:]):
+            start = min(t.time for t in ticks[key]) + 3 * PERIOD_PS
+            end = max([p.time for p in self.run.packets if p.tick is not None
+                       and (p.tick.epoch, p.tick.frame) == previous] + [start])
+            span = np.nonzero((times >= start) & (times <= end))[0]
+            if len(span) > 1:
+                overlaps.append(4 * (beats[span[-1]] - beats[span[0]]) * 1e6 / (times[span[-1]] - times[span[0]]))
 
         window = int(item.get("demand_window_us", 50))
         short, short_at = peak(window)
@@ -1453,12 +1464,14 @@ class Checker:
             return
         figures.update({"peak_sdram_mb_s": short, "peak_window_us": window, "chirps_sdram_mb_s": chirps,
                         "chirps_window_us": active * PERIOD_PS // 1_000_000,
+                        "chirps_with_readout_sdram_mb_s": max(overlaps) if overlaps else None,
                         "required_sdram_mb_s": item.get("required_mb_s")})
         if short > usable or chirps > usable:
             report.problem(demand_name, f"{short:.1f} MB/s over {window} us, {chirps:.1f} MB/s over the chirps")
-        report.note(demand_name, f"{short:.1f} MB/s over {window} us from {short_at / 1e9:.3f} ms, "
-                                 f"{chirps:.1f} MB/s over {active} chirp periods from {chirps_at / 1e9:.3f} ms, "
-                                 f"{item.get('required_mb_s')} MB/s in the requirements")
+        report.note(demand_name, f"at most {short:.1f} MB/s over {window} us near {short_at / 1e9:.3f} ms, "
+                                 f"{chirps:.1f} MB/s over {active} chirp periods near {chirps_at / 1e9:.3f} ms, "
+                                 + "".join(f"{o:.1f} MB/s over chirps with readout, " for o in overlaps)
+                                 + f"{item.get('required_mb_s')} MB/s in the requirements")
 
     def check(self):
         self.bench_results()
