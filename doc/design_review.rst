@@ -436,3 +436,16 @@ documents R36 and R37. The table keeps each failing case, its severity, the fix 
        against 8d3203c, equal in every other case. The top-level scenario ``first_sample_change`` puts a
        tick one slot after a window, but at the top level such a chirp is idle or flagged, so it passes on
        8d3203c as well (``runs/detector-offset-step.md``).
+   * - R44
+     - The only full-length top-level run shortened the frame period from 800 to 200 chirp periods and
+       the packet interval from 4,500 to 1,130 tx cycles, so the readout ran four times faster than in
+       the field. No run showed 25 frames a second, a frame's readout against its 40 ms, or the SDRAM
+       demand at the field's readout rate, and the shortened run puts 299 MB/s on the bus over 50 µs,
+       above the 280 MB/s usable.
+     - moderate
+     - The scenario ``fieldrate`` runs two consecutive frames of 128 chirps at 800 chirp periods and the
+       reset value of ``PACKET_INTERVAL`` under the worst-case burst load, and the testbench logs the
+       SDRAM data beats every microsecond.
+     - ``make -C tb/top fieldrate`` (outside CI): 25.00095 and 24.99794 Hz, 1,024 of 1,024 packets per
+       frame, 36.84 ms on the wire, at most 276.5 MB/s over 50 µs and 196.8 MB/s over chirps with
+       readout (``runs/field-rate-frames.md``); its checks fail on the ``worstcase_full`` run.
