@@ -46,7 +46,9 @@ pass field rate: peak SDRAM demand within 280 MB/s usable [at most 276.5 MB/s ov
 ```
 
 The testbench itself passed 64 checks, with no SDRAM timing violation. The run took 2,535 s of wall
-time, 2,458 s of it simulation. `build/top/fieldrate/fieldrate.json` holds the figures.
+time, 2,458 s of it simulation. `build/top/fieldrate/fieldrate.json` holds the figures. With the
+logging bench, `make -C tb/top worstcase-full` passed (21 passed, 0 failed), `make -C tb/top` passed
+all 13 CI scenarios and `make -C tb/top lint` reported nothing.
 
 ## Figures
 
