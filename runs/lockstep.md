@@ -91,8 +91,18 @@ FAIL engine 300 random chirps, seed 1: outputs differ (1 ports in the first diff
 
 The clone was not shallow. A shallow clone without cb8c909 fails both steps at setup.
 
-Known consequence: the detector's DC offset seed after an early tick (README known issue 21) is being
-changed on its own. Once that change is merged, a detector case that reaches the corner differs from
-cb8c909 and `make -C tb/detector lockstep` fails until `REFERENCE` is moved to the merged revision,
-after its own lockstep comparison with cb8c909 has shown that only that corner differs. Which of the
-16 cases reach the corner was not checked here.
+## Detector reference after the offset-step change
+
+The detector change of 8853ae5 (design review R43) moves the offset step so that a tick 4 cycles after
+sample 511 already sees it, as the model assumes. `make -C tb/detector lockstep REFERENCE=cb8c909` on
+main at 768a646, which holds that change, gave 16 passed and 1 failed, the new `quick_tick` case:
+
+```
+  lockstep difference in cycle 2319 (testbench cycle 2325): port clean_data, candidate 088f, reference fe30, bits f6bf differ
+FAIL quick_tick: outputs differ (1 ports in the first differing cycle), no model result
+16 passed, 1 failed
+```
+
+The old detector fails `quick_tick` against the model as well (4,096 of 4,617 checks,
+`runs/detector-offset-step.md`), so the difference is the intended one. The detector's `REFERENCE` now
+defaults to 8853ae5, which every case matches, while the engine's stays at cb8c909.

@@ -16,8 +16,10 @@ make -C tb/detector lockstep REFERENCE=HEAD
 ```
 
 The make targets, which CI runs, compare the tree with a fixed revision, `REFERENCE` in
-`tb/burg/Makefile` and `tb/detector/Makefile`. Both default to cb8c909, the last revision before the
-area rewrites of the engine and the detector. The model testbenches, the top-level scenarios and the
+`tb/burg/Makefile` and `tb/detector/Makefile`. The engine's defaults to cb8c909, the last revision before the
+area rewrites of the engine and the detector. The detector's defaults to 8853ae5, the first revision with
+its offset step in place 4 cycles after sample 511, which differs from cb8c909 only in the `quick_tick`
+case (`runs/lockstep.md`). The model testbenches, the top-level scenarios and the
 netlist smoke test were run on that RTL, and the rewrites were written apart from it, so the comparison
 is between two designs. Against `HEAD` a clean checkout compares the tree with itself, which exercises
 only the harness. A change that alters an output on purpose fails the comparison and must move the
