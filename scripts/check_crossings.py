@@ -119,6 +119,14 @@ def second_stages(design, first, instance):
     return found
 
 
+def sampled_registers(design, first):
+    """Every flop, RAM or pad behind the data pins of a synchronizer's first flop, on any clock."""
+    found = {}
+    for pin in design.data_pins(first):
+        found.update(design.pin_sources(first, pin, design.pin_clocks(first, pin)))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run_folder")
@@ -222,6 +230,12 @@ def main():
     for instance, entry in sorted(first_stages.items()):
         pairs = []
         missing = sorted(sink for sink in entry["needed"] if not second_stages(design, sink, instance))
+        # a first flop must sample one register, because logic of several can glitch between them
+        problem = f", no second flop after {', '.join(missing)}" if missing else ""
+        for first in sorted(entry["needed"]):
+            sources = sorted(sampled_registers(design, first))
+            if len(sources) > 1:
+                problem += f", first flop {first} samples logic of {len(sources)} registers ({', '.join(sources)})"
         try:
             for first in sorted(entry["sinks"]):
                 for second, port in second_stages(design, first, instance):
@@ -232,15 +246,14 @@ def main():
                                    f"{low:.3f} to {high:.3f} ns, bound {bound:.2f} ns"
                                    f"{'' if exact else ' (hull of several launches)'}")
         except DesignError as error:
-            report(f"{instance} synchronizer: {error}", False)
+            report(f"{instance} synchronizer: {error}{problem}", False)
             continue
         if not pairs:
-            report(f"{instance} synchronizer: no second flop found", False)
+            report(f"{instance} synchronizer: no second flop found{problem}", False)
             continue
         margin, latest, bound = min(pairs)
-        problem = f", no second flop after {', '.join(missing)}" if missing else ""
         report(f"{instance} synchronizer, {plural(len(pairs), 'flop pair')}: tightest {latest:.3f} ns against "
-               f"{bound:.2f} ns{problem}", margin >= 0 and not missing)
+               f"{bound:.2f} ns{problem}", margin >= 0 and not problem)
 
     finish()
 

@@ -112,6 +112,46 @@ def test_long_synchronizer_pair_fails(case):
     assert failures(lines) == ["u_fifo synchronizer, 2 flop pairs: tightest 1.900 ns against 1.60 ns: FAIL"]
 
 
+def merge_sources(folder, inputs):
+    """The first flop of u_sync fed through a LUT, with the typed-in cells of merged_input.json."""
+    overlay = json.loads((CASES / "merged_input.json").read_text())
+    lut = overlay["routed"]["cells"]["u_sync.data_in_LUT4_Z"]
+    for pin in ("A", "B")[inputs:]:
+        del lut["port_directions"][pin]
+        del lut["connections"][pin]
+
+    def routed_change(routed):
+        top = routed["modules"]["top"]
+        top["cells"].update(overlay["routed"]["cells"])
+        top["netnames"].update(overlay["routed"]["netnames"])
+
+    def synthesized_change(synthesized):
+        top = synthesized["modules"]["top"]
+        top["cells"].update(overlay["design"]["cells"])
+        top["netnames"].update(overlay["design"]["netnames"])
+
+    edit(folder, "routed_1.json", routed_change)
+    edit(folder, "design.json", synthesized_change)
+    edit(folder, "report_1.json", lambda report: report["detailed_net_timings"].extend(overlay["report"]))
+
+
+def test_synchronizer_sampling_logic_of_two_registers_fails(case):
+    """Seen failing on the routed design of run g as well, at u_stream_sync (an AND of two tx registers)."""
+    merge_sources(case, 2)
+    code, lines = run(CROSSINGS, case)
+    assert code == 1
+    assert failures(lines) == ["u_sync synchronizer, 1 flop pair: tightest 0.705 ns against 1.60 ns, first flop "
+                               "u_sync.stages_0 samples logic of 2 registers (armed_a_ff, flag_a_ff): FAIL"]
+    assert "u_sync (cdc_bit_sync) single bit, clk_a -> clk_b, 1 bit: latest arrival 1.237 ns, bound 8.00 ns: pass" \
+        in lines
+
+
+def test_synchronizer_sampling_one_register_through_a_lut_passes(case):
+    merge_sources(case, 1)
+    code, lines = run(CROSSINGS, case)
+    assert code == 0 and lines[-1] == "10 passed, 0 failed"
+
+
 def test_crossing_outside_a_crossing_instance_fails(case):
     add_flop(case, "rogue_ff", "rtl/top.sv:50.3", 2, {"M": 18}, 40)
     code, lines = run(CROSSINGS, case)
