@@ -1,15 +1,24 @@
-# run by nextpnr with --pre-route: pulls the second flop of every synchronizer next to its first flop,
-# then writes one line per placed cell (bel and name), so that a run which never finishes routing still
-# leaves its placement for the picture.
+# run by nextpnr with --pre-route: places the flops of every synchronizer in one tile, then writes one
+# line per placed cell (bel and name), so that a run which never finishes routing still leaves its
+# placement for the picture.
 #
 # The placer sees a synchronizer as an ordinary flop-to-flop path with a whole period of slack and may
-# put the two flops some tiles apart, which eats the settling time that the crossing check bounds to 20%
-# of a period. A pair is two flops of one synchronizer module on one clock, the second fed directly by
-# the first, where the first takes its data from a flop on another clock, straight or through one LUT,
-# or is a stage of a reset synchronizer. Flops outside these modules, such as the registered reset copies, stay where the
-# placer put them.
+# put its flops some tiles apart, which eats the settling time that the crossing check bounds to 20% of
+# a period. A pair is two flops of one synchronizer module on one clock, the second fed directly by the
+# first, where the first takes its data from a flop on another clock, straight or through one LUT, or
+# is a stage of a reset synchronizer. Pairs that share a flop form one synchronizer, such as the three
+# stages of a reset synchronizer. Flops outside these modules, such as the registered reset copies, stay
+# where the placer put them.
+#
+# The later flops are first pulled into the tile of the first flop. When that tile has too few free
+# sites with a matching clock and reset, the whole synchronizer moves to the nearest tile that takes
+# all of its flops, which lengthens only the crossing path into the first flop, bounded by a whole
+# period. A first flop that takes its data on DI from a LUT of its slice cannot leave that slice.
+# A synchronizer left apart ends the run with exit status 1, so the seed counts as failed.
+# PRE_ROUTE_STOP=1 ends the run after the report and the placement file, before routing.
 import os
 import re
+import sys
 
 import nextpnrpy_ecp5
 
@@ -94,6 +103,40 @@ def crosses(first):
     return False
 
 
+def synchronizers(pairs):
+    """Flops of each synchronizer, first flop first, with pairs that share a flop joined."""
+    group_of = {}
+    groups = []
+    for first, second in pairs:
+        joined = [group for group in (group_of.get(first.name), group_of.get(second.name)) if group is not None]
+        if not joined:
+            group = []
+            groups.append(group)
+        else:
+            group = joined[0]
+            if len(joined) == 2 and joined[1] is not group:
+                group.extend(joined[1])
+                groups.remove(joined[1])
+        for cell in (first, second):
+            if all(member.name != cell.name for member in group):
+                group.append(cell)
+        for member in group:
+            group_of[member.name] = group
+    seconds = {second.name for _, second in pairs}
+    ordered = []
+    for group in groups:
+        heads = [cell for cell in group if cell.name not in seconds]
+        rest = [cell for cell in group if cell.name in seconds]
+        ordered.append(heads + rest)
+    return ordered
+
+
+def movable(cell):
+    # DI comes only from the LUT of the flop's own slice
+    net = net_of(cell, "DI")
+    return net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB"
+
+
 def flop_sites():
     sites = {}
     for bel in ctx.getBels():
@@ -103,51 +146,79 @@ def flop_sites():
     return sites
 
 
+def tile_of(cell):
+    loc = ctx.getBelLocation(cell.bel)
+    return loc.x, loc.y
+
+
+def place_in(group, tile, sites):
+    """Binds every flop of the group that is elsewhere to a free valid site of tile, or changes nothing."""
+    homes = [(cell, cell.bel, cell.belStrength) for cell in group if tile_of(cell) != tile]
+    for cell, home, _ in homes:
+        ctx.unbindBel(home)
+    placed = []
+    for cell, _, strength in homes:
+        for bel in sites.get(tile, []):
+            if not ctx.checkBelAvail(bel):
+                continue
+            ctx.bindBel(bel, cell, strength)
+            if ctx.isBelLocationValid(str(bel), False):
+                placed.append(bel)
+                break
+            ctx.unbindBel(bel)
+        else:
+            break
+    if len(placed) == len(homes):
+        return True
+    for bel in placed:
+        ctx.unbindBel(bel)
+    for cell, home, strength in homes:
+        ctx.bindBel(home, cell, strength)
+    return False
+
+
+def by_distance(tile, tiles):
+    return sorted(tiles, key=lambda other: (max(abs(other[0] - tile[0]), abs(other[1] - tile[1])),
+                                            abs(other[0] - tile[0]) + abs(other[1] - tile[1]), other))
+
+
 def pull_together():
     sites = flop_sites()
-    moved = kept = failed = 0
-    for first, second in synchronizer_pairs():
-        near = ctx.getBelLocation(first.bel)
-        here = ctx.getBelLocation(second.bel)
-        if (here.x, here.y) == (near.x, near.y):
+    kept = pulled = moved = 0
+    apart = []
+    for group in synchronizers(synchronizer_pairs()):
+        head = tile_of(group[0])
+        if all(tile_of(cell) == head for cell in group):
             kept += 1
             continue
-        home = second.bel
-        strength = second.belStrength
-        ctx.unbindBel(home)
-        placed = False
-        for distance in range(0, 3):
-            for x in range(near.x - distance, near.x + distance + 1):
-                for y in range(near.y - distance, near.y + distance + 1):
-                    if max(abs(x - near.x), abs(y - near.y)) != distance:
-                        continue
-                    for bel in sites.get((x, y), []):
-                        if not ctx.checkBelAvail(bel):
-                            continue
-                        ctx.bindBel(bel, second, strength)
-                        if ctx.isBelLocationValid(str(bel), False):
-                            placed = True
-                            break
-                        ctx.unbindBel(bel)
-                    if placed:
-                        break
-                if placed:
-                    break
-            if placed:
-                break
-        if placed:
+        if place_in(group, head, sites):
+            pulled += 1
+            continue
+        targets = by_distance(head, sites) if all(movable(cell) for cell in group) else []
+        target = next((tile for tile in targets if tile != head and place_in(group, tile, sites)), None)
+        if target is not None:
             moved += 1
+            print(f"pre_route: {group[0].name} and {len(group) - 1} more moved from X{head[0]}/Y{head[1]} "
+                  f"to X{target[0]}/Y{target[1]}")
         else:
-            ctx.bindBel(home, second, strength)
-            failed += 1
-    print(f"pre_route: synchronizer second flops moved {moved}, already beside the first {kept}, "
-          f"left in place {failed}")
+            apart.append(group[0].name)
+    print(f"pre_route: synchronizers {kept + pulled + moved + len(apart)}: already in one tile {kept}, "
+          f"later flops pulled in {pulled}, moved whole {moved}, left apart {len(apart)}")
+    for name in apart:
+        print(f"pre_route: left apart: {name}")
+    return apart
 
 
-pull_together()
+apart = pull_together()
 
 path = os.environ.get("PLACEMENT_OUT", "placement.txt")
 with open(path, "w") as handle:
     for name, cell in ctx.cells:
         if cell.bel is not None and str(cell.bel):
             handle.write(f"{cell.bel} {name}\n")
+
+sys.stdout.flush()
+if apart:
+    os._exit(1)
+if os.environ.get("PRE_ROUTE_STOP") == "1":
+    os._exit(0)
