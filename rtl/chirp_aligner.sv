@@ -499,7 +499,6 @@ module chirp_aligner
       present[s] = state[s] == SIDE_PRESENT;
       side_flagged[s] = !present[s];
       side_reset[s] = state[s] == SIDE_RESET;
-      master_select[s] = (mode == MODE_SIDE || mode == MODE_STEP) && master == 1'(s);
       clear_side[s] = state[s] == SIDE_RESET;
     end
 
@@ -532,6 +531,13 @@ module chirp_aligner
     flag_events[FLAG_TIMEBASE_STEP] = mode == MODE_STEP && step_ready && !flag_now[master];
     flag_events[FLAG_NO_SIDE] = slot_fire && slot_synthetic;
   end
+
+  // master select registered, because each capture synchronizes it into its own clock
+  always_ff @(posedge clk or posedge reset)
+    if (reset) master_select <= '0;
+    else
+      for (int s = 0; s < SIDES; s++)
+        master_select[s] <= (mode == MODE_SIDE || mode == MODE_STEP) && master == 1'(s);
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin

@@ -666,10 +666,19 @@ module shelter_rim_top
   logic [3:0] buffer_state;
   logic mem_stream;
 
+  // stream enable registered in tx
+  // The synchronizer must sample a single flop. The AND of the copy's value and valid bits could
+  // glitch when both change in one tx cycle, as they do at the first copy after a reset.
+  logic tx_stream;
+
+  always_ff @(posedge clk_tx or posedge tx_reset)
+    if (tx_reset) tx_stream <= 1'b0;
+    else tx_stream <= tx_settings.stream && tx_settings_valid;
+
   cdc_bit_sync u_stream_sync (
     .clk     (clk_mem),
     .reset   (mem_reset),
-    .data_in (tx_settings.stream && tx_settings_valid),
+    .data_in (tx_stream),
     .data_out(mem_stream)
   );
 
