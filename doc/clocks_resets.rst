@@ -317,7 +317,11 @@ Clock crossings
 ---------------
 
 Every signal that crosses between domains goes through one of the synchronizers below, and every
-bound is checked on the routed design (see "Routed checks").
+bound is checked on the routed design (see "Routed checks"). The first flop of each synchronizer
+samples a single register of the source domain. A level made by logic, such as the stream enable
+(value and valid of the tx register copy) or the master select (aligner mode and master side), is
+registered in its own domain first, because logic of several registers can glitch when two of them
+change in one cycle.
 
 For Gray-coded FIFO pointers the bound is the smaller of the two clock periods. Below one
 destination period the destination samples at most one pointer step at a time, and below one
@@ -543,9 +547,22 @@ pointer bit, single bit and acknowledge must have such a second flop.
 
 The placer treats a synchronizer pair as an ordinary path with a whole period of slack and put the
 two flops up to 3.3 ns apart in run c. ``scripts/pre_route.py``, which nextpnr runs after placement,
-therefore moves the second flop of every pair to a free flop site in the tile of the first, or the
-nearest tile with one. It finds a pair as a flop fed directly by a flop of the same clock whose own data
-comes directly from a flop of another clock, or from a stage of a ``reset_sync``.
+therefore places the flops of every synchronizer in one tile. It finds a pair as a flop fed directly
+by a flop of the same clock whose own data comes from a flop of another clock, directly or through one
+LUT, or as two stages of a ``reset_sync``. Pairs that share a flop form one synchronizer, so the three
+stages of a ``reset_sync`` go together. The later flops are first moved into free flop sites of the
+first flop's tile, where nextpnr accepts a site only when its slice shares the clock and reset. When
+the tile has too few such sites, the whole synchronizer moves to the nearest tile that takes all of
+its flops. That lengthens the crossing into the first flop, bounded by a clock period as above,
+and the path out of the last flop, which nextpnr times in its own clock. A first flop that takes its data on DI from a LUT of its own slice is not moved. A synchronizer that still
+spans two tiles ends the run with exit status 1, so the seed counts as failed. The script prints one
+line per seed with the synchronizers already in one tile, those pulled together, those moved whole and
+those left apart (``PRE_ROUTE_STOP=1`` ends the run after that line and the placement file, before
+routing).
+
+A synchronizer pair fails when the first flop's data, clock enable or synchronous reset pins reach
+more than one flop, RAM or pad, through any logic. A LUT that only buffers or inverts one register
+counts as one source.
 
 A crossing is a failure when its capturing flop is not in an instance of ``cdc_async_fifo``,
 ``cdc_handshake``, ``cdc_bit_sync`` or ``cdc_pulse``, when a FIFO or handshake flop is fed from

@@ -7,8 +7,11 @@ show. A second reading of the plan and the requirements added R15 to R18, and th
 added R19 and R20. Known issues of the register map added R21 and R22, and directed tests of the RTL
 added R23 to R26. The full-frame worst-case run and the specification tests added R27 and R28, the
 preparation of the release flow R29 and R30, a later full-frame run R31, and the synthesized
-netlist and routed runs of the full image R32 to R34, the release flow R35 and the hand-off
-documents R36 and R37. The table keeps each failing case, its severity, the fix and the test or run that covers it.
+netlist and routed runs of the full image R32 to R34. A reading of the design against the
+requirements before release 1.0 added R35 to R46: the release flow R35, the interface budgets and
+hand-off documents R36 and R37, the engine's read cycle R38, the lockstep reference R39, flash access
+at the top level R40, a proc reset against an open frame R41 and R42, the detector's offset step R43,
+the field-rate frames R44 and the synchronizers R45 and R46. The table keeps each failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -449,3 +452,26 @@ documents R36 and R37. The table keeps each failing case, its severity, the fix 
      - ``make -C tb/top fieldrate`` (outside CI): 25.00095 and 24.99794 Hz, 1,024 of 1,024 packets per
        frame, 36.84 ms on the wire, at most 276.5 MB/s over 50 µs and 196.8 MB/s over chirps with
        readout (``runs/field-rate-frames.md``); its checks fail on the ``worstcase_full`` run.
+   * - R45
+     - The stream enable reached its synchronizer into mem as an AND of the value and valid bits of the tx
+       register copy, and the master select reached the capture synchronizers as logic of the aligner's
+       mode and master registers. Both inputs can change in one cycle, at the first copy after a reset
+       or at a handover, so the first flop could sample a glitch. The crossing check did not look at
+       what a first flop samples.
+     - moderate
+     - The stream enable is registered in tx and the master select in proc, one cycle later on two
+       control levels. ``scripts/check_crossings.py`` fails a synchronizer whose first flop reaches more
+       than one register through logic.
+     - ``tests/test_routed_checks.py`` (a typed-in AND of two flops fails, one flop through a LUT
+       passes); run g's routed seeds 2 to 4 fail at ``u_stream_sync`` and both ``master_sync``; the
+       packed netlist of the fixed RTL has no such first flop (``runs/synchronizer-placement.md``).
+   * - R46
+     - On seed 4 of run g the acknowledge synchronizer of ``u_rx_fcs_errors_sync`` arrived at 1.831 ns
+       against 1.60 ns, because the pull-in found no free flop site within two tiles of the first flop
+       and left the pair as placed without failing the seed.
+     - moderate
+     - ``scripts/pre_route.py`` places every synchronizer in one tile, moving the whole synchronizer to
+       the nearest tile with room when the first flop's tile has none. A synchronizer left apart ends
+       the seed with exit status 1.
+     - Run g's netlist placed again on seeds 1 and 4, all 191 pairs in one tile; a run where no site is
+       accepted exits with status 1 (``runs/synchronizer-placement.md``).
