@@ -334,7 +334,7 @@ the field-rate frames R44 and the synchronizers R45 and R46. The table keeps eac
      - ``scripts/pre_route.py`` moves the second flop of each pair into a free flop site in the tile of
        the first or within two tiles, before routing.
      - Routed crossing check, 153 of 153 on the committed seed of run g; a pair with no free site nearby
-       stays as placed (known issue 2 of the README).
+       stayed as placed; since R46 it is moved whole or fails the seed (known issue 2 of the README).
    * - R35
      - The release script failed as soon as any seed failed and judged nothing until the last seed
        ended. In run g seed 1 had not routed when the run was stopped, so the release's own timing

@@ -497,6 +497,11 @@ it changes only in the idle cycle between a read and a write. nextpnr-ecp5 packs
 56 SDRAM pins into their I/O cells (each DQ pin in mode ``IDDRX1_ODDRX1``) and packs no plain fabric
 flip-flop there, so the primitives are written out.
 
+The figures below are the design-time budget. The budget of the routed image, with nextpnr's pad
+delays and the speed grade figures in place of some of the assumptions here, is in the external
+interface timing document (``doc/io_timing.rst``), filled by ``scripts/io_timing.py`` on the
+committed seed of a release run.
+
 .. list-table::
    :header-rows: 1
 

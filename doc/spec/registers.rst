@@ -131,6 +131,10 @@ MISO timing budget at SCK = 10 MHz, measured at the MCU pins from the rising SCK
 samples the previous bit. Figures marked (assumed) are board and routing assumptions, not results of a
 run.
 
+The budget of the routed image, with nextpnr's pad delays and the speed grade figures in place of
+some of the assumptions here, is in the external interface timing document (``doc/io_timing.rst``),
+filled by ``scripts/io_timing.py`` on the committed seed of a release run.
+
 .. list-table::
    :header-rows: 1
 
@@ -328,6 +332,10 @@ the proc edge that lowered the clock and so made the flash drive it.
 The budgets below are measured from that proc edge. Figures marked (assumed) are board, package and
 flash assumptions. Out of context nextpnr routes the clock register to the USRMCLK site in 4.1 to
 4.9 ns, but it does not time the configuration pin behind it.
+
+The budget of the routed image, with nextpnr's pad delays and the speed grade figures in place of
+some of the assumptions here, is in the external interface timing document (``doc/io_timing.rst``),
+filled by ``scripts/io_timing.py`` on the committed seed of a release run.
 
 .. list-table::
    :header-rows: 1

@@ -381,6 +381,10 @@ transition. On receive, the PHY delays RXC by about 2 ns inside, and the IDDRX1F
 nibbles on RXC as it arrives through the PCLK pin (PCLKT6_0) and the clock tree. Figures marked
 assumed must be replaced by data-sheet and board values.
 
+The budget of the routed image, with nextpnr's pad delays and the speed grade figures in place of
+some of the assumptions here, is in the external interface timing document (``doc/io_timing.rst``),
+filled by ``scripts/io_timing.py`` on the committed seed of a release run.
+
 .. list-table:: Transmit, at the PHY pins
    :header-rows: 1
 

@@ -26,9 +26,9 @@ The reference manual is in `doc/`: `specification.rst` (with the unit sections i
 
 The test command is `bash .ci/run`. It installs pytest, numpy and docutils if they are missing, then runs
 side by side the LPF check, Verilator lint, the model and specification tests (pytest), every unit
-testbench, the lockstep comparison of the repair engine and the detector with the committed revision
-(which in a clean checkout compares the tree with itself and so exercises only the harness), the
-top-level testbench on short frames, the RTL four-state run under Icarus, and synthesis of the whole
+testbench, the lockstep comparison of the repair engine with cb8c909 and of the detector with 8853ae5
+(`tb/lockstep/README.md` gives the reason for each reference), the 17 top-level scenarios of the CI set
+on short frames, the RTL four-state run under Icarus, and synthesis of the whole
 design with the check that its registered copies stayed apart, followed by nextpnr packing for the
 device. The planted-fault check runs last. It ends with a line `N passed, N failed`.
 
@@ -41,9 +41,10 @@ device. The planted-fault check runs last. It ends with a line `N passed, N fail
 | `make synth`, `make pack` | yosys synthesis of the whole design, nextpnr packing for LFE5U-85F CABGA554 |
 | `make pnr SEED=N`, `make pnr-seeds` | place (HeAP, density 0.8) and route with the floorplan on one seed, or on seeds 1 to 4 side by side, each under `PNR_LIMIT` minutes (120); a seed past it is a failed seed |
 | `make routed-checks` | clock crossings and reset release bounded on the routed design of every seed in `PNR_OUT` |
-| `make -C tb/burg lockstep`, `make -C tb/detector lockstep` | every output of the engine or detector compared cycle by cycle with `REFERENCE` (default HEAD), `tb/lockstep/README.md` |
+| `make -C tb/burg lockstep`, `make -C tb/detector lockstep` | every output of the engine or detector compared cycle by cycle with `REFERENCE` (cb8c909 for the engine, 8853ae5 for the detector), `tb/lockstep/README.md` |
 | `make pins` | pin probe: a small design on the real pins, placed, routed and packed |
 | `make mutants` | planted faults of `tests/mutants.csv`, each must be caught by its check |
+| `make -C tb/top fieldrate` | two frames at the field settings (800 chirp periods, default packet interval) under the worst-case burst load: frame rate, every packet, readout time and SDRAM demand, about 42 minutes (outside CI, in `make release`) |
 | `make model` | Murphi model check of the frame-buffer protocol (needs rumur, outside CI) |
 | `make release` | full-size runs from a clean checkout: four seeds, routed checks on every routed seed, picture, bitstream, flash image and I/O timing of the committed seed, and beside them the full-frame Verilator run, coverage, four-state run, netlist smoke test and field-rate run; judged in `build/release/COMMIT/summary.md` and `summary.json` |
 
@@ -89,23 +90,23 @@ Every miss, waiver and weakness found so far, with its reason.
 
 1. Router1 stalls on some seeds. In runs c to g, 13 of 20 seeds routed, in 24 to 77 minutes of routing,
    and the others were stopped, or were still routing when their records were written, with 291 to
-   44,162 arcs left. A seed is ended at 120 minutes. In run g seed 1 had not routed when the record was
-   written, so the release script's own summary, which waits for every seed, was not produced; run g's
-   figures come from the per-seed logs and the same checks run by hand. What made the design routable at all was found in three steps after four
-   missed attempts (runs a, b and trials 1 to 4): the 22 proc reset copies had been merged by synthesis
-   into one net of 13,106 reset pins (run c routed at 89% once they were kept apart), the engine and
-   detector were rewritten to 4,592 and 1,054 TRELLIS_COMB (89% to 73%), and per-channel settings
-   registers and the row FIFOs beside the mover removed the last cross-die paths (`runs/full-pnr-run-c.md`
-   to `runs/full-pnr-run-g.md`).
-2. `scripts/pre_route.py` pulls the second flop of each synchronizer into a free flop site within two
-   tiles of its first. Where none is free with a matching clock and reset, the pair stays as placed (0 to
-   2 pairs per seed in run g), and on seed 4 of run g one such pair missed the crossing check (1.831 ns
-   against 1.60 ns). Searching further out, or moving the first flop instead, has not been tried. The
-   `u_stream_sync` input is an AND of two tx registers, not a register, so a coincident change of both
-   could present a glitch to the synchronizer; both come from one register copy and change in the same
-   cycle only at the first copy after a reset.
-3. Utilization: 74% of TRELLIS_COMB and 148 of 156 multipliers leave 8 multipliers for the two-pulse
-   canceller, which the plan keeps to subtraction.
+   44,162 arcs left. A seed is ended at 120 minutes. `make release` records such a seed as not routed and
+   judges the bar without it (design review R35); a release still needs the committed seed and one other
+   to meet every clock. What made the design routable at all was found in three steps after four missed
+   attempts (runs a, b and trials 1 to 4): the 22 proc reset copies had been merged by synthesis into one
+   net of 13,106 reset pins (run c routed at 89% once they were kept apart), the engine and detector were
+   rewritten to 4,592 and 1,054 TRELLIS_COMB (89% to 73%), and per-channel settings registers and the row
+   FIFOs beside the mover removed the last cross-die paths (`runs/full-pnr-run-c.md` to
+   `runs/full-pnr-run-g.md`).
+2. `scripts/pre_route.py` places every synchronizer in one tile (R46). Where the first flop's tile has too
+   few free sites with a matching clock and reset, it moves the whole synchronizer to the nearest tile
+   that takes all of it, which lengthens the crossing into the first flop; that path is bounded at a
+   whole period, not at 20%. On run g's netlist placed again, 7 synchronizers per seed were moved whole,
+   the farthest first flop ending 8 tiles from its source (`runs/synchronizer-placement.md`). A
+   synchronizer that fits nowhere ends the seed with exit status 1, so such a seed is lost rather than
+   routed with a pair apart. A first flop fed on DI by a LUT of its own slice cannot be moved whole.
+3. Utilization: 74% of TRELLIS_COMB and 148 of 156 multipliers (run g) leave 8 multipliers for the
+   two-pulse canceller, which the plan keeps to subtraction.
 4. The 18-bit predictor taps put a pure tone's poles just outside the unit circle. A clean tone at 2.9 rad
    with context 20 is filled with up to 20% error (floating point 4 to 8%), and a prediction growing past
    131,071 on a long span would still clip inside the loop (`runs/burg-full-scale-tone.md`).
@@ -118,11 +119,17 @@ Every miss, waiver and weakness found so far, with its reason.
    golden image sits between the two primary copies, so only a flash with per-block protection can lock
    it, and every update must write both primary slots. Images are stored uncompressed. The flash clock
    pin behind USRMCLK is not timed.
-7. I/O timing is not analysed by nextpnr. The SDRAM, RGMII, ADC and SPI budgets rest on assumed figures,
-   marked in the documents. Hold is judged only from nextpnr's own hold check. The routed crossing check
-   leaves out clock skew between flops, bounds synchronizer pairs at 20% of a period (the tightest unit
-   figure is 1.12 ns against 1.20 ns at 167 MHz) and does not constrain where synchronizer stages are
-   placed.
+7. External interface timing (`doc/io_timing.rst`, R36) takes the pad delays from nextpnr and the I/O
+   register figures from the speed grade 8 database; every other figure is assumed and marked. nextpnr
+   gives 0.000 ns for every global and edge clock tree, so the ADC and RGMII receive budgets rest on
+   assumed insertions. The RGMII receive hold margin is 0.103 ns on run g's seed 2 and is lost above 0.70
+   ns of insertion. The ADC lanes need 4 to 57 DELAYF taps, which the MCU must load; at the reset value of
+   0 taps hold misses by 0.086 ns at the largest assumed insertion. MOSI routes 2.188 ns after SCK, more
+   than the 2 ns of input skew from which the SPI master's limits were derived (the limits still hold with
+   2.812 ns of setup). The design-time budgets in the unit sections of the specification stay assumed.
+   Simultaneous switching and the board are not analysed. Hold inside the fabric is judged only from
+   nextpnr's own hold check. The routed crossing check leaves out clock skew between flops and bounds
+   synchronizer pairs at 20% of a period (the tightest unit figure is 1.12 ns against 1.20 ns at 167 MHz).
 8. Primitive models were written from documented behaviour where it could be found. The DELAYF tap size
    and direction, the IDDRX2F bit order and the IDDRX1F pair order are not confirmed against silicon.
 9. After a one-word bit-clock dropout, 4 to 8 sample slots are paired wrongly before the continuous check
@@ -134,10 +141,13 @@ Every miss, waiver and weakness found so far, with its reason.
 12. The frame buffer relies on three registers starting at zero after configuration (GSR disabled). Its
     idle time-out (8,192 mem cycles) relies on rows of one frame never being more than 5,281 cycles
     apart, and the checker's readout rule would not catch a frame closed late by it (222 us passes). A
-    proc reset restarts frame numbering at 0, so rows of a new frame 0 could join an old open frame 0
-    unless the time-out closes it first (not tested). With no ADC side present the aligner decides
-    activity from the live FRAME_CONFIG, so raising the count after a frame's active part has ended would
-    split that frame into two buffers. The Murphi model assumes the last chirp is known at frame start.
+    proc reset now reaches mem as a notice through `u_unit_reset_sync`, and the frame open at the reset
+    takes only rows staged before it (R41). How long the notice lasts rests on the coupling of the two
+    row FIFOs' resets, and the Murphi model treats the notices of the two FFT units as one. On 8d3203c the
+    join of a new frame 0 to an old one was hidden at the ports by the time-out; the unit test shows it.
+    With no ADC side present a frame's active part, once ended, stays ended (R42), but `FRAME_PERIOD`,
+    `FIRST_SAMPLE` and a lowered `FRAME_CONFIG` are still taken live by the synthetic timebase. The Murphi
+    model assumes the last chirp is known at frame start.
 13. The first frame after power-up is not stored whenever streaming is enabled before the SDRAM is
     ready (about 361 us after the mem reset ends): it is skipped, or dropped whole and counted.
 14. A proc reset restarts the sample index, so the index in the headers is continuous only between
@@ -149,23 +159,34 @@ Every miss, waiver and weakness found so far, with its reason.
     tx runs without resets, `SIDE_OFFSET` at one skew. The 16-bit aligner counters were not driven to
     saturation, and the new counters raise no interrupt. A mem reset alone is made by forcing the input
     of its synchronizer, and the SDRAM model's refresh violations during it are excused, which would also
-    excuse another violation in that window. No scenario changes FIRST_SAMPLE while running, the FFT unit
-    is not tested under an early tick, and the four-state run stores and sends no frame.
+    excuse another violation in that window. The scenario `first_sample_change` changes `FIRST_SAMPLE`
+    while running, but at the top level the chirp that meets a tick just after its window is idle or
+    flagged, so the detector corner of R43 is reached only in the detector testbench (`quick_tick`), and
+    the scenario passes on the detector before R43 as well. The FFT unit is not tested under an early
+    tick, and the four-state run stores and sends no frame.
 19. The planted-fault table holds four rows, one of them retired; three are caught. Line coverage is
-    measured on the base scenario alone (94.9%), with 8 units below 90% (`runs/coverage.md`).
-20. `tb/top/registers.py` does not name FLASH_CONTROL or FLASH_DATA, so no top-level scenario reaches the
-    flash registers; only the flash unit testbench does.
-21. The detector seeds its DC offset with the chirp sum as it stands at the end of the α-cycle wait, not at
-    sample 511. A tick 4 to α + 1 cycles after sample 511, possible only when a `FIRST_SAMPLE` change cuts
-    a window, adds the next chirp's sample 0 to the seed first, so the seed differs from the model's chirp
-    mean. Found by a lockstep comparison of the detector rewrite (`runs/detector-area.md`), which keeps
-    the behaviour; not checked against the model.
-22. Two cycles after a tick the engine's `read_data` carries a sample read at the repair side's address,
-    because the chirp buffers swap roles after the block RAM was addressed. The model testbench does not
-    check that cycle, and whether the FFT unit can read in it is not checked (`runs/engine-area.md`).
+    measured on the base scenario alone, with 8 units below 90% on 8843503 (`runs/coverage.md`).
+20. The `flash_access` scenario reads the flash identification and a page through the registers and cuts
+    a page program with a proc reset (R40). The top-level proc reset comes only from PLL A, whose model
+    stops `clk_proc`, so the flash unit sees the reset about 4 µs after `rst_proc` rises, when the clock
+    runs again; a proc reset with the clock running was not tried at the top level. No program or erase
+    runs to completion at the top level.
+21. The detector's offset step is in place 4 cycles after sample 511 for every α, and RTL and model
+    follow one rule (R43). The change raised the detector from 1,048 to 1,084 TRELLIS_COMB; alone it
+    times at 141 to 146 MHz. A tick 20 to 75 cycles after sample 511 is not in a detector case.
+22. The engine is unchanged: two cycles after a tick its `read_data` still carries a sample read at the
+    repair side's address. The engine and top-level testbenches fail any use of that cycle on the
+    scenarios that run (R38); no formal proof was made, and an early tick inside an FFT read window would
+    fail the check rather than be handled.
 23. The predictor assumes a span of at most 511 samples and a block exponent of at most 6. Both hold by
     construction (the Levinson update never gives more than 6) and are stated at the registers; no
     assertion checks them.
 24. After the area rewrite some ports between engine submodules differ from the earlier engine in cycles
     where their receiver ignores them, and the lockstep comparison starts from zeroed registers, so other
-    power-up contents of registers without reset are not compared (`runs/engine-area.md`).
+    power-up contents of registers without reset are not compared (`runs/engine-area.md`). The lockstep
+    references are fixed (cb8c909 and 8853ae5), so a change of an output on purpose must move them.
+25. Field rate (R44): the peak SDRAM demand is 276.5 MB/s over 50 µs, 1.3% under the 280 MB/s usable, and
+    396.8 MB/s over 10 µs, with every packet of both frames still sent; the shortened full-frame run puts
+    299 MB/s on the bus over 50 µs. The field-rate frames have no reset, side fault, link pause or ARP traffic, and the
+    checker's own pacing check starts only at a write of `PACKET_INTERVAL`, so the spacing at the reset
+    value is judged by the field-rate check alone (`runs/field-rate-frames.md`).

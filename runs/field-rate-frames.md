@@ -118,4 +118,5 @@ the link budget keeps for ARP replies was not used. The 50 µs peak of 276.5 MB/
 it depends on where the readout starts against the last rows, which both frames here show at the same
 point. The checker's own pacing check does not judge the reset value of the interval,
 because it starts only at a write of `PACKET_INTERVAL`, so the spacing of at least 36.00 µs comes from
-the field-rate check alone. The run is not part of `make release` and was not repeated on the netlist.
+the field-rate check alone. When this record was made the run was not part of `make release`; `scripts/release.sh` has run it since,
+after the full-frame run. It was not repeated on the netlist.
