@@ -124,17 +124,26 @@ module fb_row_mover
     if (commit) headers[header_write[1:0]] <= row;
 
   // rows staged before a proc reset
-  // The count is taken again in every cycle of the notice, which lasts until the reset's release
-  // has reached mem. No row sent after the reset can be complete by then, so every row staged
-  // while the notice is high came before it.
+  // Every row staged while the notice is high came before the reset, because the notice lasts until
+  // the reset's release has reached mem and no later row can be complete by then. In the cycle after
+  // a notice cycle the stale rows are the whole queue. The count is held from the queue rather than
+  // from commit, which comes from the row FIFO's read data and has no time left for the adder.
+  logic notice;
+  logic [2:0] queued;
   logic [2:0] stale_rows;
+
+  assign queued = header_write - header_read;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) notice <= 1'b0;
+    else notice <= source_reset;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) stale_rows <= '0;
-    else if (source_reset) stale_rows <= header_write + 3'(commit) - header_read - 3'(header_release);
+    else if (notice) stale_rows <= queued - 3'(header_release && queued != '0);
     else if (header_release && stale_rows != '0) stale_rows <= stale_rows - 1'b1;
 
-  assign header_stale = stale_rows != '0;
+  assign header_stale = notice ? queued != '0 : stale_rows != '0;
 
   // staging memory
   logic [31:0] memory [DEPTH];

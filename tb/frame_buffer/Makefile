@@ -9,7 +9,11 @@ UNIT := $(RTL)/sdram_controller.sv $(RTL)/sdram_phy.sv $(RTL)/fb_row_mover.sv $(
 PRIMITIVES := $(ROOT)/tb/primitives/ODDRX1F.v $(ROOT)/tb/primitives/IDDRX1F.v
 BENCH := $(ROOT)/tb/models/sdram_model.sv tb_frame_buffer.sv
 
-.PHONY: all lint run clean
+# Row mover of cd725f5, the last before the stale-row count was taken from the queue instead of from
+# commit. The two must agree on every output in every cycle.
+REFERENCE ?= cd725f5
+
+.PHONY: all lint run lockstep clean
 
 all: lint run
 
@@ -33,6 +37,10 @@ run: $(BUILD)/Vtb_frame_buffer
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for ppm in $(REFERENCE_PPM); do cat $(BUILD)/run_$$ppm.log; done; \
 	exit $$status
+
+# every output of the row mover against the REFERENCE revision, cycle by cycle, on random rows and notices
+lockstep:
+	python3 ../lockstep/run.py --unit row_mover --reference $(REFERENCE)
 
 clean:
 	rm -rf $(BUILD)

@@ -30,6 +30,8 @@ UNITS = {
                    "tb_burg", ("tb/burg/MULT18X18D.v",)),
     "detector": Unit("burst_detector", ["rim_pkg.sv", "dsp_multiplier.sv", "detector_*.sv", "burst_detector.sv"],
                      "tb/detector/tb_burst_detector.sv", "tb_burst_detector", ("tb/burg/MULT18X18D.v",)),
+    "row_mover": Unit("fb_row_mover", ["rim_pkg.sv", "fb_row_mover.sv"], "tb/frame_buffer/tb_row_mover.sv",
+                      "tb_row_mover"),
 }
 
 
@@ -342,20 +344,44 @@ def run_detector(args, build_dir, simulation):
     return results
 
 
+def run_random(args, build_dir, simulation):
+    results = []
+    for seed in range(args.seed, args.seed + max(args.random, 1)):
+        code, log = simulate(simulation, [f"+seed={seed}"], build_dir / f"sim_{seed}.log", args.timeout)
+        if code is None:
+            results.append(report(f"seed {seed}", False, log))
+            continue
+        good, note = lockstep_result(log)
+        summary = re.search(r"^(\d+) cycles, (\d+) rows, (\d+) notices, (\d+) cycles with a stale row$", log,
+                            re.MULTILINE)
+        passed = re.search(r"^1 passed, 0 failed$", log, re.MULTILINE)
+        if summary is None or passed is None:
+            good = False
+            note += ", stimulus incomplete"
+        else:
+            note += f", {summary.group(2)} rows, {summary.group(3)} notices"
+        results.append(report(f"seed {seed}", good and code == 0, note))
+    return results
+
+
+RUNNERS = {"engine": run_engine, "detector": run_detector, "row_mover": run_random}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--unit", choices=sorted(UNITS), required=True)
     parser.add_argument("--reference", default="HEAD", help="git revision of this repository, or a source tree")
     parser.add_argument("--candidate", default=str(ROOT), help="source tree (with rtl/) or rtl folder")
     parser.add_argument("--random", type=int, default=None,
-                        help="random chirps of the engine (300), extra random cases of the detector (0)")
+                        help="random chirps of the engine (300), extra random cases of the detector (0), "
+                             "random seeds of the row mover (4)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--define", action="append", default=[], help="macro for both copies, e.g. SYNTHESIS")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per simulation")
     parser.add_argument("--build", type=Path, default=None)
     args = parser.parse_args()
     if args.random is None:
-        args.random = 300 if args.unit == "engine" else 0
+        args.random = {"engine": 300, "row_mover": 4}.get(args.unit, 0)
     unit = UNITS[args.unit]
     # by default each candidate tree builds in its own build folder
     tree = Path(args.candidate)
@@ -367,7 +393,7 @@ def main():
             raise SetupError("verilator not found")
         build_dir.mkdir(parents=True, exist_ok=True)
         simulation = build(unit, args, build_dir)
-        results = (run_engine if args.unit == "engine" else run_detector)(args, build_dir, simulation)
+        results = RUNNERS[args.unit](args, build_dir, simulation)
     except Exception as error:  # noqa: BLE001, any failure to set up or run is a failed check
         print(f"FAIL setup: {error if isinstance(error, SetupError) else repr(error)}")
         print("0 passed, 1 failed")
