@@ -411,10 +411,14 @@ the field-rate frames R44 and the synchronizers R45 and R46. The table keeps eac
      - serious
      - The write-side resets of both row FIFOs reach mem through ``u_unit_reset_sync``. Rows staged while
        the notice is high are stale and are taken first, a frame open at the reset takes only stale rows,
-       and it closes as soon as none is left.
+       and it closes as soon as none is left. The count of stale rows is taken from the queue in the
+       cycle after each notice cycle, because counting the row committed in the notice cycle put the row
+       FIFO's read data in front of its adder and missed mem on every seed of release run h.
      - Unit test ``proc_reset_open_frame`` (fails with the notice held low: 32 packets in one frame, none
        after the restart); top-level ``proc_reset_open_frame`` (fails on 8d3203c: ``BUFFER_STATUS`` 4
-       after the reset); Murphi model with restarting frame numbers (``runs/murphi-frame-buffer.md``).
+       after the reset); Murphi model with restarting frame numbers (``runs/murphi-frame-buffer.md``);
+       ``make -C tb/frame_buffer lockstep``, equal to the counting mover of cd725f5 in every cycle
+       (``runs/release-run-h.md``).
    * - R42
      - With no ADC side present the aligner took ``FRAME_CONFIG`` live. Raising it after a frame's active
        part made a later chirp of the same frame active again, so the frame ended at its first idle tick
