@@ -186,7 +186,7 @@ phase  command setup and hold  accepted u, fifth edge
 The phase was chosen with the assumed figures above. ``scripts/io_timing.py`` checks it on each
 routed seed with the speed-grade figures of the I/O registers and buffers from the Trellis timing
 database and the routed delays from nextpnr (IDDRX1F setup and hold 0.305 and 0.197 ns, u of 3.9 to
-5.4 ns on seed 2 of run g). The SDRAM, board and clock tree figures stay assumed, and the budgets are
+5.4 ns on seed 2 of run g and of release run i). The SDRAM, board and clock tree figures stay assumed, and the budgets are
 given in the external interface timing document (``io_timing.rst``). If the window must move,
 CLKOS3_FPHASE shifts it in steps of 0.25 ns.
 

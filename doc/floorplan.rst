@@ -47,11 +47,11 @@ beside FFT unit 1, limited mem to 92 to 97 MHz. Every logic cell is placed freel
 Placement
 ---------
 
-.. image:: ../runs/full-pnr-run-g-placement.png
-   :alt: routed placement of run g, committed seed 2, one colour per unit
+.. image:: ../runs/release-run-i-placement.png
+   :alt: routed placement of release run i, committed seed 2, one colour per unit
 
-The picture shows the routed placement of the committed seed 2 of run g (``runs/full-pnr-run-g.md``),
-which met every clock, one colour per unit: engines blue, detectors green, FFT units purple, aligner yellow, frame
+The picture shows the routed placement of the committed seed 2 of release run i (eac9381,
+``runs/release-1.0.md``), which met every clock, one colour per unit: engines blue, detectors green, FFT units purple, aligner yellow, frame
 buffer cyan, streamer magenta, captures red and orange. The engines fill most of the die, the FFT
 units lie in a band across the upper middle of their halves, the frame buffer sits in the centre above
 the aligner, the streamer at the lower left, and the detectors in patches along the side edges and

@@ -46,7 +46,10 @@ slice flop clock to output        0.329          0.395          ``SLOGICB``
 slice flop M input hold                          0.231          ``SLOGICB``
 ================================  =============  =============  ==============
 
-All routed figures below are from seed 2 of run g (f8f00b3, ``runs/full-pnr-run-g.md``). A positive
+All routed figures below are from seed 2 of release run i (eac9381, ``runs/release-1.0.md``), the
+committed seed of release 1.0. The paths inside the I/O cells of the ADC, RGMII and SDRAM pins gave the
+same figures in run g (f8f00b3), and the fabric routes of the SPI, MDIO and flash pins moved by up to
+1.3 ns between the two runs. A positive
 figure widens the column's window and a negative one narrows it, and each margin is the sum of its
 column.
 
@@ -57,7 +60,7 @@ Each side takes four data lanes and the frame clock at 320 Mb/s in IDDRX2F cells
 clock, with DCO centred in the data eye. Every lane passes a DELAYF, whose taps (6 bits per lane in the
 capture delay register) delay the data. The edge clock arrives later than the data by the insertion of
 ECLKSYNCB and the edge clock tree, so the taps move the data back under the clock. Both sides routed
-alike in run g, and the table holds for each.
+alike in run i, and the table holds for each.
 
 =======================================================  =========  ========  ==========================
 figure                                                   setup      hold      source
@@ -66,9 +69,9 @@ half bit time at 320 Mb/s                                1.562      1.562     sp
 data to DCO skew at the ADC                              −0.300     −0.300    assumed (ADC)
 DCO jitter and duty cycle                                −0.100     −0.100    assumed (ADC)
 board skew, lane to DCO within a side, 7 mm              −0.050     −0.050    assumed (board)
-DCO pad to ECLKSYNCB and edge clock to IDDRX2F, routed   0.350      −0.350    nextpnr, run g
+DCO pad to ECLKSYNCB and edge clock to IDDRX2F, routed   0.350      −0.350    nextpnr, run i
 ECLKSYNCB and edge clock tree insertion, 0.3 to 0.8 ns   0.300      −0.800    assumed (clock tree)
-lane pad to IDDRX2F, routed                              −0.050     0.050     nextpnr, run g
+lane pad to IDDRX2F, routed                              −0.050     0.050     nextpnr, run i
 IDDRX2F setup and hold                                   −0.284     −0.098    Trellis, speed 8
 DELAYF, 30 taps of 25 ps                                 −0.750     0.750     assumed (tap size)
 margin                                                   0.678      0.664
@@ -92,9 +95,9 @@ TXC 90° after the data, CLKOS2 against CLKOS               2.000      2.000    
 phase error of the 90° output                              −0.100     −0.100    assumed (PLL)
 output jitter, peak                                        −0.100     −0.100    assumed (PLL)
 duty-cycle distortion on the falling-edge nibble           −0.200     −0.200    assumed (PLL, clock tree)
-PLL B to the ODDRX1F clocks, TXC less data, routed         0.000      0.000     nextpnr, run g
+PLL B to the ODDRX1F clocks, TXC less data, routed         0.000      0.000     nextpnr, run i
 primary clock tree, two clocks to neighbouring I/O cells   −0.100     −0.100    assumed (clock tree)
-IOLDO to pad, TXC less data, routed                        0.000      0.000     nextpnr, run g
+IOLDO to pad, TXC less data, routed                        0.000      0.000     nextpnr, run i
 ODDRX1F and output buffers, one cell type on every pin     0.000      0.000     Trellis, speed 8
 pin-to-pin output skew in bank 6                           −0.100     −0.100    assumed (FPGA package)
 board skew, TXC to TXD and TX_CTL, 15 mm                   −0.100     −0.100    assumed (board)
@@ -113,9 +116,9 @@ figure                                             setup      hold      source
 =================================================  =========  ========  ==========================
 PHY output window with its receive delay on        1.200      1.200     assumed (PHY)
 board skew, RXC to RXD and RX_CTL, 15 mm           −0.100     −0.100    assumed (board)
-RXC pad to DCCA and clock to IDDRX1F, routed       0.250      −0.250    nextpnr, run g
+RXC pad to DCCA and clock to IDDRX1F, routed       0.250      −0.250    nextpnr, run i
 primary clock tree insertion, 0.3 to 0.6 ns        0.300      −0.600    assumed (clock tree)
-data pad to IDDRX1F, routed                        −0.050     0.050     nextpnr, run g
+data pad to IDDRX1F, routed                        −0.050     0.050     nextpnr, run i
 IDDRX1F setup and hold                             −0.305     −0.197    Trellis, speed 8
 margin                                             1.295      0.103
 =================================================  =========  ========  ==========================
@@ -136,9 +139,9 @@ figure                                                     setup      hold      
 =========================================================  =========  ========  ==========================
 ``clk_sdram`` after ``clk_mem``, CLKOS3                    6.000      −6.000    clock plan
 period of ``clk_mem``                                      0.000      10.000    clock plan
-PLL B to the ODDRX1F clocks, clock pin less the others     0.000      0.000     nextpnr, run g
+PLL B to the ODDRX1F clocks, clock pin less the others     0.000      0.000     nextpnr, run i
 primary clock tree, two clocks to neighbouring I/O cells   −0.100     −0.100    assumed (clock tree)
-IOLDO to pad, clock pin less the others, routed            0.000      0.000     nextpnr, run g
+IOLDO to pad, clock pin less the others, routed            0.000      0.000     nextpnr, run i
 ODDRX1F and output buffers, one cell type on every pin     0.000      0.000     Trellis, speed 8
 pin-to-pin output skew in bank 0                           −0.100     −0.100    assumed (FPGA package)
 board skew, clock to command and address                   −0.300     −0.300    assumed (board)
@@ -154,21 +157,21 @@ figure                                                     setup      hold      
 =========================================================  =========  ========  ==========================
 two periods less the clock phase, one period for hold      14.000     −4.000    clock plan
 SDRAM tAC at CAS latency 3 and tOH                         −5.400     2.500     assumed (SDRAM, -7 grade)
-PLL B to the clock pin's ODDRX1F less to the IDDRX1F       0.000      0.000     nextpnr, run g
+PLL B to the clock pin's ODDRX1F less to the IDDRX1F       0.000      0.000     nextpnr, run i
 primary clock tree, two clocks to neighbouring I/O cells   −0.100     −0.100    assumed (clock tree)
 ODDRX1F clock to output of the clock pin                   −0.743     0.739     Trellis, speed 8
-IOLDO to pad of the clock pin, routed                      −0.100     0.100     nextpnr, run g
+IOLDO to pad of the clock pin, routed                      −0.100     0.100     nextpnr, run i
 output buffer of the clock pin                             −2.193     1.819     Trellis, speed 8
 board flights of clock and data together, 0.4 to 1.2 ns    −1.200     0.400     assumed (board)
 input buffer of the data pins                              −0.970     0.921     Trellis, speed 8
-data pad to IDDRX1F, routed                                −0.050     0.050     nextpnr, run g
+data pad to IDDRX1F, routed                                −0.050     0.050     nextpnr, run i
 IDDRX1F setup and hold                                     −0.305     −0.197    Trellis, speed 8
 margin                                                     2.939      2.232
 =========================================================  =========  ========  ==========================
 
 The round trip u of the clock and reset document comes out 3.9 to 5.4 ns, inside the 3 to 6 ns for
 which the phase was chosen. The output enable of DQ comes from a fabric register through a LUT (0.56 to
-1.07 ns of routing to the pads in run g) and changes only in the idle cycle between a read and a write,
+1.93 ns of routing to the pads in run i) and changes only in the idle cycle between a read and a write,
 so it has no budget of its own.
 
 SPI
@@ -184,38 +187,39 @@ figure                                                             setup      ho
 SCK period                                                         100.000    0.000     specification
 SCK trace                                                          −1.000     1.000     assumed (board)
 SCK input buffer                                                   −0.970     0.921     Trellis, speed 8
-SCK pad to the first synchronizer flop, routed                     −0.520     0.520     nextpnr, run g
+SCK pad to the first synchronizer flop, routed                     −1.715     1.715     nextpnr, run i
 synchronizer, edge detect and MISO register, 2 to 3 proc cycles    −33.333    22.222    design
 MISO register clock to output                                      −0.395     0.329     Trellis, speed 8
-MISO register to pad, routed                                       −3.448     3.448     nextpnr, run g
+MISO register to pad, routed                                       −3.535     3.535     nextpnr, run i
 MISO output buffer                                                 −2.193     1.819     Trellis, speed 8
 MISO trace                                                         −1.000     1.000     assumed (board)
 setup and hold the slave guarantees                                −50.000    −25.000   specification
-margin                                                             7.141      6.259
+margin                                                             5.859      7.541
 =================================================================  =========  ========  ==================
 
 The master's limits at the balls hold at the synchronizer if the routes of the three inputs differ
-little enough. The limits were derived with 2 ns of skew between the input paths. In run g MOSI routes
-2.188 ns later than SCK, more than that, and the limits still hold with the margins below.
+little enough. The limits were derived with 2 ns of skew between the input paths. In run g MOSI routed
+2.188 ns later than SCK, more than that, and in run i 1.103 ns later. The limits hold with the margins
+below.
 
 =========================================================  =========  ========  ==================
 MOSI at the first synchronizer flop                        setup      hold      source
 =========================================================  =========  ========  ==================
 MOSI setup and hold at the balls, master limits            5.000      15.000    specification
-MOSI route less SCK route                                  −2.188     2.188     nextpnr, run g
+MOSI route less SCK route                                  −1.103     1.103     nextpnr, run i
 sampling uncertainty, one proc cycle                       0.000      −11.111   design
 synchronizer flop setup and hold                           0.000      −0.231    Trellis, speed 8
-margin                                                     2.812      5.846
+margin                                                     3.897      4.761
 =========================================================  =========  ========  ==================
 
 =========================================================  =========  ========  ==================
 CS_N at the first synchronizer flop                        lead       lag       source
 =========================================================  =========  ========  ==================
 CS_N before the first and after the last SCK edge          20.000     20.000    specification
-CS_N route less SCK route                                  −0.216     0.216     nextpnr, run g
+CS_N route less SCK route                                  0.933      −0.933    nextpnr, run i
 sampling uncertainty, one proc cycle                       −11.111    −11.111   design
 synchronizer flop setup and hold                           0.000      −0.231    Trellis, speed 8
-margin                                                     8.673      8.874
+margin                                                     9.822      7.725
 =========================================================  =========  ========  ==================
 
 MDIO
@@ -229,10 +233,10 @@ MDC rose. The PHY figures are those of IEEE 802.3 clause 22.
 write, at the PHY                                          setup      hold      source
 =========================================================  =========  ========  ==================
 half MDC period                                            200.000    200.000   design
-MDIO route less MDC route                                  −0.919     0.919     nextpnr, run g
+MDIO route less MDC route                                  0.316      −0.316    nextpnr, run i
 board skew, MDC to MDIO                                    −1.000     −1.000    assumed (board)
 PHY setup and hold                                         −10.000    −10.000   IEEE 802.3
-margin                                                     188.081    189.919
+margin                                                     189.316    188.684
 =========================================================  =========  ========  ==================
 
 =========================================================  =========  ========  ==================
@@ -241,13 +245,13 @@ read, at the first synchronizer flop                       setup      hold      
 MDC period less one proc cycle, one proc cycle for hold    388.889    11.111    design
 PHY output delay after MDC rises, 0 to 300 ns              −300.000   0.000     IEEE 802.3
 MDC register clock to output                               −0.395     0.329     Trellis, speed 8
-MDC register to pad, routed                                −2.863     2.863     nextpnr, run g
+MDC register to pad, routed                                −3.178     3.178     nextpnr, run i
 MDC output buffer                                          −1.766     1.736     Trellis, speed 8
 board flights of MDC and MDIO together, 0.5 to 2.0 ns      −2.000     0.500     assumed (board)
 MDIO input buffer                                          −0.876     0.826     Trellis, speed 8
-MDIO pad to the first synchronizer flop, routed            −2.565     2.565     nextpnr, run g
+MDIO pad to the first synchronizer flop, routed            −2.573     2.573     nextpnr, run i
 synchronizer flop setup and hold                           0.000      −0.231    Trellis, speed 8
-margin                                                     78.424     19.699
+margin                                                     78.101     20.022
 =========================================================  =========  ========  ==================
 
 Configuration flash
@@ -262,12 +266,12 @@ nextpnr routes to but does not time beyond its input, so the rest of that path i
 MOSI, at the flash                                         setup      hold      source
 =========================================================  =========  ========  ==================
 four proc cycles either side of the rising clock           44.444     44.444    design
-clock register to USRMCLK less MOSI register to pad        0.169      −0.169    nextpnr, run g
+clock register to USRMCLK less MOSI register to pad        0.635      −0.635    nextpnr, run i
 USRMCLK to the flash clock pin and its trace, 0.5 to 6 ns  0.500      −6.000    assumed (FPGA, board)
 MOSI output buffer                                         −2.193     1.819     Trellis, speed 8
 MOSI trace, 0.5 to 1.0 ns                                  −1.000     0.500     assumed (board)
 flash setup and hold                                       −2.000     −5.000    assumed (flash)
-margin                                                     39.920     35.594
+margin                                                     40.386     35.128
 =========================================================  =========  ========  ==================
 
 =========================================================  =========  ========  ==================
@@ -275,14 +279,14 @@ MISO, at the register                                      setup      hold      
 =========================================================  =========  ========  ==================
 taken 7 proc cycles after the fall, next fall 8 after      77.778     11.111    design
 clock register clock to output                             −0.395     0.329     Trellis, speed 8
-clock register to USRMCLK, routed                          −3.024     3.024     nextpnr, run g
+clock register to USRMCLK, routed                          −2.803     2.803     nextpnr, run i
 USRMCLK to the flash clock pin and its trace, 0.5 to 6 ns  −6.000     0.500     assumed (FPGA, board)
 flash output hold to valid after its clock falls           −8.000     0.000     assumed (flash)
 MISO trace, 0.5 to 1.0 ns                                  −1.000     0.500     assumed (board)
 MISO input buffer                                          −0.970     0.921     Trellis, speed 8
-MISO pad to the register, routed                           −1.198     1.198     nextpnr, run g
+MISO pad to the register, routed                           −0.715     0.715     nextpnr, run i
 register setup and hold                                    0.000      −0.231    Trellis, speed 8
-margin                                                     57.191     17.352
+margin                                                     57.895     16.648
 =========================================================  =========  ========  ==================
 
 Ports without a cycle budget
@@ -293,8 +297,8 @@ These ports are listed by the script with their routed delays but have no budget
 =========================  =====================================================================
 port                       reason
 =========================  =====================================================================
-``clk_ref_25``             PLL reference, only its jitter matters (3.127 ns of general routing to
-                           PLL A and 0.250 ns on the dedicated path to PLL B in run g)
+``clk_ref_25``             PLL reference, only its jitter matters (3.178 ns of general routing to
+                           PLL A and 0.250 ns on the dedicated path to PLL B in run i)
 ``board_reset_n``          asynchronous, released through the reset synchronizers
 ``phy_int_n``              level, synchronized in proc
 ``phy_reset_n``            level held by a register for many cycles
@@ -307,11 +311,12 @@ port                       reason
                            flash clock edge
 =========================  =====================================================================
 
-Run g
------
+Runs
+----
 
-``python3 scripts/io_timing.py`` on seed 2 of run g gave 128 passed, 0 failed: 102 port lines (101
-ports and the flash clock at USRMCLK) and 26 budget columns, with the margins above. The script was
+``make release`` of eac9381 (run i) ran ``scripts/io_timing.py`` on the committed seed 2 and gave 128
+passed, 0 failed, with the margins above. On seed 2 of run g it had given 128 passed, 0 failed as well:
+102 port lines (101 ports and the flash clock at USRMCLK) and 26 budget columns. The script was
 also run on that seed with the pad of ``sdram_dq[7]`` taken out of the routed delays, and it failed
 with ``port sdram_dq[7]: no routed pad`` (``runs/io-timing.md``).
 

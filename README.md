@@ -44,7 +44,7 @@ device. The planted-fault check runs last. It ends with a line `N passed, N fail
 | `make -C tb/burg lockstep`, `make -C tb/detector lockstep` | every output of the engine or detector compared cycle by cycle with `REFERENCE` (cb8c909 for the engine, 8853ae5 for the detector), `tb/lockstep/README.md` |
 | `make pins` | pin probe: a small design on the real pins, placed, routed and packed |
 | `make mutants` | planted faults of `tests/mutants.csv`, each must be caught by its check |
-| `make -C tb/top fieldrate` | two frames at the field settings (800 chirp periods, default packet interval) under the worst-case burst load: frame rate, every packet, readout time and SDRAM demand, about 42 minutes (outside CI, in `make release`) |
+| `make -C tb/top fieldrate` | two frames at the field settings (800 chirp periods, default packet interval) under the worst-case burst load: frame rate, every packet, readout time and SDRAM demand, about 30 minutes (outside CI, in `make release`) |
 | `make model` | Murphi model check of the frame-buffer protocol (needs rumur, outside CI) |
 | `make release` | full-size runs from a clean checkout: four seeds, routed checks on every routed seed, picture, bitstream, flash image and I/O timing of the committed seed, and beside them the full-frame Verilator run, coverage, four-state run, netlist smoke test and field-rate run; judged in `build/release/COMMIT/summary.md` and `summary.json` |
 
@@ -59,30 +59,34 @@ but does not fail the release by itself.
 
 ## Status
 
-Figures come from the commits and runs named in each row. The place-and-route, coverage, netlist and
-bitstream figures are from `make release` of f8f00b3 from a clean clone (run g,
-`runs/full-pnr-run-g.md`); the commits after it change only documents and run records.
+Release 1.0 is eac9381, tagged `v1.0`. Its `make release` from a clean clone (release run i,
+`runs/release-1.0.md`) passed by its own summary, and the place-and-route, routed-check, coverage,
+netlist, field-rate and bitstream figures below come from that run. The commits after it change
+documents and run records only.
 
 | item | state |
 |---|---|
 | pin, bank and clock plan | frozen, LPF checked against the Trellis iodb, pin probe placed and routed on four seeds (`runs/pin-probe.md`) |
 | bit-exact model and floating-point reference | complete for DC removal, detector, repair, window, FFT, separation, notch and metadata; 634 specification tests, written from the documents, agree with it (`runs/spec-tests.md`) |
-| detection bar (at least 98% of bursts of 10 dB INR or more) | met in the model: 99.01% of 9,960 burst-channel instances on the main case, 98.54% on the worst case (`runs/quality.md`, 9b96173) |
+| detection bar (at least 98% of bursts of 10 dB INR or more) | met in the model on the quality cases, whose targets are 3 to 12 LSB: 99.01% of 9,960 burst-channel instances on the main case, 98.54% on the worst case (`runs/quality.md`, 9b96173); missed when a stationary reflector of 100 LSB or more lies beyond bin 10 (known issue 26) |
 | repaired floor (within 3 dB of clean) | met in the model: +1.10 dB on the main case, -1.03 dB on the worst case, against +21.7 dB without repair; the floating-point chain with the same spans gives +1.94 dB (`runs/quality.md`) |
 | FFT rounding | unbiased (nearest, ties to odd): clean floor 0.86 dB above the floating-point chain, 0.83 dB derived (`runs/fft-rounding.md`) |
-| RTL against the model | bit-exact: every bin of every UDP packet over 13 top-level scenarios, and every unit testbench |
-| worst-case burst load | repaired in full: one 128-chirp frame on all eight channels with two bursts totalling 128 samples in every chirp, 1,024 packets bit-exact, no budget-forced tapered zero (flag 6 on 0 packets, 192 of 992 before), no deadline hit, at most 3,711 repair cycles a chirp (`runs/worstcase-full-frame.md`, 6842363); passed again with the rewritten engine in the releases of e5de73b, dd2d4d9 and f8f00b3 (runs d, e and g) |
+| RTL against the model | bit-exact: every bin of every UDP packet over the 17 top-level scenarios of the CI set, the full-frame and field-rate runs, and every unit testbench |
+| worst-case burst load | repaired in full: one 128-chirp frame on all eight channels with two bursts totalling 128 samples in every chirp, 1,024 packets bit-exact, no budget-forced tapered zero, no deadline hit (`runs/worstcase-full-frame.md`); passed again in run i |
+| field rate | met in run i: 24.9994 frames a second over two frames at 800 chirp periods and the reset-value packet interval under the worst-case load, 1,024 of 1,024 packets per frame, 36.84 ms readout per frame against 40, SDRAM demand at most 276.48 MB/s over 50 µs against 280 usable (`runs/field-rate-frames.md`, `runs/release-1.0.md`) |
 | settings | processing settings taken with chirp 0 of a frame and carried with the chirp; network settings applied whole by `NETWORK_UPDATE` (`runs/settings-boundary.md`) |
 | status registers | side offset, misaligned and handover counts, FFT overruns, frame-buffer state, discarded packets and receive FCS errors mapped and read in the `status_registers` scenario |
-| frame-buffer protocol model check | passed with the writer's idle time-out: 101.4 million states in 126 s (`runs/murphi-frame-buffer.md`, 2f0a406); the model still assumes the last chirp is known at frame start |
-| units timed alone, a third above their clocks | all met: repair engine 139.9/132.2/141.6 MHz after the area rewrite (`runs/engine-area.md`, 026e056), detector 139.7 to 147.3 (`runs/detector-area.md`), aligner 156.7/158.9, FFT unit 160.0 to 167.2, frame buffer 150.1 to 150.7 (at 135), register file 140.2 to 144.7 (`runs/*-ooc.md`) |
-| line coverage | 95.1% of `rtl/` in the base scenario (4,350 of 4,572 lines, run g), bar 90%; the units below 90% on 8843503 are listed in `runs/coverage.md` |
-| four-state run | RTL under Icarus: 22 checks, no unknown control output after reset, in CI (`runs/fourstate-rtl.md`) |
-| synthesized netlist | netlist smoke test in run g: 31 checks pass, the 32 packets equal the RTL's bit for bit, start times included; the registered copies of the top level stay apart in synthesis, checked in CI (`runs/reset-copies.md`) |
-| dual boot | bitstream of the committed seed packed (1,577,008 bytes, run g); flash image with ecpmulti's golden support (primary 0 and 0x800000, golden 0x400000, jump record at 0xFFFF00), structure checked; the device's own fall-back is assumed (`runs/dual-boot-image.md`) |
-| full place and route | met: every clock, setup and hold, on the committed seed 2 and on seed 4 (run g, f8f00b3, 74% of TRELLIS_COMB): proc 103.57 and 103.99 MHz (90), mem 111.91 and 118.61 (100), tx 179.08 and 145.14 (125), rx 155.71 and 157.55 (125), ADC 106.70 to 129.75 (80), no hold violation; seed 3 met every clock as well, and seed 1 was still routing when the record was written (`runs/full-pnr-run-g.md`; runs c to f before it) |
-| crossings and reset release on the routed design | met on the committed seed: crossings 153 of 153 and reset release 59 of 59 (run g, seed 2), and on seed 3; seed 4 152 of 153, one synchronizer pair left apart (known issue 2) |
-| CI | `.ci/run` in a fresh clone with an empty HOME: 19 passed, 0 failed in about 15 minutes on 1af74e5 (RTL and flow of f8f00b3), beside two place-and-route processes |
+| frame-buffer protocol model check | passed with restarting frame numbers after a proc reset: 103.4 million states in 173 s on eight threads (`runs/murphi-frame-buffer.md`, run 14); the model still assumes the last chirp is known at frame start |
+| units timed alone, a third above their clocks | all met: repair engine 139.9/132.2/141.6 MHz (`runs/engine-area.md`), detector 141 to 146 after the offset-step change (`runs/detector-offset-step.md`), aligner 156.7/158.9, FFT unit 160.0 to 167.2, frame buffer 150.1 to 150.7 (at 135), register file 140.2 to 144.7 (`runs/*-ooc.md`) |
+| line coverage | 95.1% of `rtl/` in the base scenario (4,354 of 4,580 lines, run i), bar 90%; the units below 90% on 8843503 are listed in `runs/coverage.md` |
+| four-state run | RTL under Icarus: 22 checks, no unknown control output after reset, in CI and in run i (`runs/fourstate-rtl.md`) |
+| synthesized netlist | netlist smoke test in run i: 31 checks pass, the 32 packets equal the RTL's bit for bit, start times included; the registered copies stay apart in synthesis, checked in CI (`runs/reset-copies.md`) |
+| dual boot | bitstream of the committed seed packed (1,580,016 bytes, run i); flash image with ecpmulti's golden support (primary 0 and 0x800000, golden 0x400000, jump record at 0xFFFF00), structure checked; the device's own fall-back is assumed (`runs/dual-boot-image.md`) |
+| full place and route | met: every clock, setup and hold, on all four seeds of run i (74.8% of TRELLIS_COMB); committed seed 2: proc 105.36 MHz (90), mem 112.99 (100), tx 173.22 (125), rx 165.59 (125), ADC 121.42 and 113.83 (80), no hold violation; the other seeds 103.62 to 107.09 for proc and 115.27 to 119.10 for mem (`runs/release-1.0.md`); run h of cd725f5 missed mem on every seed (`runs/release-run-h.md`) |
+| crossings and reset release on the routed design | met on every seed of run i: crossings 155 of 155 and reset release 59 of 59 on each, no synchronizer left apart |
+| external interface timing | one budget per interface from nextpnr's pad delays, the speed grade 8 figures and marked assumptions: 128 of 128 on the committed seed of run i (`doc/io_timing.rst`); clock tree insertions assumed (known issue 7) |
+| two-pulse canceller | not in release 1.0 |
+| CI | `.ci/run` in a fresh clone with an empty HOME: 19 passed, 0 failed in about 7 minutes on fffe232 (the RTL of cd725f5); eac9381 adds the row-mover lockstep as a twentieth step |
 
 ## Known issues
 
@@ -90,7 +94,8 @@ Every miss, waiver and weakness found so far, with its reason.
 
 1. Router1 stalls on some seeds. In runs c to g, 13 of 20 seeds routed, in 24 to 77 minutes of routing,
    and the others were stopped, or were still routing when their records were written, with 291 to
-   44,162 arcs left. A seed is ended at 120 minutes. `make release` records such a seed as not routed and
+   44,162 arcs left. In release runs h and i all eight seeds routed, in 20 to 42 minutes of routing. A
+   seed is ended at 120 minutes. `make release` records such a seed as not routed and
    judges the bar without it (design review R35); a release still needs the committed seed and one other
    to meet every clock. What made the design routable at all was found in three steps after four missed
    attempts (runs a, b and trials 1 to 4): the 22 proc reset copies had been merged by synthesis into one
@@ -105,8 +110,10 @@ Every miss, waiver and weakness found so far, with its reason.
    the farthest first flop ending 8 tiles from its source (`runs/synchronizer-placement.md`). A
    synchronizer that fits nowhere ends the seed with exit status 1, so such a seed is lost rather than
    routed with a pair apart. A first flop fed on DI by a LUT of its own slice cannot be moved whole.
-3. Utilization: 74% of TRELLIS_COMB and 148 of 156 multipliers (run g) leave 8 multipliers for the
-   two-pulse canceller, which the plan keeps to subtraction.
+3. Utilization: 74.8% of TRELLIS_COMB and 148 of 156 multipliers (run i) leave 8 multipliers for the
+   two-pulse canceller, which the plan keeps to subtraction. mem keeps 1.15 ns of setup slack on the
+   committed seed, bounded by the row FIFO's unregistered block RAM output (4.26 ns) ahead of the mover's
+   decisions.
 4. The 18-bit predictor taps put a pure tone's poles just outside the unit circle. A clean tone at 2.9 rad
    with context 20 is filled with up to 20% error (floating point 4 to 8%), and a prediction growing past
    131,071 on a long span would still clip inside the loop (`runs/burg-full-scale-tone.md`).
@@ -190,3 +197,11 @@ Every miss, waiver and weakness found so far, with its reason.
     299 MB/s on the bus over 50 µs. The field-rate frames have no reset, side fault, link pause or ARP traffic, and the
     checker's own pacing check starts only at a write of `PACKET_INTERVAL`, so the spacing at the reset
     value is judged by the field-rate check alone (`runs/field-rate-frames.md`).
+26. The burst detector is blinded by stationary reflectors. Its statistic is the sample-to-sample
+    difference, which a steady tone raises through the whole chirp, so the threshold rises with it. The
+    main quality case has targets of 3 to 12 LSB only. With one stationary reflector added in its place,
+    the model finds 98.83% of the bursts at 50 LSB in bin 40, 80.42% at 100 LSB in bin 100, 50.35% at
+    300 LSB in bin 100 and none at 24,000 LSB at any bin swept (10, 40, 100, 200), against the bar of 98%
+    (masking sweep of `model/canceller_quality.py`, `runs/canceller-quality.md`). The detection bar is
+    therefore met only on scenes without strong stationary reflectors. The detector is unchanged; a
+    statistic that rejects steady tones has not been tried.
