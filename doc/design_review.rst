@@ -11,7 +11,10 @@ netlist and routed runs of the full image R32 to R34. A reading of the design ag
 requirements before release 1.0 added R35 to R46: the release flow R35, the interface budgets and
 hand-off documents R36 and R37, the engine's read cycle R38, the lockstep reference R39, flash access
 at the top level R40, a proc reset against an open frame R41 and R42, the detector's offset step R43,
-the field-rate frames R44 and the synchronizers R45 and R46. The table keeps each failing case, its severity, the fix and the test or run that covers it.
+the field-rate frames R44 and the synchronizers R45 and R46. The plan of the two-pulse canceller was
+reviewed the same way, by a reviewer who had no part in it and saw only the requirements and the plan, and
+added R47 to R50. The table keeps each failing case, its severity, the fix and the test or run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -479,3 +482,46 @@ the field-rate frames R44 and the synchronizers R45 and R46. The table keeps eac
        the seed with exit status 1.
      - Run g's netlist placed again on seeds 1 and 4, all 191 pairs in one tile; a run where no site is
        accepted exits with status 1 (``runs/synchronizer-placement.md``).
+   * - R47
+     - The left ADC loses its bit clock in chirp 40 and the right side takes over as master. Read as one
+       flag for the image, side-lost zeroes chirps 40 to 127 on all eight channels, the four intact right
+       channels included. Read per side, the right channels' chirp 41 is cancelled against chirp 40,
+       whose trigger came from the other ADC. At 10 ns of side offset the clutter at a 5 MHz beat turns by
+       18° and is suppressed by only 10 dB, in a packet marked cancelled.
+     - serious
+     - Lost and misaligned flags are judged for the channel's own side only, and a master handover or
+       timebase step flagged on a chirp leaves that chirp without a reference.
+     - Model: ``test_side_flags_are_judged_per_side``, ``test_handover_leaves_no_reference`` and
+       ``test_timebase_step_leaves_no_reference`` in ``tests/model/test_canceller.py``. Unit case
+       ``canceller_side_flags`` and top-level scenario ``canceller_side_loss`` (left side lost mid-frame,
+       right channels cancelled up to the handover and without a reference just after it, bit-exact) are
+       to be added with the RTL.
+   * - R48
+     - mem is reset while the left unit drains chirp 40, channel 2, at bin 100. If the producer dropped the
+       rest of the row, the reference would hold chirp 40 in bins 0 to 99 and chirp 39 above, chirp 41
+       would be cancelled against that mixture, and a mover at 10 kHz would vanish in bins 100 to 255. The
+       model cannot know the drop point, so the RTL could not match it.
+     - serious
+     - A row that mem drops is still drained through the notch and canceller stages in full, its words
+       discarded by the row mover, so the reference always holds a whole chirp. The reference record is
+       written with the channel's last bin.
+     - Model: ``test_row_dropped_at_mem_still_updates_reference``. Unit case ``canceller_reset`` and
+       top-level scenario ``canceller_mem_reset`` (mem reset in mid-row with the canceller on, the next
+       chirp bit-exact to the model) are to be added with the RTL.
+   * - R49
+     - A mover of magnitude 22,360 at 10 kHz gives a difference of (40,000, 20,000), which saturation per
+       part clips to (32,767, 20,000). Its magnitude falls by 1.3 dB and its phase moves 4.8°, differently
+       per channel, which corrupts the angle estimate without a flag.
+     - minor
+     - The output is half the difference with the FFT's rounding (nearest, ties to odd), which always fits
+       16 bits and keeps the phase. The mover's gain becomes :math:`|\sin(\pi f_d T)|`.
+     - Model: ``test_difference_extremes_fit_16_bits`` and ``test_full_scale_movers_keep_gain_and_phase``.
+       Unit case ``canceller_movers`` is to be added with the RTL.
+   * - R50
+     - A 60-sample tapered-zero span in chirp *n* leaves about 13 dB less suppression in chirps *n* and
+       *n* + 1, and the packet of chirp *n* + 1 does not show it.
+     - minor
+     - The header of a cancelled chirp carries the reference chirp's number (byte 24) and its zero-filled
+       and deadline-hit flags (byte 25).
+     - Model: ``test_zero_filled_reference_flags_carried``. Unit case ``canceller_side_flags`` and
+       top-level scenario ``canceller_zero_filled`` are to be added with the RTL.

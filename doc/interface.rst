@@ -218,7 +218,7 @@ to 0x0E) and the address registers (0x10 to 0x16) reach their units only at the 
      - RW
      - 5
      - proc
-     - [3:0] notch bins 0 to 15
+     - [3:0] notch bins 0 to 15, bit 4 canceller enable (two-pulse canceller, reset 0)
    * - 0x0E
      - ``DC_CONFIG``
      - RW
@@ -498,8 +498,9 @@ Settings boundaries
 The proc settings form one set: ``CONTROL.repair_enable``, ``DETECT_CONFIG``, ``DETECT_SCALE``,
 ``SPAN_CONFIG``, ``REPAIR_CONFIG``, ``REPAIR_BUDGET``, ``FFT_CONFIG`` and ``DC_CONFIG``. The set is taken
 from the registers at the pipeline tick of chirp 0 of every frame and holds for every chirp of that
-frame. Each chirp carries its set through DC removal, detection, repair, window, FFT and notch, and its
-packet header reports that set (model order, context length, detector mode, notch bins). The last chirps
+frame. Each chirp carries its set through DC removal, detection, repair, window, FFT, notch and canceller,
+and its packet header reports that set (model order, context length, detector mode, notch bins, canceller
+enable). The last chirps
 of a frame therefore finish their repair and transform with their own set while the next frame already
 uses a new one. A write that the register file takes before the cycle of the frame's first tick applies
 to that frame, and a later one to the next frame. A proc reset returns the set of every stage to the
@@ -787,7 +788,12 @@ field is big-endian. Each bin is the 16-bit real part followed by the 16-bit ima
      - detector mode
    * - 23
      - notch bins
-   * - 24 to 31
+   * - 24
+     - reference chirp number of a cancelled chirp
+   * - 25
+     - flags of the reference chirp: bit 0 its flag 6 (zero-filled), bit 1 its flag 7 (deadline hit), bits 7
+       to 2 zero
+   * - 26 to 31
      - zero
 
 .. list-table::
@@ -817,6 +823,17 @@ field is big-endian. Each bin is the 16-bit real part followed by the 16-bit ima
      - a row of this chirp was lost to a reset
    * - 11
      - no side present, the samples are synthetic zeros
+   * - 12
+     - the two-pulse canceller is enabled in this chirp's settings set
+   * - 13
+     - the canceller is enabled but the chirp has no reference, every bin is zero
+
+Bytes 24 and 25 are zero unless flag 12 is set and flag 13 clear. With the canceller enabled a chirp is sent
+as half its difference from the previous chirp of the same channel, per part, and a chirp without a
+reference (chirp 0, after a dropped or inactive chirp, a loss or misalignment of the channel's own side, a
+master handover, a timebase step or a proc reset) is sent as zero bins. The rule is given in the section on
+the canceller in the specification. With the canceller disabled every header and bin is exactly as in
+release 1.0.
 
 The metadata words on the internal crossings carry these 32 bytes as 8 words, word *w* holding bytes
 4 *w* to 4 *w* + 3 with the first byte in bits 31 to 24.

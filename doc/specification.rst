@@ -5,8 +5,9 @@ shelter-rim is the FPGA image of an eight-channel 77 GHz intersection radar. It 
 speed grade 8, in the CABGA554 package. Two quad 16-bit ADCs deliver eight channels of beat samples at
 20 MS/s. For every chirp and channel the image removes DC, detects interference bursts, fills each burst
 by Burg linear prediction (or a tapered zero when the clean context is too short), windows the chirp,
-runs a packed 512-point range FFT and zeroes the lowest bins. The bins of two frames are buffered in SDR
-SDRAM and streamed as UDP over RGMII. An MCU configures the image over SPI.
+runs a packed 512-point range FFT and zeroes the lowest bins. A two-pulse canceller, off at reset, can
+then replace each bin by half its difference from the previous chirp to suppress fixed clutter. The bins of
+two frames are buffered in SDR SDRAM and streamed as UDP over RGMII. An MCU configures the image over SPI.
 
 Data path
 ---------
@@ -37,7 +38,7 @@ Data path
    * - ``range_fft_unit``
      - 2
      - proc
-     - window, packed 512-point FFT, separation, notch, output buffer
+     - window, packed 512-point FFT, separation, notch, two-pulse canceller, output buffer
    * - ``frame_buffer``
      - 1
      - mem (100 MHz)
@@ -331,6 +332,12 @@ A twiddle :math:`W_M^{e}` is :math:`W_{512}^{e \cdot 512/M}`. The result is
      - :math:`\mathrm{sat}_{16}(\mathrm{rnd_o}(Z_r[k'] - Z_r[k], 1))`
 
 Bins below the notch count (``FFT_CONFIG``) are zero in both parts.
+
+With ``FFT_CONFIG`` bit 4 set in the chirp's settings set, each part of a notched bin *x* of chirp *n* is
+then sent as :math:`\mathrm{rnd_o}(x_n - x_{n-1}, 1)`, where :math:`x_{n-1}` is the same part of the same bin
+and channel in chirp *n* − 1 of the same frame, or as zero when chirp *n* has no reference. The reference rule,
+the metadata fields and the derived clutter suppression are in the section on the two-pulse canceller of
+the range FFT unit. With the bit clear the output is that of the table above.
 
 Internal streams
 ----------------

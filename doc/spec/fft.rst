@@ -7,8 +7,10 @@ real channel, packs channels 0 and 1 (4 and 5) into one complex sequence and cha
 into a second, and runs both sequences back to back through one radix-2² single-path delay feedback
 pipeline at one complex sample per cycle. The transform leaves the pipeline in bit-reversed order and is
 stored in a double-buffered output memory. One row per active channel then leaves through the crossing
-FIFO to mem, and each bin is separated and notched as it is read from that memory. The arithmetic is the one of the section on window, FFT and
-separation, and ``model/fft.py`` and ``model/metadata.py`` define every output word.
+FIFO to mem, and each bin is separated, notched and, when the two-pulse canceller is enabled, cancelled
+against the previous chirp as it is read from that memory. The arithmetic is the one of the section on
+window, FFT and separation and of the canceller below, and ``model/fft.py`` and ``model/metadata.py``
+define every output word.
 
 Ports
 ^^^^^
@@ -24,7 +26,8 @@ Ports
      - proc clock, reset active high, asserted asynchronously and released synchronously
    * - ``settings``
      - in
-     - proc settings, ``notch_bins``, ``order``, ``context_length`` and ``detect_mode`` are sampled at the tick.
+     - proc settings, ``notch_bins``, ``canceller_enable``, ``order``, ``context_length`` and
+       ``detect_mode`` are sampled at the tick.
        A register write reaches this port only with the set of a new frame (see "Settings boundaries" in the
        interface)
    * - ``tick``
@@ -76,10 +79,11 @@ and the row cycles hold while ``row_full`` stays low.
    * - *T* + 549 to *T* + 1,572
      - transform leaves the pipeline, the first pair is stored by *T* + 1,061 and the second by
        *T* + 1,573
-   * - *T* + 1,068
-     - first word of the first row on ``row_word``
-   * - *T* + 1,068 + 266 *r*
-     - first word of row *r* (0 to 3), the last word of row 3 at *T* + 2,130
+   * - *T* + 1,069
+     - first word of the first row on ``row_word`` (*T* + 1,068 in release 1.0, see "Latency" under the
+       canceller)
+   * - *T* + 1,069 + 266 *r*
+     - first word of row *r* (0 to 3), the last word of row 3 at *T* + 2,131
 
 The pipeline latency from stage 1 to the bank memory is 536 cycles: 511 of delay lines, one register in
 each of the nine butterflies and four in each of the four twiddle multipliers.
@@ -305,13 +309,13 @@ rows of a bank in channel order, skipping inactive channels. A channel's row sta
 The rows of chirp *k* must therefore be drained before *T* + 547 of chirp *k* + 2, which is at least
 9,543 cycles after its own tick, and 1,060 words per chirp leave at most one per cycle.
 
-The drain is a five-stage pipeline (read, operand select, sum, halving with saturation and notch, queue). A
-word is issued only while fewer than nine words are in flight, queued or waiting on ``row_word``, so
-back-pressure never loses a word. ``row_word`` comes straight from a register, and ``row_write`` is that
+The drain is a six-stage pipeline (read, operand select, sum, halving with saturation and notch,
+canceller, queue). A word is issued only while fewer than nine words are in flight, queued or waiting on
+``row_word``, so back-pressure never loses a word. ``row_word`` comes straight from a register, and ``row_write`` is that
 register's valid bit gated by ``row_full``.
 
-A reset of proc empties both banks and the queue, and rows then resume with the first chirp ticked after
-the reset. A row cut by the reset is left incomplete, and the consumer discards it up to the next start
+A reset of proc empties both banks and the queue and clears the canceller's reference records, and rows
+then resume with the first chirp ticked after the reset. A row cut by the reset is left incomplete, and the consumer discards it up to the next start
 word.
 
 Rows
@@ -332,32 +336,224 @@ packet header of the interface, byte 4 *w* in bits 31 to 24 of word *w*.
    * - 1
      - ``tick.sample_index`` (32)
    * - 2
-     - flags (16), ``burst_count`` (8), ``tick.side_status`` (8)
+     - flags (16), ``burst_count`` (8), ``tick.side_status`` (8), the canceller flags 12 and 13 in bits 28
+       and 29
    * - 3
      - ``repaired_samples`` (16), ``zero_filled_samples`` (16)
    * - 4
      - frames dropped (16, written as zero), ``order`` (8), ``context_length`` (8)
    * - 5
      - ``repair_cycles`` (16), ``detect_mode`` (8), ``notch_bins`` (8)
-   * - 6, 7
+   * - 6
+     - reference chirp (8), reference flags (8: bit 16 its ``zero_filled``, bit 17 its ``deadline_hit``),
+       zero (16)
+   * - 7
      - zero
 
 The flags are ``tick.flags`` bits 0 to 5 and 11, with ``zero_filled`` in bit 6, ``deadline_hit`` in bit 7
-and ``span_overflow`` in bit 9. Every other flag bit is zero. The frame buffer fills in what only it
-knows: frames dropped in word 4 bits 31 to 16, frame dropped (flag bit 8, word 2 bit 24) and row lost
-(flag bit 10, word 2 bit 26). ``order``, ``context_length``, ``detect_mode`` and ``notch_bins`` are the
-values on ``settings`` at the tick that releases the chirp. At the top level that port carries the set
+and ``span_overflow`` in bit 9. Flag 12 is the chirp's ``canceller_enable``, and flag 13 is set when the
+enable is set and the row has no reference. Word 6 carries the reference chirp's number and flags 6 and 7
+from the channel's reference record only when flag 12 is set and flag 13 clear, and is zero otherwise. Every
+other flag bit is zero. With the enable clear every metadata word equals release 1.0. The frame buffer
+fills in what only it knows: frames dropped in word 4 bits 31 to 16, frame dropped (flag bit 8, word 2 bit 24) and row lost
+(flag bit 10, word 2 bit 26). ``order``, ``context_length``, ``detect_mode``, ``notch_bins`` and
+``canceller_enable`` are the values on ``settings`` at the tick that releases the chirp. At the top level
+that port carries the set
 that has travelled with the chirp through detection and repair, so each header reports the set that every
 stage of its chirp used (see "Settings boundaries" in the interface).
 
 Two-pulse canceller
 ^^^^^^^^^^^^^^^^^^^
 
-The canceller will sit in the drain pipeline after the notch and form
-:math:`\mathrm{sat}_{16}(X_n[k] - X_{n-1}[k])` per part when enabled. The previous chirp's bins of all four
-channels fit a 1,024 × 32 memory (2 EBR) addressed by channel and bin, read when a bin word is issued and
-written when it leaves the notch stage. That adds one pipeline stage and two 17-bit subtractors. It must
-also define the previous chirp after a dropped chirp, an inactive channel and a reset.
+With ``canceller_enable`` set in the settings of a chirp, the unit replaces every bin of that chirp by half
+its difference from the same bin of the same channel in the previous chirp. Clutter whose phase does not
+change from chirp to chirp cancels, and a target moving with Doppler frequency :math:`f_d` keeps a gain of
+:math:`|\sin(\pi f_d T)|`, *T* being the chirp period of 50 µs. The canceller is one stage of the drain
+pipeline between the halving and notch stage and the queue, so every word of every row passes it. With the
+enable clear it passes every word unchanged.
+
+Datapath
+""""""""
+
+Let *x* be the real or imaginary part of a bin as it leaves the halving and notch stage (16 bits, notched,
+not cancelled) and *r* the same part of the reference word of that channel and bin. The canceller sends, per
+part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Bin part sent
+   * - enable clear
+     - :math:`x`
+   * - enable set, the row has a reference
+     - :math:`\mathrm{rnd_o}(x - r, 1)`
+   * - enable set, no reference
+     - 0
+
+The difference is formed at 17 bits and halved as the separation halves, shifted right by one with the
+dropped bit ORed into the new lowest bit, which is nearest with a tie to odd (``round_odd`` in
+``model/fft.py``). The result lies between −32,767 and 32,767, so it needs no saturation and −32,768 is never
+sent. A bin notched in both chirps gives zero. Within a frame the notch count cannot change, so notched bins
+of a cancelled chirp stay zero. At the unit, where the settings may change at every tick, a bin notched in
+only one of the two chirps gives :math:`\mathrm{rnd_o}(x, 1)` or :math:`\mathrm{rnd_o}(-r, 1)`, and no
+exception is made for it. Start and metadata words pass the stage unchanged except for word 2 bits 28 and
+29 and word 6 (see "Rows").
+
+Reference memory
+""""""""""""""""
+
+The reference memory holds the last drained row of each of the unit's four channels: 1,024 words of 32 bits
+``{I[15:0], Q[15:0]}`` in two DP16KD, addressed by ``{channel[1:0], bin[7:0]}``. A bin's reference is read in
+the cycle its bin word is issued, and the word *x* of the current row is written to the same address when it
+leaves the halving and notch stage, four cycles later. Every row that the unit drains writes all 256
+addresses of its channel, whatever the enable and whether the row has a reference. An address is read again
+only by the next row of its channel, at least 265 issues later, so a read never meets the write of its own
+address, and reads and writes of different addresses use the two ports of the memory. The memory is not
+cleared by a reset. A word that no whole row has written is never used, because the record below turns
+valid only with the last bin of a row.
+
+Each channel also has a reference record in registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Value written
+   * - ``valid``
+     - 1
+     - set if the row carries no flag of the unit's own side (0 and 2 for ``UNIT`` 0, the left side, 1 and 3
+       for ``UNIT`` 1, the right side) and no flag 11, cleared otherwise
+   * - ``frame``
+     - 16
+     - frame of the row (word 0 bits 31 to 16)
+   * - ``chirp``
+     - 8
+     - chirp of the row (word 0 bits 15 to 8)
+   * - ``zero_filled``
+     - 1
+     - flag 6 of the row
+   * - ``deadline_hit``
+     - 1
+     - flag 7 of the row
+
+The record is written in the cycle the row's last bin (``TAG_LAST``) leaves the halving and notch stage, so
+it always describes a whole row in the memory. A proc reset clears ``valid`` in all four records. A row cut
+by the reset never writes its record. The unit never abandons a row for any other reason: back-pressure on
+``row_full`` only holds the drain, and a row that mem drops (a mem reset, a dropped frame, a row lost at the
+crossing) is still drained in full and discarded by the row mover. The reference therefore always holds one
+whole chirp.
+
+Reference rule
+""""""""""""""
+
+A row of frame *f*, chirp *n* and flags *F* with the enable set has a reference when all three hold:
+
+1. the channel's record is valid,
+2. the record holds frame *f* and chirp *n* − 1 (so *n* ≥ 1),
+3. *F* has no flag of the unit's own side (lost or misaligned), no flag 11, no master handover (flag 4) and
+   no timebase step (flag 5).
+
+The frame, chirp and flags are those of the row's own start word and metadata word 2, as the unit writes
+them. Rows are drained in chirp order, so the record written by a channel's previous row is in place before
+the next row of that channel issues its first word. The rule gives these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Chirp *n*
+   * - chirp 0 of a frame
+     - no reference
+   * - chirp *n* − 1 dropped on an FFT overrun
+     - no reference, the record still holds chirp *n* − 2 or older
+   * - channel inactive in chirp *n* − 1, or the whole chirp idle
+     - no reference, chirp *n* − 1 left no row and no record
+   * - own side lost, misaligned or no side present in chirp *n*
+     - no reference
+   * - the same in chirp *n* − 1
+     - no reference, its record was written with ``valid`` clear
+   * - the other side lost or misaligned in either chirp
+     - cancelled
+   * - master handover or timebase step flagged on chirp *n*
+     - no reference
+   * - master handover flagged on chirp *n* − 1 only
+     - cancelled, both triggers came from the new master
+   * - first chirp of a channel after a proc reset
+     - no reference
+   * - row of chirp *n* − 1 dropped at mem
+     - cancelled against the whole chirp *n* − 1
+   * - zero-filled span or deadline hit in chirp *n* − 1
+     - cancelled, the reference's flags are carried in byte 25
+   * - enable clear in chirp *n* − 1 and set in chirp *n* (unit only)
+     - cancelled, chirp *n* − 1 wrote its reference all the same
+
+A handover inside the window of chirp *n* − 1 is reported on that chirp and again by the tick record of chirp
+*n*, and a handover after that window is reported on chirp *n*. Flag 4 on chirp *n* therefore marks every
+handover between the two triggers, and a flag 4 on chirp *n* − 1 alone means that both triggers came from
+the new master. At the top level the enable is taken with chirp 0 of a frame, which never has a reference,
+so no chirp is cancelled against a chirp processed with another set. A proc reset also returns the settings
+to their reset values, so the canceller stays off until the next chirp 0.
+
+A row without a reference sends its 256 bins as zero, sets flags 12 and 13, and leaves bytes 24 and 25 zero.
+Its uncancelled bins still become the reference of the next chirp. The packet count and the readout rate do
+not change.
+
+Latency
+"""""""
+
+The canceller stage adds one cycle to every word, the same for every channel and whatever the enable. The
+cycles of the engine reads, the bank decision (*T* + 547), the metadata store and ``overrun`` do not change.
+While ``row_full`` stays low, every word on ``row_word`` leaves one cycle later than in release 1.0: the
+first word of row *r* at *T* + 1,069 + 266 *r* and the last word of row 3 at *T* + 2,131. The issue limit of
+nine words stays. It bounds the words between issue and ``row_word`` to what the queue and head register
+can hold, and the added stage does not change that storage. A word issued in cycle *c* reaches ``row_word``
+in cycle *c* + 6 when nothing stalls, so at most seven words are in flight and the drain still issues one word
+per cycle. With the enable clear, every word is identical to release 1.0. Under back-pressure the order and
+content of the words are the same and their cycles follow ``row_full``.
+
+Clutter suppression and mover gain
+""""""""""""""""""""""""""""""""""
+
+A stationary reflector gives the same bin :math:`S` in every chirp, apart from the thermal noise and the
+rounding noise of the transform, which are independent from chirp to chirp. Their powers per bin are
+:math:`N = \sigma^2 \sum_n (w[n]/2^{17})^2 \cdot 2^{-14}` (2.064 LSB² at :math:`\sigma` = 16) and
+:math:`R` = 0.437 LSB² (see "Rounding noise"). The cancelled bin is half the difference of two independent
+error terms, of power :math:`(N + R)/2`. The canceller's own halving rounds a part only when the difference is
+odd, which happens with a chance of one half, and then errs by ±1/2, which adds 1/8 LSB² per part. The
+residue of a stationary reflector is therefore
+
+.. math::
+
+   P_\mathrm{res} = \frac{N + R}{2} + \frac{1}{4}\ \mathrm{LSB}^2,
+
+1.500 LSB² at :math:`\sigma` = 16, in every bin, with or without clutter. Clutter suppression is the power of a
+bin before the canceller against its power after it, averaged over chirps and channels. For a bin of clutter
+power :math:`C` it is :math:`10 \log_{10}((C + N + R)/P_\mathrm{res})`. A tone of amplitude *A* on a bin centre
+gives :math:`|S| = A \sum_n w[n] / 2^{18} = 0.3587 A`, so a reflector of 24,000 LSB is suppressed by 76.9 dB in
+its peak bin, one of 2,000 LSB by 55.4 dB and one of 100 LSB by 29.3 dB. A bin of noise alone falls by
+2.22 dB. Anything that differs between the two chirps beyond noise adds to the residue: a span repaired in
+either chirp, ADC clipping, and the chirp-to-chirp change of the DC estimate, which falls into the notched
+bins.
+
+A mover whose bin advances in phase by :math:`\theta = 2\pi f_d T` from one chirp to the next, the sign of
+:math:`f_d` being that of the advance, gives :math:`X_n = X_{n-1} e^{j\theta}` and
+
+.. math::
+
+   Y_n = \frac{X_n - X_{n-1}}{2} = X_n \, \frac{1 - e^{-j\theta}}{2}
+       = X_n \, \sin(\pi f_d T) \, e^{j(\pi/2 - \pi f_d T)}.
+
+The gain is :math:`|\sin(\pi f_d T)|`, largest at 10 kHz and zero at multiples of 20 kHz. For
+:math:`0 < f_d T < 1` the cancelled bin leads the uncancelled bin of the same chirp by
+:math:`90° - 180° \cdot f_d T`, and for :math:`-1 < f_d T < 0` by :math:`-90° - 180° \cdot f_d T`. The
+halving keeps a full-scale mover inside 16 bits, so neither gain nor phase depends on its amplitude beyond
+the residue above.
+
+The model tests hold the canceller to these figures: on clean chirps the residue on the reflector bins
+within 0.3 dB of :math:`P_\mathrm{res}`, and for movers of at least 1,000 LSB in the bin the mean gain within
+0.05 dB of :math:`|\sin(\pi f_d T)|` and the mean phase within 0.2° of the figure above.
 
 Resources
 ^^^^^^^^^
@@ -391,6 +587,13 @@ output queue. The multipliers are the two of the window and four in each twiddle
 formatting (a 4-to-1 channel select of the ``chirp_status`` fields ahead of the word select) takes about 445
 of the LUT4s.
 
+The table is the unit of release 1.0. The canceller adds the reference memory (2 DP16KD), two 17-bit
+subtractors whose halving needs no adder, the four reference records (108 flops), the stage register of the
+word and its reference, and the rule, which compares 24 bits of frame and chirp per row. That is estimated
+at 150 to 250 LUT4 and about 180 flops per unit and no multiplier, so a unit needs 14 DP16KD and the image
+102 of 208 (98 in run g) with its multipliers unchanged. The estimate is replaced by the synthesis and
+out-of-context figures once the RTL exists, and the unit is timed alone again a third above 90 MHz.
+
 Verification
 ^^^^^^^^^^^^
 
@@ -398,7 +601,7 @@ Verification
 the model into ``build/fft/vectors``, and runs the Verilator testbench once per case in
 ``tests/cases/fft``. The testbench models the engines' read buffers, changes the settings after every
 tick, compares every word on ``row_word`` with the model, and checks that ``row_write`` never meets
-``row_full``. Where a case has no back-pressure it also checks the first row word at *T* + 1,068. After a
+``row_full``. Where a case has no back-pressure it also checks the first row word at *T* + 1,069. After a
 reset it expects the rows of the chirps ticked later, and it leaves out chirps that ``overrun`` reports or
 whose tick came while the unit was busy.
 
@@ -446,6 +649,45 @@ the same samples. The error power must lie within 0.1 dB of 0.437 LSB², its mea
 part, and the floor rise within 0.1 dB of the derived one. ``tests/model/test_reference.py`` compares the
 clean scene through the bit-exact chain and the floating-point chain against the same figure
 (``runs/fft-rounding.md``).
+
+The cases above keep ``canceller_enable`` clear, so they hold the unit to the words of release 1.0, one
+cycle later. The canceller cases below are to be added with its RTL. In them the testbench changes the
+enable with the other settings, and the expected rows come from the model's canceller with its state carried
+from chirp to chirp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - ``canceller_clutter``
+     - stationary tones from 100 LSB to near full scale with noise, notch 5, enable set throughout
+   * - ``canceller_movers``
+     - full-scale tones advancing in phase by 1 to 19 kHz from chirp to chirp, and bins whose parts step
+       between −32,768 and 32,767, so the difference reaches ±65,535
+   * - ``canceller_enable_toggle``
+     - enable and notch changed at random ticks, so rows are cancelled against rows sent uncancelled and
+       notched differently
+   * - ``canceller_overrun``
+     - ``row_full`` held long enough to drop a chirp, the next chirp without a reference
+   * - ``canceller_inactive``
+     - inactive channels and idle chirps between active ones
+   * - ``canceller_side_flags``
+     - lost, misaligned, no-side, handover and timebase-step flags of either side on single chirps, and
+       zero-filled and deadline-hit chirps as references
+   * - ``canceller_reset``
+     - proc reset in mid-row and between rows, the first chirps after it without a reference
+
+At the top level the scenarios with the canceller on are a frame-boundary enable and disable, a mid-frame
+write that waits for the next frame, an FFT overrun drop, a side loss in mid-frame on one side, a master
+handover, a mem reset in mid-row, a proc reset in mid-frame and a zero-filled span in a reference chirp,
+each bit-exact to the model. They are also to be added with the RTL.
+
+``tests/model/test_canceller.py`` holds the model's canceller to this section: the datapath at the
+extremes of both parts, every case of the reference rule, the metadata words 2 and 6, full-scale movers
+(gain, phase, no clipping), a zero-filled span in the reference chirp, and whole frames with the enable
+clear against the path without a canceller. ``runs/canceller-quality.md`` records the clutter suppression
+and mover gain measured against the derived figures.
 
 ``make -C tb/fft four-state`` runs the unit in Icarus Verilog for two chirps and checks that no control
 output is unknown after reset and that no row word carries an unknown bit.
