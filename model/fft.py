@@ -190,6 +190,19 @@ def fft_unit_chirp(four_channel_samples, notch):
     return bins
 
 
+def cancel(bins, reference):
+    """Half the difference of each part from its reference, rounded as the separation halves."""
+    if len(bins) != len(reference):
+        raise ValueError("a reference needs one word per bin")
+    out = []
+    for current, previous in zip(bins, reference):
+        for value in current + previous:
+            if sat(value, SAMPLE_BITS) != value:
+                raise ValueError("bin outside 16-bit range")
+        out.append((round_odd(current[0] - previous[0], 1), round_odd(current[1] - previous[1], 1)))
+    return out
+
+
 def bin_word(bin_value):
     real, imag = bin_value
     return ((real & 0xFFFF) << 16) | (imag & 0xFFFF)

@@ -25,6 +25,7 @@ class Settings:
     repair_budget: int = 4300
     # fft
     notch_bins: int = 5
+    canceller_enable: bool = False
     # sequencer
     chirps_per_frame: int = 128
     frame_period: int = 800

@@ -40,6 +40,7 @@ LAYOUT = {
     "min_context": ("REPAIR_CONFIG", 22, 16, "minimum context", (0, 64)),
     "repair_budget": ("REPAIR_BUDGET", 12, 0, "cycles", None),
     "notch_bins": ("FFT_CONFIG", 3, 0, "notch bins", (0, 15)),
+    "canceller_enable": ("FFT_CONFIG", 4, 4, "canceller enable", None),
     "dc_alpha": ("DC_CONFIG", 3, 0, "averaging shift", (0, 8)),
     "chirps_per_frame": ("FRAME_CONFIG", 7, 0, "active chirps per frame", (1, 128)),
     "first_sample": ("FIRST_SAMPLE", 9, 0, "first-sample offset", (0, 488)),
@@ -71,7 +72,7 @@ def decode(words):
     values = {}
     for field, (register, high, low, *_) in LAYOUT.items():
         value = words[register] >> low & ((1 << (high - low + 1)) - 1)
-        values[field] = bool(value) if field == "repair_enable" else value
+        values[field] = bool(value) if field in ("repair_enable", "canceller_enable") else value
     return values
 
 
