@@ -519,23 +519,37 @@ Clutter suppression and mover gain
 A stationary reflector gives the same bin :math:`S` in every chirp, apart from the thermal noise and the
 rounding noise of the transform, which are independent from chirp to chirp. Their powers per bin are
 :math:`N = \sigma^2 \sum_n (w[n]/2^{17})^2 \cdot 2^{-14}` (2.064 LSB² at :math:`\sigma` = 16) and
-:math:`R` = 0.437 LSB² (see "Rounding noise"). The cancelled bin is half the difference of two independent
-error terms, of power :math:`(N + R)/2`. The canceller's own halving rounds a part only when the difference is
-odd, which happens with a chance of one half, and then errs by ±1/2, which adds 1/8 LSB² per part. The
-residue of a stationary reflector is therefore
+:math:`R` = 0.437 LSB² (see "Rounding noise"). Each part of the cancelled bin is
+:math:`\mathrm{rnd_o}(d, 1)`, where *d* is the difference of two independent parts and has a variance of
+:math:`N + R` per part. Half of that difference carries :math:`(N + R)/2` per complex bin. The canceller's
+own halving errs by ±1/2 when *d* is odd, but the error is not independent of *d*: a tie to odd rounds
+:math:`d = \pm 1` away from zero and :math:`d = \pm 3` towards it, and such small differences carry most of
+the probability. Per part the output power is
 
 .. math::
 
-   P_\mathrm{res} = \frac{N + R}{2} + \frac{1}{4}\ \mathrm{LSB}^2,
+   E[\mathrm{rnd_o}(d, 1)^2] = \frac{E[d^2]}{4} + \sum_{d\ \mathrm{odd}} P(d) \left(\frac14 + s(d)
+   \frac{|d|}{2}\right), \qquad s(d) = +1 \text{ for } |d| \equiv 1 \pmod 4, \; -1 \text{ for }
+   |d| \equiv 3 \pmod 4.
 
-1.500 LSB² at :math:`\sigma` = 16, in every bin, with or without clutter. Clutter suppression is the power of a
-bin before the canceller against its power after it, averaged over chirps and channels. For a bin of clutter
-power :math:`C` it is :math:`10 \log_{10}((C + N + R)/P_\mathrm{res})`. A tone of amplitude *A* on a bin centre
-gives :math:`|S| = A \sum_n w[n] / 2^{18} = 0.3587 A`, so a reflector of 24,000 LSB is suppressed by 76.9 dB in
-its peak bin, one of 2,000 LSB by 55.4 dB and one of 100 LSB by 29.3 dB. A bin of noise alone falls by
-2.22 dB. Anything that differs between the two chirps beyond noise adds to the residue: a span repaired in
-either chirp, ADC clipping, and the chirp-to-chirp change of the DC estimate, which falls into the notched
-bins.
+A separation output is odd with the chance :math:`p = (1+q)/2` = 0.697, *q* being the separation's share in
+"Rounding noise", so *d* is odd with the chance :math:`2p(1-p)` = 0.423. With *d* taken as a Gaussian of
+variance :math:`N + R` over the integers of each parity, weighted by these chances, the residue of a
+stationary reflector is
+
+.. math::
+
+   P_\mathrm{res} = 1.613\ \mathrm{LSB}^2 \text{ at } \sigma = 16,
+
+in every bin, with or without clutter (``model.canceller.residue``). An error independent of *d* would give
+1.46 LSB². Clutter suppression is the power of a bin before the canceller against its power after it,
+averaged over chirps and channels. For a bin of clutter power :math:`C` it is
+:math:`10 \log_{10}((C + N + R)/P_\mathrm{res})`. A tone of amplitude *A* on a bin centre gives
+:math:`|S| = A \sum_n w[n] / 2^{25} = 0.7175 A`, so a reflector of 24,000 LSB is suppressed by 82.6 dB in
+its peak bin, one of 2,000 LSB by 61.1 dB and one of 100 LSB by 35.0 dB. A bin of noise alone falls by
+1.90 dB. Anything that differs between the two chirps beyond noise adds to the residue: a span repaired in
+either chirp (detector false alarms included), ADC clipping, and the chirp-to-chirp change of the DC
+estimate, which falls into the notched bins.
 
 A mover whose bin advances in phase by :math:`\theta = 2\pi f_d T` from one chirp to the next, the sign of
 :math:`f_d` being that of the advance, gives :math:`X_n = X_{n-1} e^{j\theta}` and
@@ -551,9 +565,11 @@ The gain is :math:`|\sin(\pi f_d T)|`, largest at 10 kHz and zero at multiples o
 halving keeps a full-scale mover inside 16 bits, so neither gain nor phase depends on its amplitude beyond
 the residue above.
 
-The model tests hold the canceller to these figures: on clean chirps the residue on the reflector bins
-within 0.3 dB of :math:`P_\mathrm{res}`, and for movers of at least 1,000 LSB in the bin the mean gain within
-0.05 dB of :math:`|\sin(\pi f_d T)|` and the mean phase within 0.2° of the figure above.
+The model tests hold the canceller to these figures: on clean chirps transformed without repair, the
+residue on the reflector bins within 0.3 dB of :math:`P_\mathrm{res}`, and for movers of at least 1,000 LSB
+in the bin the mean gain within 0.05 dB of :math:`|\sin(\pi f_d T)|` and the mean phase within 0.2° of the
+figure above. The residue with repair, on clean chirps and on the main burst case, is measured and
+recorded without a bar (``runs/canceller-quality.md``).
 
 Resources
 ^^^^^^^^^
