@@ -54,6 +54,10 @@ class SceneConfig:
     highpass_corner: float = 0.02
     edge_probability: float = 0.15
     worst_case: bool = False
+    # stationary reflectors (bin, amplitude) and movers (bin, amplitude, Doppler in Hz)
+    clutter: tuple = ()
+    movers: tuple = ()
+    chirp_period: float = 50e-6
 
 
 @dataclass
@@ -180,6 +184,32 @@ def draw_bursts(rng, config):
     return bursts
 
 
+@dataclass
+class Reflector:
+    bin: float
+    amplitude: float
+    doppler: float
+    phase: float
+    angle_step: float
+
+    def wave(self, channel, index, n, chirp_period):
+        return self.amplitude * np.cos(2 * np.pi * self.bin * n / CHIRP_SAMPLES + self.phase
+                                       + channel * self.angle_step + 2 * np.pi * self.doppler * chirp_period * index)
+
+
+def reflectors(config):
+    """Clutter and movers of the case, with phases from their own generator."""
+    rng = np.random.default_rng([config.seed, 2])
+    found = []
+    for bin_, amplitude in config.clutter:
+        found.append(Reflector(float(bin_), float(amplitude), 0.0, float(rng.uniform(-np.pi, np.pi)),
+                               float(rng.uniform(-np.pi, np.pi))))
+    for bin_, amplitude, doppler in config.movers:
+        found.append(Reflector(float(bin_), float(amplitude), float(doppler), float(rng.uniform(-np.pi, np.pi)),
+                               float(rng.uniform(-np.pi, np.pi))))
+    return found
+
+
 def quantize(values):
     return np.clip(np.round(values), -FULL_SCALE - 1, FULL_SCALE).astype(np.int64)
 
@@ -204,9 +234,19 @@ def generate(config):
         fixed[channel] = offsets[channel] + leakage_amplitude[channel] * np.cos(
             2 * np.pi * leakage_bin[channel] * n / CHIRP_SAMPLES + leakage_phase[channel])
 
+    scatterers = reflectors(config)
+    for reflector in scatterers:
+        if reflector.doppler == 0:
+            for channel in range(CHANNELS):
+                fixed[channel] += reflector.wave(channel, 0, n, config.chirp_period)
+    movers = [reflector for reflector in scatterers if reflector.doppler != 0]
+
     chirps = []
     for index in range(config.chirps):
         signal = fixed.copy()
+        for reflector in movers:
+            for channel in range(CHANNELS):
+                signal[channel] += reflector.wave(channel, index, n, config.chirp_period)
         for target in targets:
             for channel in range(CHANNELS):
                 signal[channel] += target.amplitude * np.cos(
