@@ -5,8 +5,7 @@ import numpy as np
 import pytest
 
 from model import burg, canceller, chain, detector, fft, scene
-from model.metadata import (FLAG_CANCELLER, FLAG_NO_REFERENCE, ROW_WORDS, CancelFields, ChirpStatus, TickInfo,
-                            metadata_words, row_words)
+from model.metadata import ROW_WORDS, CancelFields, ChirpStatus, TickInfo, metadata_words, row_words
 from model.settings import Settings
 
 PERIOD = 50e-6
@@ -246,7 +245,8 @@ def test_metadata_fields():
     cancelled = CancelFields(enabled=True, reference_chirp=0x20, reference_zero_filled=True,
                              reference_deadline_hit=True)
     words = metadata_words(row, 6, settings, cancel=cancelled)
-    assert words[2] == base[2] | 1 << (16 + FLAG_CANCELLER)
+    # flag 12 is word 2 bit 28, flag 13 bit 29
+    assert words[2] == base[2] | 1 << 28
     assert words[6] == 0x20030000
     assert words[:2] + words[3:6] + words[7:] == base[:2] + base[3:6] + base[7:]
 
@@ -255,7 +255,7 @@ def test_metadata_fields():
 
     missing = replace(cancelled, no_reference=True)
     words = metadata_words(row, 6, settings, cancel=missing)
-    assert words[2] == base[2] | 1 << (16 + FLAG_CANCELLER) | 1 << (16 + FLAG_NO_REFERENCE)
+    assert words[2] == base[2] | 1 << 28 | 1 << 29
     assert words[6] == 0
 
     assert metadata_words(row, 6, settings, cancel=CancelFields()) == base
