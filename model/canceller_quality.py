@@ -6,7 +6,7 @@ from dataclasses import replace
 
 import numpy as np
 
-from model import canceller, chain
+from model import canceller, chain, detector
 from model.quality import LOW_BIN_LIMIT, TARGET_GUARD_BINS, detection
 from model.scene import generate, load_config
 from model.settings import Settings
@@ -14,6 +14,8 @@ from model.settings import Settings
 LOBE_BINS = 2
 ROUNDING_NOISE = 0.437
 PAIR_KINDS = ("no span", "repaired span", "zero-filled span")
+MASKING_BINS = (10.0, 40.0, 100.0, 200.0)
+MASKING_AMPLITUDES = (50.0, 100.0, 300.0, 1000.0, 3000.0, 24000.0)
 RUNS = (("clean, no repair", "clean", False), ("clean", "clean", True), ("burst case", "raw", True))
 
 
@@ -125,17 +127,37 @@ def measure(config, workers=3):
     return report
 
 
+def detection_rate(arguments):
+    config, clutter = arguments
+    _, chirps = generate(replace(config, clutter=clutter, movers=()))
+    units = [detector.ChannelDetector() for _ in range(chain.CHANNELS)]
+    spans = [[units[channel].process_chirp(chirp.raw[channel].tolist(), True, False, Settings())[1]
+              for channel in range(chain.CHANNELS)] for chirp in chirps]
+    return detection(chirps, spans, Settings())["detection_rate"]
+
+
+def masking(config, workers=3):
+    """Burst detection rate of the case with one stationary reflector at a time instead of its own."""
+    cases = [()] + [((bin_value, amplitude),) for bin_value in MASKING_BINS for amplitude in MASKING_AMPLITUDES]
+    with ProcessPoolExecutor(max_workers=workers) as pool:
+        rates = list(pool.map(detection_rate, [(config, clutter) for clutter in cases]))
+    return [{"clutter": [list(entry) for entry in clutter], "detection_rate": rate}
+            for clutter, rate in zip(cases, rates)]
+
+
 def main():
     parser = argparse.ArgumentParser(description="clutter suppression and mover gain of the canceller model")
     parser.add_argument("case")
     parser.add_argument("--chirps", type=int)
     parser.add_argument("--workers", type=int, default=3)
+    parser.add_argument("--masking", action="store_true", help="detection rate against one reflector")
     parser.add_argument("--out")
     arguments = parser.parse_args()
     config = load_config(arguments.case)
     if arguments.chirps:
         config = replace(config, chirps=arguments.chirps)
-    text = json.dumps(measure(config, arguments.workers), indent=2)
+    result = masking(config, arguments.workers) if arguments.masking else measure(config, arguments.workers)
+    text = json.dumps(result, indent=2)
     if arguments.out:
         with open(arguments.out, "w") as handle:
             handle.write(text + "\n")
