@@ -569,7 +569,9 @@ The model tests hold the canceller to these figures: on clean chirps transformed
 residue on the reflector bins within 0.3 dB of :math:`P_\mathrm{res}`, and for movers of at least 1,000 LSB
 in the bin the mean gain within 0.05 dB of :math:`|\sin(\pi f_d T)|` and the mean phase within 0.2° of the
 figure above. The residue with repair, on clean chirps and on the main burst case, is measured and
-recorded without a bar (``runs/canceller-quality.md``).
+recorded without a bar (``runs/canceller-quality.md``). On the main burst case almost every pair of chirps
+carries a repaired span on a channel, and a reflector of 200 LSB is then suppressed by 9.0 dB instead of the
+derived 35.6 dB, the residue being that of the repair.
 
 Resources
 ^^^^^^^^^
