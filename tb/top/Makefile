@@ -15,7 +15,9 @@ INCLUDES := probes.svh
 
 CI_SCENARIOS := base resets_pll resets_ports sides_loss sides_dropout skew_low skew_high skew_beyond worstcase \
                 settings_change status_registers frame_end_reset frame_config_change flash_access \
-                proc_reset_open_frame frame_config_no_side first_sample_change
+                proc_reset_open_frame frame_config_no_side first_sample_change $(CANCELLER_SCENARIOS)
+CANCELLER_SCENARIOS := canceller_toggle canceller_overrun canceller_side_loss canceller_mem_reset \
+                       canceller_proc_reset canceller_zero_filled
 RESET_SCENARIOS := resets_pll resets_ports frame_end_reset proc_reset_open_frame
 SIDE_SCENARIOS := sides_loss sides_dropout skew_low skew_high skew_beyond
 
@@ -26,7 +28,7 @@ SIM := $(BUILD)/sim/Vtb_top
 COVERAGE_SIM := $(BUILD)/coverage/Vtb_top
 RUN := $(PYTHON) run.py --jobs $(JOBS) --build $(BUILD)
 
-.PHONY: ci base resets sides worstcase worstcase-full fieldrate registers selftest fourstate coverage lint clean
+.PHONY: ci base resets sides canceller worstcase worstcase-full fieldrate registers selftest fourstate coverage lint clean
 
 ci: $(SIM)
 	$(RUN) --binary $(SIM) $(CI_SCENARIOS)
@@ -39,6 +41,9 @@ resets: $(SIM)
 
 sides: $(SIM)
 	$(RUN) --binary $(SIM) $(SIDE_SCENARIOS)
+
+canceller: $(SIM)
+	$(RUN) --binary $(SIM) $(CANCELLER_SCENARIOS)
 
 worstcase: $(SIM)
 	$(RUN) --binary $(SIM) worstcase

@@ -15,10 +15,12 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(HERE))
+sys.path.insert(0, str(ROOT / "tests" / "spec"))
 
 from model import burg, detector, fft, metadata  # noqa: E402
 from model.settings import FrameSettings  # noqa: E402
 import registers  # noqa: E402
+import spec_canceller as canceller  # noqa: E402
 
 CHANNELS = 8
 CHIRP_SAMPLES = 512
@@ -240,6 +242,7 @@ class Run:
 
         self.resets = []
         self.events = []
+        self.overruns = []
         self.register_writes = []
         self.readbacks = []
         self.summary = {}
@@ -262,6 +265,8 @@ class Run:
                     self.summary = {values[i]: int(values[i + 1]) for i in range(0, len(values) - 1, 2)}
                 elif parts[0] == "testbench":
                     self.bench = (int(parts[1]), int(parts[3]))
+                elif parts[0] == "overrun":
+                    self.overruns.append((int(parts[1]), int(parts[3])))
 
         self.log_lines = []
         log = self.directory / "sim.log"
@@ -400,6 +405,22 @@ def run_unit(state, unit, raw, flagged, settings_detect, settings_repair, settin
     return outputs
 
 
+CANCELLER_FLAGS = "canceller flags 12 and 13 follow the reference rule"
+# The FFT unit transforms a chirp at the second tick after the chirp's own tick record, after detection
+# and repair, and its overrun pulse follows that tick by 547 proc cycles.
+FFT_TICK_LAG = 2
+OVERRUN_DELAY_PS = 547 * PROC_PERIOD_PS
+# rows of unit 0 leave from 1,069 to 2,131 proc cycles after the tick while the FIFO takes every word
+ROW_FIRST_CYCLE = 1069
+ROW_LAST_CYCLE = 2131
+
+
+def cancelled_bins(bins, reference):
+    current = [(int(i), int(q)) for i, q in bins]
+    previous = [(int(i), int(q)) for i, q in reference]
+    return np.asarray(canceller.cancel(current, previous), dtype=np.int64)
+
+
 class Checker:
     def __init__(self, run, report, corrupt=False):
         self.run = run
@@ -421,6 +442,11 @@ class Checker:
         self.compared = 0
         self.skipped_disturbed = 0
         self.corrupted = False
+        self.enables = {}
+        self.dropped = set()
+        self.reference_of = {}
+        self.uncancelled = {}
+        self.cancelled_compared = 0
         self.field_figures = {"frame_rate_hz": None, "frames": [], "peak_sdram_mb_s": None}
 
     # faults
@@ -527,6 +553,118 @@ class Checker:
                 outputs[4 * unit + lane] = result[lane]
         return outputs, settings
 
+    # two-pulse canceller
+    def canceller_setup(self):
+        """Enable of every chirp, the chirps each FFT unit dropped, and the reference of every drained chirp.
+
+        The enable is FFT_CONFIG bit 4 of the set taken at the first tick of the frame, cleared by a proc
+        reset until the next chirp 0. A unit drains every active chirp but those it drops on an overrun, so
+        a row that mem drops still becomes the reference. The rule needs only the tick records and the
+        overruns, so it does not depend on the sample-index offset.
+        """
+        report = self.report
+        enable = False
+        epoch = None
+        for tick in self.run.ticks:
+            if tick.epoch != epoch:
+                enable = False
+                epoch = tick.epoch
+            if tick.chirp == 0:
+                enable = registers.canceller_enable(self.timeline.proc_values(tick.time))
+            self.enables[tick.index] = enable
+
+        if not any(self.enables.values()):
+            return
+        name = "every FFT overrun drops an active chirp"
+        report.declare(name)
+        for time, unit in self.run.overruns:
+            before = [tick for tick in self.run.ticks if tick.time < time]
+            if not before or time - before[-1].time > OVERRUN_DELAY_PS + PERIOD_PS // 50:
+                report.problem(name, f"overrun of unit {unit} at {time} ps is not {OVERRUN_DELAY_PS} ps after a tick")
+                continue
+            position = before[-1].index - FFT_TICK_LAG
+            tick = self.run.ticks[position] if position >= 0 else None
+            if tick is None or not tick.active or tick.epoch != before[-1].epoch:
+                report.problem(name, f"overrun of unit {unit} at {time} ps drops no active chirp")
+                continue
+            self.dropped.add((tick.index, unit))
+        if self.run.overruns:
+            report.note(name, f"{len(self.run.overruns)} overruns")
+
+        last = {}
+        epoch = None
+        for tick in self.run.ticks:
+            if tick.epoch != epoch:
+                last = {}
+                epoch = tick.epoch
+            if not tick.active:
+                continue
+            for unit in range(2):
+                if (tick.index, unit) in self.dropped:
+                    continue
+                previous = last.get(unit)
+                found = previous is not None and canceller.has_reference(
+                    unit, canceller.record_of(unit, previous.frame, previous.chirp, previous.flags),
+                    tick.frame, tick.chirp, tick.flags)
+                self.reference_of[(tick.index, unit)] = previous.index if found else None
+                last[unit] = tick
+
+        dropped_name = "no packet of a chirp that its FFT unit dropped"
+        report.declare(dropped_name)
+        for tick_index, unit in sorted(self.dropped):
+            tick = self.run.ticks[tick_index]
+            sent = [channel for channel in tick.packets if channel // 4 == unit]
+            if sent:
+                report.problem(dropped_name, f"frame {tick.frame} chirp {tick.chirp}: channels {sent} sent")
+
+    def apply_canceller(self, tick, outputs):
+        """Cancelled bins and fields of every channel from the model's uncancelled bins, per the rule."""
+        enable = self.enables[tick.index]
+        for unit in range(2):
+            if (tick.index, unit) in self.dropped:
+                continue
+            reference = self.reference_of.get((tick.index, unit))
+            side_trusted = tick.synthetic or (tick.present[unit] and not tick.disturbed[unit])
+            for lane in range(4):
+                channel = 4 * unit + lane
+                out = outputs[channel]
+                if out is None:
+                    continue
+                status = out["status"]
+                self.uncancelled[(tick.index, channel)] = {
+                    "bins": out["bins"] if side_trusted else None,
+                    "zero_filled": bool(status.get("zero_filled", False)), "deadline_hit": False}
+                out["canceller"] = (enable, reference)
+                out["word6"] = 0
+                if not enable:
+                    continue
+                if reference is None:
+                    out["bins"] = np.zeros((BINS, 2), dtype=np.int64)
+                    continue
+                previous = self.uncancelled.get((reference, channel))
+                out["reference_chirp"] = self.run.ticks[reference].chirp
+                if previous is None or previous["bins"] is None:
+                    out["bins"] = None
+                else:
+                    out["bins"] = cancelled_bins(out["bins"], previous["bins"])
+                record = canceller.Record(True, 0, self.run.ticks[reference].chirp,
+                                          previous["zero_filled"] if previous else False,
+                                          previous["deadline_hit"] if previous else False)
+                out["word6"] = canceller.word6_of(True, False, record)
+
+    def canceller_summary(self):
+        if not any(self.enables.values()):
+            return
+        report = self.report
+        report.declare(CANCELLER_FLAGS)
+        outcomes = defaultdict(int)
+        for tick in self.run.ticks:
+            for channel, packet in tick.packets.items():
+                outcomes[(packet.flags >> 12) & 3] += 1
+        report.note(CANCELLER_FLAGS, f"{outcomes[1]} packets cancelled, {outcomes[3]} without a reference, "
+                                     f"{outcomes[0]} with the canceller off, {self.cancelled_compared} cancelled "
+                                     f"packets compared bin for bin")
+
     def comparable_units(self, tick):
         return [side for side in range(2) if tick.present[side] and not tick.disturbed[side]
                 and all(4 * side + lane in tick.packets for lane in range(4))]
@@ -541,7 +679,10 @@ class Checker:
         report = self.report
         probe = None
         for position, tick in enumerate(segment):
-            units = self.comparable_units(tick)
+            # a cancelled probe needs its reference chirp inside the trial, and a probe without one is all zero
+            earlier = {other.index for other in segment[:position]}
+            units = [unit for unit in self.comparable_units(tick) if not self.enables.get(tick.index)
+                     or self.reference_of.get((tick.index, unit)) in earlier]
             if units:
                 probe = (position, units[0])
                 break
@@ -556,9 +697,11 @@ class Checker:
         candidates += [probe_tick.sample_index - a for a in range(centre - 100, centre + 20)
                        if probe_tick.sample_index - a != previous]
         matches = []
+        uncancelled_matches = []
         for offset in candidates:
             trial = state.clone()
             good = True
+            trial_outputs = {}
             for tick in segment[:position + 1]:
                 start = tick.sample_index - offset
                 for side in range(2):
@@ -570,12 +713,29 @@ class Checker:
                 if result is None:
                     good = False
                     break
+                trial_outputs[tick.index] = result[0]
+            if good and self.enables.get(probe_tick.index):
+                if self.unit_matches(result[0], probe_tick, unit):
+                    uncancelled_matches.append(offset)
+                reference = trial_outputs[self.reference_of[(probe_tick.index, unit)]]
+                probe_outputs = list(result[0])
+                for lane in range(4):
+                    channel = 4 * unit + lane
+                    probe_outputs[channel] = {"bins": cancelled_bins(result[0][channel]["bins"],
+                                                                     reference[channel]["bins"])}
+                result = (probe_outputs,) + tuple(result[1:])
             if good and self.unit_matches(result[0], probe_tick, unit):
                 matches.append(offset)
                 if offset == previous:
                     break
         if previous is not None and matches and matches[0] == previous:
             return previous
+        if not matches and uncancelled_matches:
+            # the search goes on with the uncancelled bins so that the other checks still run
+            report.problem("cancelled bins where the canceller is enabled",
+                           f"frame {probe_tick.frame} chirp {probe_tick.chirp} unit {unit} matches the model only "
+                           f"without the canceller, at offsets {uncancelled_matches[:4]}")
+            matches = uncancelled_matches
         if len(matches) != 1:
             report.problem("sample-index offset found by exact match",
                            f"frame {probe_tick.frame} chirp {probe_tick.chirp}: {len(matches)} offsets "
@@ -642,6 +802,7 @@ class Checker:
                     continue
                 outputs, settings = result
                 tick.settings = settings
+                self.apply_canceller(tick, outputs)
                 self.compare(tick, outputs, settings)
                 if not tick.synthetic:
                     previous_real = tick
@@ -730,9 +891,16 @@ class Checker:
                 self.corrupted = True
                 packet.bins = packet.bins.copy()
                 packet.bins[100, 0] ^= 1
+            enable, reference = out.get("canceller", (False, None))
             if disturbed:
                 self.skipped_disturbed += 1
+            elif out["bins"] is None:
+                report.problem("reference of every cancelled chirp known to the model",
+                               f"{where} channel {channel}: reference chirp {out['reference_chirp']} has no "
+                               f"trusted model bins")
             else:
+                if enable and reference is not None:
+                    self.cancelled_compared += 1
                 self.compared += 1
                 if not np.array_equal(out["bins"], packet.bins):
                     wrong = int(np.count_nonzero((out["bins"] != packet.bins).any(axis=1)))
@@ -750,7 +918,7 @@ class Checker:
                 ("context length", packet.words[4] & 0xFF, fft_settings.context_length & 0x7F),
                 ("detector mode", (packet.words[5] >> 8) & 0xFF, fft_settings.detect_mode & 0x3),
                 ("notch bins", packet.words[5] & 0xFF, fft_settings.notch_bins & 0xF),
-                ("bytes 24 to 31", (packet.words[6], packet.words[7]), (0, 0)),
+                ("bytes 24 to 31", (packet.words[6], packet.words[7]), (out.get("word6", 0), 0)),
             ]
             if not disturbed:
                 fields += [
@@ -780,8 +948,15 @@ class Checker:
                 if bool((flags >> bit) & 1) != wanted:
                     report.problem(flag_name, f"{where} channel {channel}: flag bit {bit} is "
                                               f"{(flags >> bit) & 1}, expected {int(wanted)}")
-            if flags >> 12:
+            if not enable and flags >> 12:
                 report.problem(flag_name, f"{where} channel {channel}: reserved flag bits {flags >> 12:x} set")
+            if enable:
+                wanted = 1 | int(reference is None) << 1
+                report.declare(CANCELLER_FLAGS)
+                if flags >> 12 != wanted:
+                    report.problem(CANCELLER_FLAGS, f"{where} channel {channel}: flag bits 15 to 12 are "
+                                                    f"{flags >> 12:x}, expected {wanted:x} (reference "
+                                                    f"{'none' if reference is None else self.run.ticks[reference].chirp})")
             if (flags >> metadata.FLAG_ROW_LOST) & 1 and not self.excused(tick, ("proc", "mem")):
                 report.problem(flag_name, f"{where} channel {channel}: row-lost flag outside any reset")
             if (flags >> metadata.FLAG_FRAME_DROPPED) & 1 and not self.excused(tick, ("proc", "mem", "tx"),
@@ -1218,6 +1393,15 @@ class Checker:
                           if [t.chirp for t in ticks if t.active] != list(range(sum(t.active for t in ticks)))]
                 report.expect(name, len(frames) >= int(item["count"]) and not broken,
                               f"{len(frames)} frames, {item['count']} wanted, {'; '.join(broken) or 'no gap'}")
+            elif kind == "canceller_outcome":
+                self.canceller_outcome(name, item, marks, after)
+            elif kind == "reset_mid_row":
+                self.reset_mid_row(name, item, after)
+            elif kind == "overruns":
+                count = sum(1 for time, _ in self.run.overruns if time > after)
+                report.expect(name, count >= int(item.get("at_least", 1)),
+                              f"{count} FFT overruns after {item.get('after')}, {item.get('at_least', 1)} wanted")
+                report.note(name, f"{count} overruns")
             elif kind == "register":
                 self.register_value(name, item, marks)
             elif kind == "settings_sets":
@@ -1225,6 +1409,63 @@ class Checker:
                               f"{self.distinct_sets} distinct settings sets in the headers, {item['count']} wanted")
             else:
                 report.problem(name, f"unknown expectation {kind}")
+
+    def canceller_outcome(self, name, item, marks, after):
+        """Packets of the named channels after a mark (and before another) with one canceller outcome: cancelled
+        (flag 12 alone), none (flags 12 and 13) or off. With "every" each such packet must have it, with
+        "flags_any" only chirps whose tick record has one of those flag bits count, and with
+        "reference_flags_any" only packets with one of those bits in byte 25."""
+        report = self.report
+        before = marks.get(item["before"]) if item.get("before") else None
+        if item.get("before") and before is None:
+            report.problem(name, f"mark {item['before']} never reached")
+            return
+        wanted = {"cancelled": 1, "none": 3, "off": 0}[item["outcome"]]
+        channels = set(item.get("channels", range(CHANNELS)))
+        mask = int(item.get("flags_any", 0))
+        reference_mask = int(item.get("reference_flags_any", 0))
+        matching = 0
+        other = []
+        for tick in self.run.ticks:
+            if tick.time <= after or (before is not None and tick.time > before):
+                continue
+            if mask and not tick.flags & mask:
+                continue
+            for channel, packet in tick.packets.items():
+                if channel not in channels:
+                    continue
+                if reference_mask and not (packet.words[6] >> 16) & reference_mask:
+                    continue
+                if (packet.flags >> 12) & 3 == wanted:
+                    matching += 1
+                else:
+                    other.append(f"frame {tick.frame} chirp {tick.chirp} channel {channel} flags {packet.flags:04x}")
+        report.expect(name, matching >= int(item.get("at_least", 1)),
+                      f"{matching} packets {item['outcome']}, {item.get('at_least', 1)} wanted")
+        if item.get("every") and other:
+            report.problem(name, f"{len(other)} packets otherwise, first {other[0]}")
+        report.note(name, f"{matching} packets {item['outcome']}")
+
+    def reset_mid_row(self, name, item, after):
+        """The first reset of the domain after the mark starts while unit 0 drains its rows, 1,069 to 2,131
+        proc cycles after the FFT unit's tick, for an active chirp with the canceller on."""
+        report = self.report
+        domain = item.get("domain", "mem")
+        starts = [start for start, _ in self.mid[domain] if start >= after]
+        if not starts:
+            report.problem(name, f"no {domain} reset after {item.get('after')}")
+            return
+        ticks = [tick for tick in self.run.ticks if tick.time < starts[0]]
+        if len(ticks) <= FFT_TICK_LAG:
+            report.problem(name, f"no chirp drained at the {domain} reset")
+            return
+        cycles = (starts[0] - ticks[-1].time) / PROC_PERIOD_PS
+        tick = self.run.ticks[ticks[-1].index - FFT_TICK_LAG]
+        report.expect(name, ROW_FIRST_CYCLE <= cycles <= ROW_LAST_CYCLE and tick.active and self.enables.get(tick.index),
+                      f"{domain} reset {cycles:.0f} proc cycles after the tick of frame {tick.frame} chirp "
+                      f"{tick.chirp}, canceller {'on' if self.enables.get(tick.index) else 'off'}")
+        report.note(name, f"{domain} reset {cycles:.0f} proc cycles after the tick of frame {tick.frame} chirp "
+                          f"{tick.chirp}")
 
     def register_value(self, name, item, marks):
         """A register read by an observe command: the first read after the mark, less the first read
@@ -1477,7 +1718,9 @@ class Checker:
         self.bench_results()
         self.assign_epochs()
         self.assign_packets()
+        self.canceller_setup()
         self.process()
+        self.canceller_summary()
         self.completeness()
         self.readout_follows_frame()
         self.damage_reported()

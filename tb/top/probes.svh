@@ -27,3 +27,4 @@
 `define PROBE_ENGINE_TICK(channel) dut.g_channel[channel].local_tick
 `define PROBE_FFT_BUSY(unit) dut.g_unit[unit].u_fft.busy
 `define PROBE_FFT_COUNT(unit) dut.g_unit[unit].u_fft.count
+`define PROBE_FFT_OVERRUN(unit) dut.g_unit[unit].u_fft.overrun

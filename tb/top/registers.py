@@ -93,6 +93,13 @@ STATUS_PLL_A = 1 << 0
 STATUS_PLL_B = 1 << 1
 
 
+def canceller_enable(values):
+    """FFT_CONFIG bit 4 in the register values in effect."""
+    merged = proc_defaults()
+    merged.update({k: v for k, v in values.items() if k in merged})
+    return bool((merged["FFT_CONFIG"] >> 4) & 1)
+
+
 def model_settings(values):
     """model.settings.Settings for the register values in effect (names to values)."""
     from model.settings import Settings

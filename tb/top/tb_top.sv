@@ -420,6 +420,14 @@ module tb_top;
               `PROBE_TICK_INFO.sample_index, `PROBE_TICK_INFO.side_status, `PROBE_TICK_INFO.flags,
               longint'(adc_left.encode_time), adc_left.ppm_now);
 
+  // chirps that an FFT unit dropped for want of an output bank, which the canceller's reference rule needs
+  int tick_count = 0;
+  always @(posedge `PROBE_PROC_CLOCK) if (`PROBE_TICK) tick_count++;
+  for (genvar unit = 0; unit < 2; unit++) begin : g_overrun_log
+    always @(posedge `PROBE_PROC_CLOCK)
+      if (`PROBE_FFT_OVERRUN(unit)) $fwrite(events_log, "overrun %s %0d\n", tag_time(), unit);
+  end
+
   // register writes in the cycle the register file takes them, which orders them against the ticks
   always @(posedge `PROBE_PROC_CLOCK)
     if (`PROBE_REGISTER_WRITE)
@@ -692,6 +700,12 @@ module tb_top;
                  && longint'($realtime) < deadline) #100_000;
           check((opcode == "wait_trigger" ? trigger_count : frame_count) >= target,
                 $sformatf("%0d more %s pulses", a, opcode == "wait_trigger" ? "chirp trigger" : "frame"));
+        end
+        "wait_tick": begin
+          longint deadline = longint'($realtime) + b * 1_000_000;
+          int target = tick_count + int'(a);
+          while (tick_count < target && longint'($realtime) < deadline) @(posedge `PROBE_PROC_CLOCK);
+          check(tick_count >= target, $sformatf("%0d more pipeline ticks", a));
         end
         "wait_more": begin
           longint deadline = longint'($realtime) + b * 1_000_000;

@@ -27,7 +27,7 @@ The reference manual is in `doc/`: `specification.rst` (with the unit sections i
 The test command is `bash .ci/run`. It installs pytest, numpy and docutils if they are missing, then runs
 side by side the LPF check, Verilator lint, the model and specification tests (pytest), every unit
 testbench, the lockstep comparison of the repair engine with cb8c909 and of the detector with 8853ae5
-(`tb/lockstep/README.md` gives the reason for each reference), the 17 top-level scenarios of the CI set
+(`tb/lockstep/README.md` gives the reason for each reference), the 23 top-level scenarios of the CI set
 on short frames, the RTL four-state run under Icarus, and synthesis of the whole
 design with the check that its registered copies stayed apart, followed by nextpnr packing for the
 device. The planted-fault check runs last. It ends with a line `N passed, N failed`.

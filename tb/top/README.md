@@ -24,6 +24,7 @@ first chirp of each run of chirps, and the checks below are made on every packet
 |---|---|
 | bins | every bin of every packet equals the model, except on a side whose fault falls inside the window |
 | metadata | burst count, repaired and zero-filled samples, repair cycles, order, context, mode, notch, zero bytes |
+| canceller | with FFT_CONFIG bit 4 in the set of a chirp's frame, the expected bins and header come from the model's uncancelled rows through the canceller and reference rule of `tests/spec/spec_canceller.py`, per unit and channel, with the records of every chirp the unit drained (rows that mem dropped included, chirps it dropped on an overrun left out); flags 12 and 13 and bytes 24 and 25 follow the rule on every packet, and frames with the bit clear are checked as before |
 | settings | each chirp is modelled with the set taken at its frame's first tick (`FrameSettings`), from the register writes logged at their write strobe, and every chirp of a frame reports one set |
 | capture flags | lost bits set by the state at the tick and by the window, the others by every event since the previous tick, as the capture section states |
 | other flags | zero-fill and overflow as the model says, never a deadline hit, row lost and frame dropped only near resets |
@@ -56,12 +57,16 @@ reset and the 2 µs after it, and every violation outside it fails the run.
 | command | runs |
 |---|---|
 | `make -C tb/top` | the CI set in parallel: base, resets, sides, the short worst case, the register scenarios and `flash_access` |
-| `make -C tb/top base`, `resets`, `sides`, `worstcase`, `registers` | one group |
+| `make -C tb/top base`, `resets`, `sides`, `canceller`, `worstcase`, `registers` | one group |
 | `make -C tb/top worstcase-full` | one whole 128-chirp frame under the worst-case load, outside CI |
 | `make -C tb/top fieldrate` | two 128-chirp frames at the field settings under the worst-case load, outside CI (about 30 minutes) |
 | `make -C tb/top selftest` | the checker on the base run with one bin bit flipped, which must fail |
 | `make -C tb/top coverage` | line coverage of `rtl/` from the base scenario (`COVERAGE_MINIMUM=90` makes it a gate) |
 | `make -C tb/top fourstate` | a short Icarus run that looks for unknown values after a board reset pressed once the PLLs lock, also a step of `.ci/run` |
+
+The bench logs every `overrun` pulse of the FFT units, and the checker maps it to the chirp two ticks
+before the pulse's tick, which the unit was transforming. The `wait_tick N` command waits for N pipeline
+ticks, so that a fault can be placed a number of microseconds into a chirp's drain.
 
 Scenario files are in `tests/cases/top/`. Each run leaves its logs, `sim.log` and `check.log` in
 `build/top/<scenario>/`, and every command ends with a count of passed and failed checks.
@@ -85,4 +90,10 @@ Scenario files are in `tests/cases/top/`. Each run leaves its logs, `sim.log` an
 | `proc_reset_open_frame` | a proc reset while mem holds an open frame 0 stored after an earlier proc reset, so that the next frame 0 follows it with the same number, and the buffer state read 20 µs after the release |
 | `settings_change` | proc settings written inside a frame before and after each of its ticks, and a destination address written in parts while streaming, with two active chirps in a period of three |
 | `flash_access` | flash identification and one page read through `FLASH_CONTROL` and `FLASH_DATA`, a page program cut inside a byte by a proc reset from PLL A, the registers read at once after the release, then the identification, the status and the first word of the page again, which show the cut program dropped |
+| `canceller_toggle` | canceller on from the start, off by a write inside a frame, which waits for the next chirp 0, and on again with another notch count by a later write inside a frame |
+| `canceller_overrun` | canceller on, a 260 µs reset of mem alone holds the row FIFOs, so both FFT units drop chirps on overrun; the chirp drained after a drop has no reference and the next one is cancelled |
+| `canceller_side_loss` | canceller on, the left side lost in mid-frame with a handover to the right: right channels cancelled up to the handover, without a reference on the chirp that flags it and cancelled after it, left channels without a reference until the left side rejoins |
+| `canceller_mem_reset` | canceller on, a 3 µs reset of mem alone while unit 0 drains a row of chirp 1, checked to fall inside the row; chirp 2 is cancelled against the whole chirp 1 |
+| `canceller_proc_reset` | canceller on, a proc reset from PLL A in mid-frame, registers read at once after the release, the canceller off until the next chirp 0 after the MCU programs the image again |
+| `canceller_zero_filled` | canceller on with a repair budget of 700 cycles, so reference chirps carry tapered-zero spans and byte 25 of the chirps cancelled against them carries flag 6 |
 | `status_registers` | side offset, buffer states, FCS errors, misaligned counts and a handover from one-word dropouts, and a forced reset of mem alone that cuts a packet and holds a frame's rows, each read over SPI |
