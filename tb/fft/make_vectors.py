@@ -8,10 +8,12 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
+sys.path.insert(0, str(ROOT / "tests" / "spec"))
 
 from model.fft import POINTS, WINDOW, fft_unit_chirp  # noqa: E402
-from model.metadata import ROW_WORDS, ChirpStatus, TickInfo, row_words  # noqa: E402
+from model.metadata import ROW_WORDS, ChirpStatus, TickInfo, flag_word, row_words  # noqa: E402
 from model.settings import Settings  # noqa: E402
+import spec_canceller as canceller  # noqa: E402
 
 FULL_SCALE = 32767
 
@@ -27,7 +29,34 @@ def tone(rng, amplitude=None, bin_value=None):
     return [clip16(round(amplitude * math.cos(2 * math.pi * bin_value * n / POINTS + phase))) for n in range(POINTS)]
 
 
-def signal(kind, rng):
+def clutter(rng, lane):
+    # the same reflectors in every chirp of a lane, new noise each chirp
+    fixed = random.Random(1000 + lane)
+    value = [0.0] * POINTS
+    for amplitude in (100, 1000, 6000, 14000):
+        bin_value = fixed.uniform(6, 250)
+        phase = fixed.uniform(0, 2 * math.pi)
+        for n in range(POINTS):
+            value[n] += amplitude * math.cos(2 * math.pi * bin_value * n / POINTS + phase)
+    return [clip16(round(v + rng.gauss(0, 16))) for v in value]
+
+
+def mover(chirp, lane):
+    # a full-scale tone on a bin centre advancing by 2 pi f_d T per chirp, f_d from 1 to 19 kHz
+    doppler = (1000, 7000, 13000, 19000)[lane]
+    phase = 2 * math.pi * doppler * 50e-6 * chirp + 0.4 * lane
+    bin_value = 20 + 53 * lane
+    return [clip16(round(FULL_SCALE * math.cos(2 * math.pi * bin_value * n / POINTS + phase))) for n in range(POINTS)]
+
+
+def signal(kind, rng, chirp=0, lane=0):
+    if kind == "clutter":
+        return clutter(rng, lane)
+    if kind == "mover":
+        return mover(chirp, lane)
+    if kind == "flip":
+        # bin 0 saturates at 32,767 and -32,768 in turn, so the difference reaches 65,535
+        return [32767 if chirp % 2 else -32768] * POINTS
     if kind == "random":
         return [rng.randint(-32768, 32767) for _ in range(POINTS)]
     if kind == "noise":
@@ -80,24 +109,43 @@ def build(case, out):
     notches = case.get("notch", [2])
     inactive = set(case.get("inactive", []))
     inactive_channels = {int(k): set(v) for k, v in case.get("inactive_channels", {}).items()}
+    enables = case.get("canceller", [0])
+    flag_list = case.get("flags")
+    frames = {int(k): v for k, v in case.get("frames", {}).items()}
+    chirp_numbers = case.get("chirp_numbers")
+    dropped = set(case.get("dropped", []))
+    reset_chirp = case.get("reset", {}).get("chirp", -1)
+    state = canceller.Unit(unit)
+    # flags that the reference rule reads stay clear unless the case names them
+    rule_bits = canceller.own_side_bits(unit) | (1 << canceller.FLAG_NO_SIDE) | (1 << canceller.FLAG_HANDOVER) | (
+        1 << canceller.FLAG_TIMEBASE_STEP)
 
     samples_lines, status_lines, settings_lines, expected, rows = [], [], [], [], []
     frame = rng.getrandbits(16)
     for j in range(chirps):
         kind = kinds[j % len(kinds)]
-        chirp_samples = [signal(kind, rng) for _ in range(4)]
+        chirp_samples = [signal(kind, rng, j, c) for c in range(4)]
         for c in range(4):
             samples_lines += [f"{s & 0xFFFF:04x}" for s in chirp_samples[c]]
 
         settings = Settings(notch_bins=notches[j % len(notches)], order=rng.randint(1, 16),
                             context_length=rng.randint(16, 64), detect_mode=rng.randint(0, 2))
+        enable = int(enables[j % len(enables)])
         settings_lines.append(f"{settings.notch_bins:x} {settings.order:x} {settings.context_length:x} "
-                              f"{settings.detect_mode:x}")
+                              f"{settings.detect_mode:x} {enable:x}")
 
         bins = fft_unit_chirp(chirp_samples, settings.notch_bins)
         # the tick record is common to the four engines, random flags check the mask
         tick_fields = dict(frame=frame, chirp=j % 128, sample_index=rng.getrandbits(32),
                            side_status=rng.getrandbits(8), flags=rng.getrandbits(16))
+        if "canceller" in case:
+            frame = frames.get(j, frame)
+            tick_fields["frame"] = frame
+            tick_fields["flags"] = flag_list[j % len(flag_list)] if flag_list else tick_fields["flags"] & ~rule_bits
+            if chirp_numbers:
+                tick_fields["chirp"] = chirp_numbers[j]
+        if j == reset_chirp + 1:
+            state.reset()
         for c in range(4):
             active = j not in inactive and c not in inactive_channels.get(j, set())
             status = chirp_status(rng, tick_fields, active)
@@ -107,7 +155,12 @@ def build(case, out):
                 status.repaired_samples, status.zero_filled_samples, status.repair_cycles, int(status.zero_filled),
                 int(status.deadline_hit), int(status.span_overflow))))
             if active:
-                expected += row_words(status, unit * 4 + c, settings, bins[c])
+                words = [int(w) for w in row_words(status, unit * 4 + c, settings, bins[c])]
+                if j not in dropped:
+                    outcome = state.drain(c, t.frame, t.chirp, flag_word(status), enable,
+                                          [(int(i), int(q)) for i, q in bins[c]])
+                    words = canceller.patch_row(words, outcome)
+                expected += words
                 rows.append(j)
 
     out.mkdir(parents=True, exist_ok=True)

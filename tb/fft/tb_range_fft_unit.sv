@@ -35,6 +35,7 @@ module tb_range_fft_unit import rim_pkg::*; #(
   logic [4:0] order_table [MAX_CHIRPS];
   logic [6:0] context_table [MAX_CHIRPS];
   logic [1:0] mode_table [MAX_CHIRPS];
+  logic enable_table [MAX_CHIRPS];
 
   function automatic int plus_int(string name);
     int value;
@@ -47,7 +48,7 @@ module tb_range_fft_unit import rim_pkg::*; #(
     int file, count;
     int active, frame, chirp, side, flags, burst, repaired, zeros, cycles, zero_filled, deadline, overflow;
     logic [31:0] sample_index;
-    int notch, order, context_length, mode;
+    int notch, order, context_length, mode, enable;
 
     $readmemh({vectors, "/samples.hex"}, samples, 0, chirps * 4 * 512 - 1);
     if (rows > 0) begin
@@ -85,13 +86,14 @@ module tb_range_fft_unit import rim_pkg::*; #(
     if (file == 0)
       $fatal(1, "cannot open %s/settings.txt", vectors);
     for (int j = 0; j < chirps; j++) begin
-      count = $fscanf(file, "%h %h %h %h\n", notch, order, context_length, mode);
-      if (count != 4)
+      count = $fscanf(file, "%h %h %h %h %h\n", notch, order, context_length, mode, enable);
+      if (count != 5)
         $fatal(1, "settings.txt line %0d unreadable", j);
       notch_table[j] = 4'(notch);
       order_table[j] = 5'(order);
       context_table[j] = 7'(context_length);
       mode_table[j] = 2'(mode);
+      enable_table[j] = enable[0];
     end
     $fclose(file);
   endtask
@@ -173,6 +175,7 @@ module tb_range_fft_unit import rim_pkg::*; #(
       settings.order <= order_table[j];
       settings.context_length <= context_table[j];
       settings.detect_mode <= mode_table[j];
+      settings.canceller_enable <= enable_table[j];
       ticks = j + 1;
       if (j == hold_chirp)
         hold_until = cycle_count + 1 + longint'(hold_offset) + longint'(hold_cycles);
