@@ -4,7 +4,7 @@
 draw: picks new lines at random from the target files and a fault for each from the fixed operator
 list, and appends the rows to tests/mutants.csv. Rows are never removed by this script.
 run: applies each row to a fresh copy of the tracked tree, runs the row's check there and requires
-it to fail. A row marked equivalent is reported but does not count.
+it to fail. A row marked equivalent is reported but does not count, and a planned row fails the run.
 """
 import argparse
 import csv
@@ -143,6 +143,12 @@ def run(selected, timeout):
             continue
         if row["status"] in ("equivalent", "gone"):
             print(f"row {row['id']}: {row['status']}, not counted")
+            continue
+        # a row planned against RTL that is not written yet holds a line in the specification's names, so
+        # it cannot run until its line is bound to the real one and its status set to drawn
+        if row["status"] == "planned":
+            print(f"row {row['id']}: planned against {row['file']} before its line exists, could not run")
+            broken += 1
             continue
         # the unchanged tree must pass the check, or a failure says nothing about the fault
         if row["check"] not in baseline:

@@ -13,6 +13,8 @@ BURG = "tests/spec/test_spec_burg.py::"
 REGISTERS = "tests/spec/test_spec_registers.py::"
 SETTINGS = "tests/spec/test_spec_settings.py::"
 DETECTOR = "tests/spec/test_spec_detector.py::"
+CANCELLER = "tests/spec/test_spec_canceller.py::"
+RULE = [CANCELLER + "test_every_case_of_the_reference_rule[0]", CANCELLER + "test_every_case_of_the_reference_rule[1]"]
 
 ROUND_ODD = "        return (value >> shift) | 1\n"
 HALF_UP = "        return (value + (1 << (shift - 1))) >> shift\n"
@@ -162,6 +164,29 @@ FAULTS = [
      "exactly\n72 proc cycles", [DETECTOR + "test_window_flag_timing_figures"]),
     ("time-out in µs", "doc/spec/frame_buffer.rst", "8,192 cycles (82 µs)", "8,192 cycles (80 µs)",
      [DETECTOR + "test_frame_close_time_out"]),
+    ("canceller halves up", "tests/spec/spec_canceller.py", "    return rnd_odd(x - r, 1)\n",
+     "    return (x - r + 1) >> 1\n",
+     [CANCELLER + "test_random_parts_against_exact_half", CANCELLER + "test_half_lsb_ties_go_to_odd"]),
+    ("canceller judges the other side", "tests/spec/spec_canceller.py", "    side = unit\n", "    side = 1 - unit\n",
+     RULE + [CANCELLER + "test_own_side_bits_of_the_record_table"]),
+    ("handover keeps the reference", "tests/spec/spec_canceller.py",
+     "    blocking = own_side_bits(unit) | (1 << FLAG_NO_SIDE) | (1 << FLAG_HANDOVER) | (1 << FLAG_TIMEBASE_STEP)\n",
+     "    blocking = own_side_bits(unit) | (1 << FLAG_NO_SIDE) | (1 << FLAG_TIMEBASE_STEP)\n", RULE),
+    ("record frame not compared", "tests/spec/spec_canceller.py", "record.frame == frame & 0xFFFF and ", "",
+     [CANCELLER + "test_record_of_another_frame_is_no_reference"]),
+    ("record written only when enabled", "tests/spec/spec_canceller.py",
+     "        self.records[lane] = record_of(self.unit, frame, chirp, flags)\n",
+     "        self.records[lane] = record_of(self.unit, frame, chirp, flags) if enable else self.records[lane]\n",
+     RULE + [CANCELLER + "test_enable_clear_passes_every_word_and_still_writes_the_reference"]),
+    ("proc reset keeps the records", "tests/spec/spec_canceller.py",
+     "        self.records = [replace(record, valid=False) for record in self.records]\n",
+     "        self.records = list(self.records)\n",
+     RULE + [CANCELLER + "test_proc_reset_keeps_the_memory_and_clears_every_valid_bit"]),
+    ("byte 25 bits swapped", "tests/spec/spec_canceller.py",
+     "int(record.zero_filled) << 16 | int(record.deadline_hit) << 17",
+     "int(record.zero_filled) << 17 | int(record.deadline_hit) << 16",
+     RULE + [CANCELLER + "test_header_bytes_24_and_25_and_flags_12_and_13"]),
+    ("residue 1.520", "doc/spec/fft.rst", "1.500 LSB² at", "1.520 LSB² at", [CANCELLER + "test_residue_figure"]),
 ]
 
 
