@@ -28,7 +28,7 @@ SIM := $(BUILD)/sim/Vtb_top
 COVERAGE_SIM := $(BUILD)/coverage/Vtb_top
 RUN := $(PYTHON) run.py --jobs $(JOBS) --build $(BUILD)
 
-.PHONY: ci base resets sides canceller worstcase worstcase-full fieldrate registers selftest fourstate coverage lint clean
+.PHONY: ci base resets sides canceller canceller-selftest worstcase worstcase-full fieldrate registers selftest fourstate coverage lint clean
 
 ci: $(SIM)
 	$(RUN) --binary $(SIM) $(CI_SCENARIOS)
@@ -70,6 +70,23 @@ selftest:
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL bins of every packet' $(BUILD)/selftest.log; then \
 	  echo "FAIL checker passed a corrupted bin"; echo "0 passed, 1 failed"; exit 1; fi; \
 	echo "pass checker rejects a corrupted bin"; echo "1 passed, 0 failed"
+
+# the canceller checks must accept the packets they expect and reject one flipped bin among them
+canceller-selftest:
+	@test -s $(BUILD)/canceller_toggle/packets.txt || { echo "FAIL no canceller_toggle run, run make canceller first"; \
+	  echo "0 passed, 1 failed"; exit 1; }
+	@rm -rf $(BUILD)/canceller_selftest && cp -r $(BUILD)/canceller_toggle $(BUILD)/canceller_selftest
+	@$(PYTHON) check.py $(BUILD)/canceller_toggle --expected-packets $(BUILD)/canceller_selftest/packets.txt > /dev/null 2>&1; \
+	$(PYTHON) check.py $(BUILD)/canceller_selftest > $(BUILD)/canceller_selftest/clean.log 2>&1; \
+	$(PYTHON) check.py --corrupt $(BUILD)/canceller_selftest > $(BUILD)/canceller_selftest/corrupt.log 2>&1; \
+	good=1; for name in 'bins of every packet bit-exact to the model' 'metadata of every packet matches the model and the tick' \
+	  'canceller flags 12 and 13 follow the reference rule' 'sample-index offset found by exact match'; do \
+	  grep -q "^FAIL $$name" $(BUILD)/canceller_selftest/clean.log && { echo "FAIL expected packets rejected: $$name"; good=0; }; \
+	  grep -q "^pass $$name" $(BUILD)/canceller_selftest/clean.log || { [ "$$name" = 'sample-index offset found by exact match' ] \
+	    || { echo "FAIL no verdict on $$name"; good=0; }; }; done; \
+	grep -q '^FAIL bins of every packet' $(BUILD)/canceller_selftest/corrupt.log || { echo "FAIL checker passed a corrupted bin"; good=0; }; \
+	if [ $$good -eq 1 ]; then echo "pass canceller checks accept the expected packets and reject a flipped bin"; \
+	  echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; exit 1; fi
 
 coverage: $(COVERAGE_SIM)
 	-$(RUN) --binary $(COVERAGE_SIM) --build $(BUILD)/coverage --coverage base

@@ -173,6 +173,7 @@ class Tick:
 
 class Packet:
     def __init__(self, parts):
+        self.parts = parts
         self.time = int(parts[1])
         self.dest_mac = int(parts[2], 16)
         self.source_mac = int(parts[3], 16)
@@ -415,6 +416,16 @@ ROW_FIRST_CYCLE = 1069
 ROW_LAST_CYCLE = 2131
 
 
+def expected_payload(packet, out, enable, reference, disturbed):
+    """The packet's payload with the canceller fields and bins that the checker expects, where it knows them."""
+    words = list(packet.words)
+    words[2] = (words[2] & ~(0xF << 28)) | (int(enable) | int(enable and reference is None) << 1) << 28
+    words[6] = out.get("word6", 0)
+    bins = packet.bins if disturbed or out["bins"] is None else out["bins"]
+    header = b"".join(word.to_bytes(4, "big") for word in words)
+    return header + np.asarray(bins, dtype=">i2").tobytes()
+
+
 def cancelled_bins(bins, reference):
     current = [(int(i), int(q)) for i, q in bins]
     previous = [(int(i), int(q)) for i, q in reference]
@@ -426,6 +437,7 @@ class Checker:
         self.run = run
         self.report = report
         self.corrupt = corrupt
+        self.expected_payloads = {}
         intervals = reset_intervals(run)
         self.mid = mid_traffic(intervals)
         # at power-up the frame buffer stores nothing until the SDRAM is initialized and the stream is on
@@ -892,6 +904,7 @@ class Checker:
                 packet.bins = packet.bins.copy()
                 packet.bins[100, 0] ^= 1
             enable, reference = out.get("canceller", (False, None))
+            self.expected_payloads[id(packet)] = expected_payload(packet, out, enable, reference, disturbed)
             if disturbed:
                 self.skipped_disturbed += 1
             elif out["bins"] is None:
@@ -1736,6 +1749,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("directory")
     parser.add_argument("--corrupt", action="store_true", help="flip one bin bit of the first compared packet")
+    parser.add_argument("--expected-packets", help="write the packet log with the payloads the checker expects, "
+                                                   "for the self-test of the canceller checks")
     args = parser.parse_args()
 
     report = Report()
@@ -1753,6 +1768,11 @@ def main():
         report.problem("checker ran to completion", traceback.format_exc().splitlines()[-1])
         traceback.print_exc()
     passed = report.finish()
+    if args.expected_packets and checker is not None:
+        with open(args.expected_packets, "w") as handle:
+            for packet in run.packets:
+                payload = checker.expected_payloads.get(id(packet), packet.payload)
+                handle.write(" ".join(packet.parts[:9] + [payload.hex()]) + "\n")
     if "field_rate" in run.scenario:
         figures = dict(checker.field_figures) if checker is not None else {"frames": []}
         figures["usable_sdram_mb_s"] = float(run.scenario["field_rate"].get("usable_mb_s", 280))
