@@ -186,7 +186,8 @@ FAULTS = [
      "int(record.zero_filled) << 16 | int(record.deadline_hit) << 17",
      "int(record.zero_filled) << 17 | int(record.deadline_hit) << 16",
      RULE + [CANCELLER + "test_header_bytes_24_and_25_and_flags_12_and_13"]),
-    ("residue 1.520", "doc/spec/fft.rst", "1.500 LSB² at", "1.520 LSB² at", [CANCELLER + "test_residue_figure"]),
+    ("transform rounding noise 0.537", "tests/spec/test_spec_canceller.py", "ROUNDING = 0.437\n", "ROUNDING = 0.537\n",
+     [CANCELLER + "test_noise_alone_falls_by_the_stated_figure"]),
 ]
 
 

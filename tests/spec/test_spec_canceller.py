@@ -13,7 +13,7 @@ from model.settings import FrameSettings
 import spec_canceller as spec
 import spec_metadata
 from spec_documents import ROOT, document_text, table
-from spec_model_canceller import model_settings, model_unit
+from spec_model_canceller import model_settings, model_unit, status_of
 from spec_registers import register_rows, reset_settings
 
 FFT = "doc/spec/fft.rst"
@@ -365,37 +365,58 @@ def test_mover_gain_is_largest_at_10_khz_and_zero_at_20_khz():
     assert all(abs(part) <= 1 for n in range(1, 10) for part in spec.cancel([bins[n]], [bins[n - 1]])[0])
 
 
-# clutter suppression, derived figures
+# clutter suppression, figures read from the text
 
 NOISE = 2.064
 ROUNDING = 0.437
-
-
-def residue():
-    return (NOISE + ROUNDING) / 2 + 0.25
-
-
-def suppression(clutter_power):
-    return 10 * math.log10((clutter_power + NOISE + ROUNDING) / residue())
 
 
 def normalized(text):
     return " ".join(text.split())
 
 
-def test_residue_figure():
-    assert residue() == pytest.approx(1.500, abs=0.0006)
-    assert "1.500 LSB² at :math:`\\sigma` = 16" in normalized(document_text(FFT))
+def suppression_text():
+    text = normalized(document_text(FFT))
+    return text[text.index("Clutter suppression and mover gain"):text.index("A mover whose bin advances")]
+
+
+def stated(pattern):
+    found = re.findall(pattern, suppression_text())
+    assert len(found) == 1, f"{len(found)} matches of {pattern!r} in the section on clutter suppression"
+    return float(found[0].replace(",", ""))
+
+
+def stated_residue():
+    # either "P_res = 1.613 LSB^2" in the formula or "1.500 LSB² at sigma = 16" after it
+    text = suppression_text()
+    found = re.findall(r"P_\\mathrm\{res\} = ([\d.]+)\\ \\mathrm\{LSB\}\^2", text)
+    found += re.findall(r"([\d.]+) LSB² at :math:`\\sigma` = 16, in every bin", text)
+    assert len(found) == 1, f"residue figure found {len(found)} times"
+    return float(found[0])
+
+
+def stated_gain():
+    return stated(r"= ([\d.]+) A`")
+
+
+def suppression(clutter_power, residue):
+    return 10 * math.log10((clutter_power + NOISE + ROUNDING) / residue)
 
 
 def test_noise_alone_falls_by_the_stated_figure():
-    assert suppression(0) == pytest.approx(2.22, abs=0.005)
+    assert suppression(0, stated_residue()) == pytest.approx(stated(r"A bin of noise alone falls by ([\d.]+) dB"),
+                                                             abs=0.005)
 
 
-def test_stated_suppressions_follow_from_the_stated_bin_gain():
-    # the three figures of the text from its own |S| = 0.3587 A
-    for amplitude, stated in ((24000, 76.9), (2000, 55.4), (100, 29.3)):
-        assert suppression((0.3587 * amplitude) ** 2) == pytest.approx(stated, abs=0.05)
+def test_stated_suppressions_follow_from_the_stated_bin_gain_and_residue():
+    text = suppression_text()
+    figures = re.findall(r"(?:reflector|one) of ([\d,]+) LSB is suppressed by ([\d.]+) dB|"
+                         r"one of ([\d,]+) LSB by ([\d.]+) dB", text)
+    pairs = [(a or c, b or d) for a, b, c, d in figures]
+    assert len(pairs) == 3, pairs
+    for amplitude, figure in pairs:
+        power = (stated_gain() * float(amplitude.replace(",", ""))) ** 2
+        assert suppression(power, stated_residue()) == pytest.approx(float(figure), abs=0.05), amplitude
 
 
 def tone_bin_gain(amplitude=10000, bin_position=100):
@@ -406,16 +427,12 @@ def tone_bin_gain(amplitude=10000, bin_position=100):
 
 
 def test_bin_gain_of_a_tone_on_a_bin_centre():
-    # the text gives |S| = A sum(w) / 2**18 = 0.3587 A; the transform's gain is measured here
-    text = normalized(document_text(FFT))
-    assert "|S| = A \\sum_n w[n] / 2^{18} = 0.3587 A" in text
-    stated = 0.3587
     measured = tone_bin_gain()
     # half the window sum for a real tone, seven halving stages, and the separation keeps the channel's part
     derived = sum(model_fft.WINDOW) / 2 / 2 ** 17 / 2 ** 7
     assert measured == pytest.approx(derived, rel=1e-3)
-    assert measured == pytest.approx(stated, rel=1e-3), (
-        f"a tone of amplitude A on a bin centre gives {measured:.4f} A, not {stated} A")
+    assert measured == pytest.approx(stated_gain(), rel=1e-3), (
+        f"a tone of amplitude A on a bin centre gives {measured:.4f} A, not {stated_gain()} A")
 
 
 def noisy_chirps(generator, reflectors, chirps=48, sigma=16.0):
@@ -432,14 +449,13 @@ def noisy_chirps(generator, reflectors, chirps=48, sigma=16.0):
     return out
 
 
-def test_residue_of_stationary_reflectors_within_0_3_db_of_the_derived_figure():
-    # the bar that the text sets for the model, measured here on the release 1.0 transform and the reference
+def measured_residue(chirps=48):
     generator = np.random.default_rng(17)
     reflectors = [[(a, b, generator.uniform(0, 2 * np.pi)) for a, b in ((8000, 40), (2000, 90), (500, 150),
                                                                           (100, 210))] for _ in range(4)]
     canceller = spec.Unit(0)
     residues = []
-    for n, channels in enumerate(noisy_chirps(generator, reflectors)):
+    for n, channels in enumerate(noisy_chirps(generator, reflectors, chirps)):
         bins = model_fft.fft_unit_chirp(channels, 0)
         for lane in range(4):
             row = [(int(i), int(q)) for i, q in bins[lane]]
@@ -450,8 +466,20 @@ def test_residue_of_stationary_reflectors_within_0_3_db_of_the_derived_figure():
                 for k in range(bin_position - 3, bin_position + 4):
                     i, q = outcome.bins[k]
                     residues.append(i * i + q * q)
-    measured = 10 * math.log10(np.mean(residues))
-    assert measured == pytest.approx(10 * math.log10(residue()), abs=0.3)
+    return float(np.mean(residues))
+
+
+def test_residue_of_stationary_reflectors_within_0_3_db_of_the_stated_figure():
+    # the bar that the text sets for the model, measured on the release 1.0 transform and the reference
+    measured = measured_residue()
+    assert 10 * math.log10(measured / stated_residue()) == pytest.approx(0, abs=0.3), (
+        f"measured {measured:.3f} LSB², stated {stated_residue()} LSB²")
+
+
+def test_residue_with_an_independent_rounding_error_is_too_low():
+    # an error of the canceller's halving independent of the difference would give (N + R)/2 + 1/4
+    independent = (NOISE + ROUNDING) / 2 + 0.25
+    assert 10 * math.log10(measured_residue() / independent) > 0.3
 
 
 # latency and resources of the text
@@ -621,12 +649,35 @@ def test_model_canceller_on_the_cases_of_the_rule(case):
 
 
 def test_model_disabled_path_is_release_1_0():
+    from model.metadata import metadata_words
+
     generator = random.Random(21)
     candidate = model_unit(0)
     for chirp in range(8):
         bins = random_bins(generator)
-        result = candidate.drain(chirp % 4, 5, chirp, generator.getrandbits(16), False, bins)
+        flags = generator.getrandbits(16)
+        result = candidate.drain(chirp % 4, 5, chirp, flags, False, bins)
         assert result == (bins, False, False, 0)
+        status = status_of(5, chirp, flags)
+        words = [int(w) for w in metadata_words(status, chirp % 4, reset_settings(), cancel=candidate.fields)]
+        assert words == spec_metadata.header_words(spec_metadata.header_bytes(status, chirp % 4, reset_settings()))
+
+
+def test_model_metadata_words_carry_the_canceller_fields():
+    from model.metadata import metadata_words
+
+    generator = random.Random(22)
+    candidate = model_unit(0)
+    reference = spec.Unit(0)
+    zero_filled = 1 << spec.FLAG_ZERO_FILLED
+    deadline = 1 << spec.FLAG_DEADLINE_HIT
+    for chirp, flags in ((0, zero_filled), (1, deadline), (2, 2), (3, 1), (4, zero_filled | deadline), (5, 0)):
+        bins = random_bins(generator)
+        candidate.drain(1, 0x0102, chirp, flags, True, bins)
+        outcome = reference.drain(1, 0x0102, chirp, flags, True, bins)
+        status = status_of(0x0102, chirp, flags)
+        words = [int(w) for w in metadata_words(status, 1, reset_settings(), cancel=candidate.fields)]
+        assert words == canceller_header(status, 1, reset_settings(), outcome), chirp
 
 
 def test_model_tests_named_by_the_review_exist():
