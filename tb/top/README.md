@@ -61,6 +61,7 @@ reset and the 2 µs after it, and every violation outside it fails the run.
 | `make -C tb/top worstcase-full` | one whole 128-chirp frame under the worst-case load, outside CI |
 | `make -C tb/top fieldrate` | two 128-chirp frames at the field settings under the worst-case load, outside CI (about 30 minutes) |
 | `make -C tb/top selftest` | the checker on the base run with one bin bit flipped, which must fail |
+| `make -C tb/top canceller-selftest` | the checker on a copy of the `canceller_toggle` run carrying the packets it expects, which must pass its bin, metadata and canceller checks, and with one bin bit flipped, which must fail |
 | `make -C tb/top coverage` | line coverage of `rtl/` from the base scenario (`COVERAGE_MINIMUM=90` makes it a gate) |
 | `make -C tb/top fourstate` | a short Icarus run that looks for unknown values after a board reset pressed once the PLLs lock, also a step of `.ci/run` |
 
