@@ -616,8 +616,8 @@ class Checker:
                     continue
                 previous = last.get(unit)
                 found = previous is not None and canceller.has_reference(
-                    unit, canceller.record_of(unit, previous.frame, previous.chirp, previous.flags),
-                    tick.frame, tick.chirp, tick.flags)
+                    unit, canceller.record_of(unit, previous.frame, previous.chirp, self.row_flags(previous, unit)),
+                    tick.frame, tick.chirp, self.row_flags(tick, unit))
                 self.reference_of[(tick.index, unit)] = previous.index if found else None
                 last[unit] = tick
 
@@ -628,6 +628,19 @@ class Checker:
             sent = [channel for channel in tick.packets if channel // 4 == unit]
             if sent:
                 report.problem(dropped_name, f"frame {tick.frame} chirp {tick.chirp}: channels {sent} sent")
+
+    def row_flags(self, tick, unit):
+        """Capture flags of a chirp's rows as the FFT unit writes them.
+
+        The detector merges the lost bits of a fault inside the window, and a handover inside the window,
+        into the record after the tick, so the flags are taken from a packet of the chirp. A chirp that sent
+        no packet gets the flags of its tick record and those that the capture section requires.
+        """
+        sent = [p for channel, p in sorted(tick.packets.items()) if channel // 4 == unit] or list(tick.packets.values())
+        if sent:
+            return sent[0].flags & metadata.CAPTURE_FLAGS
+        required, _ = self.capture_flags(tick)
+        return (tick.flags | required) & metadata.CAPTURE_FLAGS
 
     def apply_canceller(self, tick, outputs):
         """Cancelled bins and fields of every channel from the model's uncancelled bins, per the rule."""
