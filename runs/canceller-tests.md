@@ -83,6 +83,40 @@ against the whole chirp 1, the rule of R48. In `canceller_overrun` 6 overruns dr
 on both units. The first mem reset placed with `wait_tick 2` fell in the drain of an idle chirp, which the
 scenario's own check reported, and the scenario now waits for four ticks.
 
+## Against a canceller model and RTL
+
+After the tests were committed, they were run in scratch trees of this commit with the canceller model and
+RTL being written beside them (`rtl/` and `model/` of ecb8c51 for the RTL, `model/`, `doc/spec/fft.rst`
+and `tests/model/test_canceller.py` of 10086b7 for the model). Nothing of those trees is committed here.
+
+| check | result | note |
+|---|---|---|
+| `tests/spec`, model 10086b7 with its corrected text | 708 passed | all 80 canceller tests, the model equal to the reference on every sequence and case |
+| top-level canceller scenarios, RTL ecb8c51, checker before 291432c | 5 passed, 1 failed | `canceller_side_loss`: frame 3 chirp 2 expected cancelled, sent without a reference |
+| the same runs, checker of 291432c | 6 passed | 24 to 30 checks each |
+| FFT unit cases of this commit, RTL ecb8c51 | 20 passed, 1 failed | `canceller_reset`: `row_write during reset` at cycle 10,410, row 8 word 186 |
+| planted fault of row 5 bound to line 83 of `rtl/fft_canceller.sv` of ecb8c51 | caught | 6,503 and 7,438 word errors in `canceller_clutter` and `canceller_side_flags`, `random_notch0` passes |
+
+The side-loss failure was the checker's. It judged the rule on the flags of the tick record as logged at the
+tick, but the left side was lost inside the window of chirp 2, and the detector merges the lost bit and the
+handover into the record after the tick, so the unit wrote flags 0x011 on chirp 2 and rightly left it
+without a reference. The checker now takes the flags from the chirp's packets, and from the tick record
+and the flags that the capture section requires for a chirp that sent no packet.
+
+```
+frame 3 chirp 2 channel 4: flag bits 15 to 12 are 3, expected 1 (reference 1)
+32 3 2 True tick flags 0x0 side 3 packet flags ['0x3011']
+```
+
+| scenario on ecb8c51 | before | after |
+|---|---|---|
+| `canceller_side_loss` | 20 failed checks on chirp 2 | 30 passed, 0 failed |
+| the other five | pass | pass |
+
+The unit failure is not explained. The same case passes the reset check on 71f5753 (where it fails only on
+its words), so the RTL raises `row_write` in a cycle of its proc reset there, with 20% back-pressure and
+the reset 1,300 cycles after the tick of chirp 2. It was not looked into further.
+
 ## Two figures of the text that do not hold
 
 The text gives a tone of amplitude A on a bin centre as 0.3587 A in its bin. The transform gives 0.7176 A
@@ -119,8 +153,10 @@ text, so a corrected text is compared again. A text with 0.7175 A, 1.613 LSB² a
   other reset scenarios. No row word is offered in the first proc cycle after the reset on purpose.
 * The reference rule's table has no row for a timebase step flagged on chirp n − 1 alone. The rule gives a
   reference, and the reference and the unit case `canceller_side_flags` follow the rule.
+* The reference rule uses the flags of a chirp's packets, so a capture flag that the unit writes wrongly
+  moves the expected outcome with it. The capture flags themselves are judged by the flag check.
 * The canceller's row `0` line number and its `original` text in `tests/mutants.csv` are guesses until the
-  RTL exists. The mutant run fails as long as the row is planned, and `make -C tb/fft` fails its baseline
+  RTL exists. On ecb8c51 the line is 83 of `rtl/fft_canceller.sv`, which is not yet in the draw's targets. The mutant run fails as long as the row is planned, and `make -C tb/fft` fails its baseline
   until the RTL has `canceller_enable`, so rows 4 and 5 could not run on 71f5753.
 * The two unit cases `canceller_side_flags_right` and `canceller_reset_between` are not in the case table
   of the text, and the text's `canceller_reset` asks for a reset in mid-row and between rows, which the
