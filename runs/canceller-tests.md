@@ -13,11 +13,11 @@ holds it to the text and to the model.
 
 | group | tests | content |
 |---|---|---|
-| datapath | 6 | every 17-bit difference against an exact rational half (nearest, tie to odd), through the reference and through `model.fft.round_odd`, the extremes of both parts, never −32,768, the mover of R49, notched bins, the datapath table |
-| reference rule | 10 | every row of the rule's table in the text (read with docutils) as a sequence of rows on both units, the other lanes of a unit with one lane inactive, a record of another frame, a row without a reference as the next reference, enable clear, the own-side bits and widths of the record table (108 flops), a proc reset |
+| datapath | 17 | every 17-bit difference against an exact rational half (nearest, tie to odd), through the reference and through `model.fft.round_odd`, the extremes of both parts, never −32,768, the mover of R49, notched bins, the datapath table |
+| reference rule | 8 | every row of the rule's table in the text (read with docutils) as a sequence of rows on both units, the other lanes of a unit with one lane inactive, a record of another frame, a row without a reference as the next reference, enable clear, the own-side bits and widths of the record table (108 flops), a proc reset |
 | metadata | 3 | flags 12 and 13, bytes 24 and 25 against the interface tables and the row table, `FFT_CONFIG` bit 4 and its reset value |
 | movers | 22 | movers of 1,000 and 32,767 LSB at ±1 to 19 kHz, gain within 0.05 dB of \|sin(π f_d T)\| and mean phase within 0.2° of the stated lead, steps between −32,768 and 32,767, 10 and 20 kHz |
-| figures | 6 | the residue, the noise-alone fall, the three suppression examples and the bin gain of a tone, read from the text and checked against each other, the measured bin gain and a measured residue |
+| figures | 5 | the residue, the noise-alone fall, the three suppression examples and the bin gain of a tone, read from the text and checked against each other, the measured bin gain and a measured residue, which an independent rounding error would not give |
 | latency and resources | 3 | T + 1,069 + 266 r, the last word at T + 2,131, c + 6, the address layout, 14 and 102 DP16KD |
 | settings | 6 | the enable taken at chirp 0 and cleared by a proc reset, by a reference rule and through `FrameSettings` |
 | model | 16 | the model's canceller against the reference on random sequences of rows, resets, drops and flags, on the cases of the rule, with the enable clear, and its metadata words; the model tests that the review table names |
