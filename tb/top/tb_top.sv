@@ -421,8 +421,9 @@ module tb_top;
               longint'(adc_left.encode_time), adc_left.ppm_now);
 
   // chirps that an FFT unit dropped for want of an output bank, which the canceller's reference rule needs
-  int tick_count = 0;
-  always @(posedge `PROBE_PROC_CLOCK) if (`PROBE_TICK) tick_count++;
+  int tick_count;
+  initial tick_count = 0;
+  always @(posedge `PROBE_PROC_CLOCK) if (`PROBE_TICK) tick_count <= tick_count + 1;
   for (genvar unit = 0; unit < 2; unit++) begin : g_overrun_log
     always @(posedge `PROBE_PROC_CLOCK)
       if (`PROBE_FFT_OVERRUN(unit)) $fwrite(events_log, "overrun %s %0d\n", tag_time(), unit);
