@@ -33,6 +33,8 @@ package rim_pkg;
   localparam int FLAG_SPAN_OVERFLOW = 9;
   localparam int FLAG_ROW_LOST = 10;
   localparam int FLAG_NO_SIDE = 11;
+  localparam int FLAG_CANCELLER_ENABLE = 12;
+  localparam int FLAG_NO_REFERENCE = 13;
 
   typedef struct packed {
     logic active;
@@ -65,8 +67,10 @@ package rim_pkg;
     logic span_overflow;
   } chirp_status_t;
 
-  // proc settings of one chirp, taken from the register file at a frame start
+  // proc settings of one chirp, taken from the register file at a frame start. The canceller bit leads
+  // the struct so that the fields of release 1.0 keep their bit positions.
   typedef struct packed {
+    logic canceller_enable;
     logic [1:0] detect_mode;
     logic [7:0] guard;
     logic [5:0] training;
@@ -84,7 +88,7 @@ package rim_pkg;
 
   // register reset values, equal to the model defaults
   localparam proc_settings_t PROC_SETTINGS_RESET = {
-    2'd2, 8'd100, 6'd32, 16'h0440, 6'd20, 6'd63, 4'd3, 5'd16, 7'd20, 7'd16, 13'd4300, 4'd5, 1'b1
+    1'b0, 2'd2, 8'd100, 6'd32, 16'h0440, 6'd20, 6'd63, 4'd3, 5'd16, 7'd20, 7'd16, 13'd4300, 4'd5, 1'b1
   };
 
 endpackage

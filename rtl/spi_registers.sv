@@ -136,6 +136,7 @@ module spi_registers
   logic [6:0] min_context;
   logic [12:0] repair_budget;
   logic [3:0] notch_bins;
+  logic canceller_enable;
   logic [3:0] dc_alpha;
   network_t network_staged;
   network_t network_active;
@@ -169,6 +170,7 @@ module spi_registers
       min_context <= 7'd16;
       repair_budget <= 13'd4300;
       notch_bins <= 4'd5;
+      canceller_enable <= 1'b0;
       dc_alpha <= 4'd3;
       network_staged <= NETWORK_RESET;
       network_active <= NETWORK_RESET;
@@ -209,7 +211,7 @@ module spi_registers
             min_context <= 7'(limit(32'(write_data[22:16]), 0, 64));
           end
           ADDRESS_REPAIR_BUDGET: repair_budget <= write_data[12:0];
-          ADDRESS_FFT_CONFIG: notch_bins <= write_data[3:0];
+          ADDRESS_FFT_CONFIG: {canceller_enable, notch_bins} <= write_data[4:0];
           ADDRESS_DC_CONFIG: dc_alpha <= 4'(limit(32'(write_data[3:0]), 0, 8));
           ADDRESS_DEST_MAC_HIGH: network_staged.destination_mac[47:32] <= write_data[15:0];
           ADDRESS_DEST_MAC_LOW: network_staged.destination_mac[31:0] <= write_data;
@@ -409,6 +411,7 @@ module spi_registers
     live_settings.min_context = min_context;
     live_settings.repair_budget = repair_budget;
     live_settings.notch_bins = notch_bins;
+    live_settings.canceller_enable = canceller_enable;
     live_settings.repair_enable = repair_enable;
   end
 
@@ -458,7 +461,7 @@ module spi_registers
       ADDRESS_SPAN_CONFIG: read_data = {18'd0, gap, 2'd0, margin};
       ADDRESS_REPAIR_CONFIG: read_data = {9'd0, min_context, 1'b0, context_length, 3'd0, order};
       ADDRESS_REPAIR_BUDGET: read_data = {19'd0, repair_budget};
-      ADDRESS_FFT_CONFIG: read_data = {28'd0, notch_bins};
+      ADDRESS_FFT_CONFIG: read_data = {27'd0, canceller_enable, notch_bins};
       ADDRESS_DC_CONFIG: read_data = {28'd0, dc_alpha};
       ADDRESS_DEST_MAC_HIGH: read_data = {16'd0, network_staged.destination_mac[47:32]};
       ADDRESS_DEST_MAC_LOW: read_data = network_staged.destination_mac[31:0];

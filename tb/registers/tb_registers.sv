@@ -452,7 +452,7 @@ module tb_registers;
       ADDRESS_REPAIR_CONFIG: return (limit((value >> 16) & 32'h7F, 0, 64) << 16)
         | (limit((value >> 8) & 32'h7F, 16, 64) << 8) | limit(value & 32'h1F, 1, 16);
       ADDRESS_REPAIR_BUDGET: return value & 32'h1FFF;
-      ADDRESS_FFT_CONFIG: return value & 32'hF;
+      ADDRESS_FFT_CONFIG: return value & 32'h1F;
       ADDRESS_DC_CONFIG: return limit(value & 32'hF, 0, 8);
       ADDRESS_DEST_MAC_HIGH, ADDRESS_SOURCE_MAC_HIGH, ADDRESS_PACKET_INTERVAL: return value & 32'hFFFF;
       ADDRESS_MDIO_COMMAND: return value & 32'h43FF_FFFF;
@@ -537,6 +537,7 @@ module tb_registers;
     value.min_context = model[ADDRESS_REPAIR_CONFIG][22:16];
     value.repair_budget = model[ADDRESS_REPAIR_BUDGET][12:0];
     value.notch_bins = model[ADDRESS_FFT_CONFIG][3:0];
+    value.canceller_enable = model[ADDRESS_FFT_CONFIG][4];
     value.repair_enable = model[ADDRESS_CONTROL][2];
     return value;
   endfunction
