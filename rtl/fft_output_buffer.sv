@@ -1,4 +1,6 @@
-module fft_output_buffer import rim_pkg::*; (
+module fft_output_buffer import rim_pkg::*; #(
+  parameter int UNIT = 0
+) (
   input logic clk,
   input logic reset,
 
@@ -271,6 +273,20 @@ module fft_output_buffer import rim_pkg::*; (
     .clk, .select(body3), .clear(body3 && notched3), .value(quadrature_difference), .other(meta3[15:0]),
     .result(word4[15:0]));
 
+  // two-pulse canceller
+  logic [35:0] word5;
+  logic valid5;
+
+  fft_canceller #(.UNIT(UNIT)) canceller (
+    .clk,
+    .reset,
+    .read_address({channel, bin}),
+    .in_valid(valid[3]),
+    .in_word(word4),
+    .out_valid(valid5),
+    .out_word(word5)
+  );
+
   // output queue and head register
   logic [35:0] queue [QUEUE_DEPTH];
   logic [2:0] queue_read;
@@ -284,17 +300,17 @@ module fft_output_buffer import rim_pkg::*; (
 
   assign pop = head_valid && !row_full;
   assign head_free = !head_valid || pop;
-  assign push = valid[3];
+  assign push = valid5;
   assign refill = head_free && queue_count != 4'd0;
   assign bypass = push && head_free && queue_count == 4'd0;
 
   always_ff @(posedge clk)
     if (push && !bypass)
-      queue[queue_write] <= word4;
+      queue[queue_write] <= word5;
 
   always_ff @(posedge clk)
     if (bypass)
-      row_word <= word4;
+      row_word <= word5;
     else if (refill)
       row_word <= queue[queue_read];
 

@@ -3,7 +3,7 @@ module range_fft_unit import rim_pkg::*; #(
 ) (
   input logic clk,
   input logic reset,
-  // the unit takes four fields of the shared settings
+  // the unit takes five fields of the shared settings
   /* verilator lint_off UNUSEDSIGNAL */
   input proc_settings_t settings,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -47,6 +47,7 @@ module range_fft_unit import rim_pkg::*; #(
 
   // settings of this chirp
   logic [3:0] notch_bins;
+  logic canceller_enable;
   logic [4:0] order;
   logic [6:0] context_length;
   logic [1:0] detect_mode;
@@ -54,6 +55,7 @@ module range_fft_unit import rim_pkg::*; #(
   always_ff @(posedge clk)
     if (start) begin
       notch_bins <= settings.notch_bins;
+      canceller_enable <= settings.canceller_enable;
       order <= settings.order;
       context_length <= settings.context_length;
       detect_mode <= settings.detect_mode;
@@ -181,12 +183,14 @@ module range_fft_unit import rim_pkg::*; #(
   assign status = chirp_status[meta_address[4:3]];
   assign channel = 3'(UNIT * 4) + {1'b0, meta_address[4:3]};
 
-  // capture flags of the tick, then the engine's own
+  // capture flags of the tick, then the engine's own. Flag 12 is the enable the canceller acts on, and the
+  // canceller adds flag 13 as the row passes it.
   always_comb begin
     flags = status.tick.flags & 16'h083f;
     flags[FLAG_SPAN_ZERO_FILLED] = status.zero_filled;
     flags[FLAG_DEADLINE_HIT] = status.deadline_hit;
     flags[FLAG_SPAN_OVERFLOW] = status.span_overflow;
+    flags[FLAG_CANCELLER_ENABLE] = canceller_enable;
   end
 
   always_comb
@@ -200,7 +204,7 @@ module range_fft_unit import rim_pkg::*; #(
       default: meta_data = '0;
     endcase
 
-  fft_output_buffer output_buffer (
+  fft_output_buffer #(.UNIT(UNIT)) output_buffer (
     .clk,
     .reset,
     .chirp_begin,
