@@ -8,14 +8,15 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
-sys.path.insert(0, str(ROOT / "tests" / "spec"))
 
 from model.fft import POINTS, WINDOW, fft_unit_chirp  # noqa: E402
-from model.metadata import ROW_WORDS, ChirpStatus, TickInfo, flag_word, row_words  # noqa: E402
+from model.metadata import ROW_WORDS, ChirpStatus, TickInfo, row_words  # noqa: E402
 from model.settings import Settings  # noqa: E402
-import spec_canceller as canceller  # noqa: E402
 
 FULL_SCALE = 32767
+CHIRP_PERIOD = 50e-6
+# flag bits that the unit copies from the tick record
+CAPTURE_FLAGS = 0x083F
 
 
 def clip16(value):
@@ -29,34 +30,7 @@ def tone(rng, amplitude=None, bin_value=None):
     return [clip16(round(amplitude * math.cos(2 * math.pi * bin_value * n / POINTS + phase))) for n in range(POINTS)]
 
 
-def clutter(rng, lane):
-    # the same reflectors in every chirp of a lane, new noise each chirp
-    fixed = random.Random(1000 + lane)
-    value = [0.0] * POINTS
-    for amplitude in (100, 1000, 6000, 14000):
-        bin_value = fixed.uniform(6, 250)
-        phase = fixed.uniform(0, 2 * math.pi)
-        for n in range(POINTS):
-            value[n] += amplitude * math.cos(2 * math.pi * bin_value * n / POINTS + phase)
-    return [clip16(round(v + rng.gauss(0, 16))) for v in value]
-
-
-def mover(chirp, lane):
-    # a full-scale tone on a bin centre advancing by 2 pi f_d T per chirp, f_d from 1 to 19 kHz
-    doppler = (1000, 7000, 13000, 19000)[lane]
-    phase = 2 * math.pi * doppler * 50e-6 * chirp + 0.4 * lane
-    bin_value = 20 + 53 * lane
-    return [clip16(round(FULL_SCALE * math.cos(2 * math.pi * bin_value * n / POINTS + phase))) for n in range(POINTS)]
-
-
-def signal(kind, rng, chirp=0, lane=0):
-    if kind == "clutter":
-        return clutter(rng, lane)
-    if kind == "mover":
-        return mover(chirp, lane)
-    if kind == "flip":
-        # bin 0 saturates at 32,767 and -32,768 in turn, so the difference reaches 65,535
-        return [32767 if chirp % 2 else -32768] * POINTS
+def signal(kind, rng):
     if kind == "random":
         return [rng.randint(-32768, 32767) for _ in range(POINTS)]
     if kind == "noise":
@@ -94,11 +68,72 @@ def signal(kind, rng, chirp=0, lane=0):
     raise ValueError(f"unknown signal kind {kind}")
 
 
+class Scene:
+    """Signals that persist from chirp to chirp, drawn once per channel."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.channels = {}
+
+    def parameters(self, kind, channel):
+        key = (kind, channel)
+        if key not in self.channels:
+            rng = self.rng
+            if kind == "clutter":
+                # stationary reflectors from 100 LSB to near full scale, their sum inside 16 bits
+                amplitudes = [[32000], [24000, 100], [8000, 2000], [2000, 400, 100]][channel % 4]
+                self.channels[key] = [(a, rng.uniform(6, 250), rng.uniform(0, 2 * math.pi)) for a in amplitudes]
+            elif kind == "mover":
+                # full-scale tone, its phase advancing from chirp to chirp by a Doppler of 1 to 19 kHz
+                doppler = [1e3, 10e3, 19e3, rng.uniform(1e3, 19e3)][channel % 4]
+                self.channels[key] = (rng.uniform(2, 250), rng.uniform(0, 2 * math.pi),
+                                      2 * math.pi * doppler * CHIRP_PERIOD)
+            elif kind == "dc_step":
+                self.channels[key] = rng.choice([0, 1])
+            else:
+                raise ValueError(f"unknown scene kind {kind}")
+        return self.channels[key]
+
+    def signal(self, kind, channel, chirp):
+        if kind == "clutter":
+            tones = self.parameters(kind, channel)
+            return [clip16(round(sum(a * math.cos(2 * math.pi * b * n / POINTS + p) for a, b, p in tones)
+                                 + self.rng.gauss(0, 16))) for n in range(POINTS)]
+        if kind == "mover":
+            bin_value, phase, step = self.parameters(kind, channel)
+            phase += step * chirp
+            return [clip16(round(FULL_SCALE * math.cos(2 * math.pi * bin_value * n / POINTS + phase)))
+                    for n in range(POINTS)]
+        if kind == "dc_step":
+            # full-scale constants of alternating sign, which saturate bin 0 at either end
+            first = self.parameters(kind, channel)
+            return [-32768 if (chirp + first) % 2 else 32767] * POINTS
+        return None
+
+
 def chirp_status(rng, tick_fields, active):
     return ChirpStatus(tick=TickInfo(active=active, **tick_fields), burst_count=rng.getrandbits(8),
                        repaired_samples=rng.getrandbits(16), zero_filled_samples=rng.getrandbits(16),
                        repair_cycles=rng.getrandbits(16), zero_filled=bool(rng.getrandbits(1)),
                        deadline_hit=bool(rng.getrandbits(1)), span_overflow=bool(rng.getrandbits(1)))
+
+
+def unit_canceller(unit):
+    try:
+        from model.canceller import UnitCanceller
+    except ImportError as error:
+        sys.exit(f"the model has no canceller ({error}), so the canceller cases cannot be built")
+    return UnitCanceller(unit)
+
+
+def numbering(case, frame, j):
+    """Frame and chirp number of tick j, the frame counting on at every chirp 0."""
+    if "numbers" in case:
+        offset, chirp = case["numbers"][j]
+        return (frame + offset) & 0xFFFF, chirp
+    length = case.get("frame_chirps", 128)
+    position = case.get("first_chirp", 0) + j
+    return (frame + position // length) & 0xFFFF, position % length
 
 
 def build(case, out):
@@ -109,43 +144,52 @@ def build(case, out):
     notches = case.get("notch", [2])
     inactive = set(case.get("inactive", []))
     inactive_channels = {int(k): set(v) for k, v in case.get("inactive_channels", {}).items()}
+    # canceller cases carry the reference from row to row and set the capture flags themselves
+    with_canceller = "canceller" in case
     enables = case.get("canceller", [0])
-    flag_list = case.get("flags")
-    frames = {int(k): v for k, v in case.get("frames", {}).items()}
-    chirp_numbers = case.get("chirp_numbers")
+    toggle = case.get("toggle_probability")
+    tick_flags = {int(k): v for k, v in case.get("flags", {}).items()}
     dropped = set(case.get("dropped", []))
-    reset_chirp = case.get("reset", {}).get("chirp", -1)
-    state = canceller.Unit(unit)
-    # flags that the reference rule reads stay clear unless the case names them
-    rule_bits = canceller.own_side_bits(unit) | (1 << canceller.FLAG_NO_SIDE) | (1 << canceller.FLAG_HANDOVER) | (
-        1 << canceller.FLAG_TIMEBASE_STEP)
+    resets = [r["chirp"] for r in (case.get("reset"), case.get("reset2")) if r]
+    canceller = unit_canceller(unit) if with_canceller else None
+    scene = Scene(rng)
+    differences = []
+    previous = [None] * 4
 
     samples_lines, status_lines, settings_lines, expected, rows = [], [], [], [], []
     frame = rng.getrandbits(16)
+    enable = enables[0]
     for j in range(chirps):
         kind = kinds[j % len(kinds)]
-        chirp_samples = [signal(kind, rng, j, c) for c in range(4)]
+        chirp_samples = [scene.signal(kind, c, j) or signal(kind, rng) for c in range(4)]
         for c in range(4):
             samples_lines += [f"{s & 0xFFFF:04x}" for s in chirp_samples[c]]
 
         settings = Settings(notch_bins=notches[j % len(notches)], order=rng.randint(1, 16),
                             context_length=rng.randint(16, 64), detect_mode=rng.randint(0, 2))
-        enable = int(enables[j % len(enables)])
+        if with_canceller:
+            if toggle is None:
+                enable = enables[j % len(enables)]
+            elif rng.random() < toggle:
+                enable = 1 - enable
+                settings.notch_bins = rng.randint(0, 15)
+            settings.canceller_enable = bool(enable)
         settings_lines.append(f"{settings.notch_bins:x} {settings.order:x} {settings.context_length:x} "
-                              f"{settings.detect_mode:x} {enable:x}")
+                              f"{settings.detect_mode:x} {int(bool(getattr(settings, 'canceller_enable', 0))):x}")
 
         bins = fft_unit_chirp(chirp_samples, settings.notch_bins)
         # the tick record is common to the four engines, random flags check the mask
-        tick_fields = dict(frame=frame, chirp=j % 128, sample_index=rng.getrandbits(32),
-                           side_status=rng.getrandbits(8), flags=rng.getrandbits(16))
-        if "canceller" in case:
-            frame = frames.get(j, frame)
-            tick_fields["frame"] = frame
-            tick_fields["flags"] = flag_list[j % len(flag_list)] if flag_list else tick_fields["flags"] & ~rule_bits
-            if chirp_numbers:
-                tick_fields["chirp"] = chirp_numbers[j]
-        if j == reset_chirp + 1:
-            state.reset()
+        if with_canceller:
+            frame_number, chirp_number = numbering(case, frame, j)
+            flags = tick_flags.get(j, 0) | rng.getrandbits(16) & ~CAPTURE_FLAGS
+            tick_fields = dict(frame=frame_number, chirp=chirp_number, sample_index=rng.getrandbits(32),
+                               side_status=rng.getrandbits(8), flags=flags)
+        else:
+            tick_fields = dict(frame=frame, chirp=j % 128, sample_index=rng.getrandbits(32),
+                               side_status=rng.getrandbits(8), flags=rng.getrandbits(16))
+        # a proc reset clears the records, and the rows it cuts never reach the checker
+        if canceller is not None and j - 1 in resets:
+            canceller.reset()
         for c in range(4):
             active = j not in inactive and c not in inactive_channels.get(j, set())
             status = chirp_status(rng, tick_fields, active)
@@ -154,14 +198,22 @@ def build(case, out):
                 int(t.active), t.frame, t.chirp, t.sample_index, t.side_status, t.flags, status.burst_count,
                 status.repaired_samples, status.zero_filled_samples, status.repair_cycles, int(status.zero_filled),
                 int(status.deadline_hit), int(status.span_overflow))))
-            if active:
-                words = [int(w) for w in row_words(status, unit * 4 + c, settings, bins[c])]
-                if j not in dropped:
-                    outcome = state.drain(c, t.frame, t.chirp, flag_word(status), enable,
-                                          [(int(i), int(q)) for i, q in bins[c]])
-                    words = canceller.patch_row(words, outcome)
-                expected += words
-                rows.append(j)
+            if not active or j in dropped:
+                continue
+            if canceller is None:
+                expected += row_words(status, unit * 4 + c, settings, bins[c])
+            else:
+                sent, fields = canceller.row(c, status, settings.canceller_enable, bins[c])
+                if fields.cancelled:
+                    differences += [abs(x - r) for b, p in zip(bins[c], previous[c]) for x, r in zip(b, p)]
+                previous[c] = bins[c]
+                expected += row_words(status, unit * 4 + c, settings, sent, cancel=fields)
+            rows.append(j)
+
+    # a case that promises an extreme must reach it
+    if "min_difference" in case and max(differences, default=0) < case["min_difference"]:
+        sys.exit(f"largest cancelled difference {max(differences, default=0)}, the case needs "
+                 f"{case['min_difference']}")
 
     out.mkdir(parents=True, exist_ok=True)
     (out / "samples.hex").write_text("\n".join(samples_lines) + "\n")
@@ -175,6 +227,9 @@ def build(case, out):
         "chirps": chirps, "rows": len(rows), "stall": case.get("stall", 0), "seed": case.get("seed", 1),
         "period_min": period[0], "period_max": period[1], "latency": case.get("latency", 0),
         "reset_chirp": case.get("reset", {}).get("chirp", -1), "reset_offset": case.get("reset", {}).get("offset", 0),
+        "reset2_chirp": case.get("reset2", {}).get("chirp", -1),
+        "reset2_offset": case.get("reset2", {}).get("offset", 0),
+        "drop_check": int("dropped" in case), "drop_mask": sum(1 << j for j in dropped),
         "hold_chirp": case.get("hold", {}).get("chirp", -1), "hold_offset": case.get("hold", {}).get("offset", 0),
         "hold_cycles": case.get("hold", {}).get("cycles", 0), "min_overruns": case.get("min_overruns", 0),
     }

@@ -25,7 +25,9 @@ module tb_range_fft_unit import rim_pkg::*; #(
   // case parameters
   string vectors;
   int chirps, rows, stall, seed, period_min, period_max, latency;
-  int reset_chirp, reset_offset, hold_chirp, hold_offset, hold_cycles, min_overruns;
+  int reset_chirp, reset_offset, reset2_chirp, reset2_offset, hold_chirp, hold_offset, hold_cycles, min_overruns;
+  int drop_check;
+  logic [31:0] drop_mask;
 
   logic [15:0] samples [MAX_CHIRPS * 4 * 512];
   logic [35:0] expected [MAX_ROWS * ROW_WORDS];
@@ -149,6 +151,10 @@ module tb_range_fft_unit import rim_pkg::*; #(
     latency = plus_int("latency");
     reset_chirp = plus_int("reset_chirp");
     reset_offset = plus_int("reset_offset");
+    reset2_chirp = plus_int("reset2_chirp");
+    reset2_offset = plus_int("reset2_offset");
+    drop_check = plus_int("drop_check");
+    drop_mask = 32'(plus_int("drop_mask"));
     hold_chirp = plus_int("hold_chirp");
     hold_offset = plus_int("hold_offset");
     hold_cycles = plus_int("hold_cycles");
@@ -182,10 +188,11 @@ module tb_range_fft_unit import rim_pkg::*; #(
       @(posedge clk);
       tick <= 1'b0;
       random_settings();
-      if (j == reset_chirp)
+      if (j == reset_chirp || j == reset2_chirp)
         fork
+          automatic int offset = j == reset_chirp ? reset_offset : reset2_offset;
           begin
-            repeat (reset_offset) @(posedge clk);
+            repeat (offset) @(posedge clk);
             reset <= 1'b1;
             repeat (5) @(posedge clk);
             reset <= 1'b0;
@@ -212,6 +219,13 @@ module tb_range_fft_unit import rim_pkg::*; #(
   int first_chirp = 0;
   bit dropped [MAX_CHIRPS];
   longint start_tick = -1;
+
+  function automatic logic [31:0] dropped_mask();
+    logic [31:0] mask = '0;
+    for (int j = 0; j < MAX_CHIRPS; j++)
+      mask[j] = dropped[j];
+    return mask;
+  endfunction
 
   function automatic bit skipped(int row);
     return row_chirp[row] < 32'(first_chirp) || dropped[row_chirp[row]];
@@ -298,8 +312,11 @@ module tb_range_fft_unit import rim_pkg::*; #(
       report_error($sformatf("stopped at row %0d of %0d", row_index, rows));
     if (overruns < min_overruns)
       report_error($sformatf("%0d overruns, expected at least %0d", overruns, min_overruns));
-    if (min_overruns == 0 && overruns != 0)
+    if (min_overruns == 0 && overruns != 0 && drop_check == 0)
       report_error($sformatf("%0d unexpected overruns", overruns));
+    // the expected rows of a canceller case assume exactly these chirps lost
+    if (drop_check != 0 && dropped_mask() != drop_mask)
+      report_error($sformatf("chirps dropped %h, the case expects %h", dropped_mask(), drop_mask));
     $display("%s: %0d words, %0d rows, %0d overruns, %0d ignored ticks, %0d errors", vectors, words_seen, rows,
              overruns, ignored, errors);
     if (errors != 0)
