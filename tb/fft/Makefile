@@ -3,7 +3,12 @@ BUILD ?= $(ROOT)/build/fft
 RTL := $(ROOT)/rtl/rim_pkg.sv $(wildcard $(ROOT)/rtl/fft_*.sv) $(ROOT)/rtl/range_fft_unit.sv
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wall --assert -O2 --top-module tb_range_fft_unit
 
-.PHONY: all test vectors lint stages four-state clean
+# The reference of the lockstep comparison is release 1.0, the last revision without the canceller. With the
+# enable clear every word must equal that revision's, one cycle later, and its unit, top-level and netlist
+# checks were run on it.
+REFERENCE ?= cd725f5
+
+.PHONY: all test vectors lint stages four-state lockstep clean
 
 all: test
 
@@ -31,6 +36,10 @@ stages: $(BUILD)/stages/Vtb_fft_stages
 	timeout 600 $(BUILD)/stages/Vtb_fft_stages > $(BUILD)/stages.log 2>&1 || true
 	tail -n 16 $(BUILD)/stages.log
 	grep -q '^PASS' $(BUILD)/stages.log
+
+# every output against the REFERENCE revision, the row words with the canceller stage's one cycle
+lockstep:
+	python3 ../lockstep/run.py --unit fft --reference $(REFERENCE)
 
 four-state:
 	mkdir -p $(BUILD)/icarus

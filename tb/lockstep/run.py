@@ -23,6 +23,13 @@ class Unit:
     testbench: str
     testbench_top: str
     cells: tuple = ()
+    # the reference runs lag cycles behind: every input but clk and the undelayed ones reaches it through
+    # registers, and every output but the aligned ones is compared with the candidate's of lag cycles before
+    lag: int = 0
+    undelayed: tuple = ()
+    aligned: tuple = ()
+    # the testbench's own cycle counter, printed with a difference
+    cycle: str = "cycle"
 
 
 UNITS = {
@@ -32,6 +39,11 @@ UNITS = {
                      "tb/detector/tb_burst_detector.sv", "tb_burst_detector", ("tb/burg/MULT18X18D.v",)),
     "row_mover": Unit("fb_row_mover", ["rim_pkg.sv", "fb_row_mover.sv"], "tb/frame_buffer/tb_row_mover.sv",
                       "tb_row_mover"),
+    # the canceller stage adds a cycle ahead of the output queue, so the reference drain runs a cycle behind
+    # and both queues see row_full in the same cycle
+    "fft": Unit("range_fft_unit", ["rim_pkg.sv", "fft_*.sv", "range_fft_unit.sv"], "tb/fft/tb_range_fft_unit.sv",
+                "tb_range_fft_unit", lag=1, undelayed=("row_full",), aligned=("row_word", "row_write"),
+                cycle="cycle_count"),
 }
 
 
@@ -110,18 +122,23 @@ def rename(sources, names):
 
 
 def module_header(sources, top):
-    """Returns the imports and the ports (direction, type, name, unpacked) of module top."""
+    """Returns the imports, the parameters (declaration, name) and the ports (direction, type, name,
+    unpacked) of module top."""
     for _, text in sources:
-        match = re.search(r"^\s*module\s+" + top + r"\b(.*?)\((.*?)\)\s*;", strip_comments(text),
-                          re.MULTILINE | re.DOTALL)
+        match = re.search(r"^\s*module\s+" + top + r"\b([^#(]*)(?:#\s*\(([^()]*)\)\s*)?\(([^()]*)\)\s*;",
+                          strip_comments(text), re.MULTILINE)
         if match is None:
             continue
-        if "#" in match.group(1):
-            raise SetupError(f"{top} has parameters, which the comparison does not handle")
         imports = re.findall(r"import\s+[\w:*\s,]+;", match.group(1))
+        parameters = []
+        for item in filter(None, (" ".join(part.split()) for part in (match.group(2) or "").split(","))):
+            parameter = re.fullmatch(r"parameter\s+(?:int\s+)?(\w+)\s*=\s*[\w']+", item)
+            if parameter is None:
+                raise SetupError(f"cannot parse the parameter '{item}' of {top}")
+            parameters.append((item, parameter.group(1)))
         ports = []
         direction = None
-        for item in match.group(2).split(","):
+        for item in match.group(3).split(","):
             item = " ".join(item.split())
             port = re.fullmatch(r"(?:(input|output|inout)\s+)?(.*?)\s*\b(\w+)\s*((?:\[[^\]]*\]\s*)*)", item)
             if port is None or (port.group(1) is None and direction is None):
@@ -129,53 +146,98 @@ def module_header(sources, top):
             direction = port.group(1) or direction
             kind = port.group(2) or "logic"
             ports.append((direction, kind, port.group(3), port.group(4).strip()))
-        return imports, ports
+        return imports, parameters, ports
     raise SetupError(f"module {top} not found")
 
 
-def pair_module(unit, imports, ports):
+def declaration(kind, name, unpacked):
+    return f"  {kind} {name}{(' ' + unpacked) if unpacked else ''};"
+
+
+def pair_module(unit, imports, parameters, ports):
     names = {name for _, _, name, _ in ports}
     if not {"clk", "reset"} <= names:
         raise SetupError(f"{unit.top} has no clk or reset port")
     outputs = [port for port in ports if port[0] == "output"]
     if not outputs:
         raise SetupError(f"{unit.top} has no outputs")
+    missing = sorted(set(unit.undelayed + unit.aligned) - names)
+    if missing:
+        raise SetupError(f"{unit.top} has no port {', '.join(missing)}")
+    override = " #(" + ", ".join(f".{name}({name})" for _, name in parameters) + ")" if parameters else ""
+    delayed = [port for port in ports
+               if unit.lag and port[0] == "input" and port[2] not in ("clk",) + unit.undelayed]
+    lagging = [port for port in outputs if unit.lag and port[2] not in unit.aligned]
+
     lines = [f"module {PAIR}"]
     lines += [f"  {line}" for line in imports]
+    if parameters:
+        lines.append("#(")
+        lines.append(",\n".join(f"  {text}" for text, _ in parameters))
+        lines.append(")")
     lines.append("(")
     lines.append(",\n".join(f"  {direction} {kind} {name}{(' ' + unpacked) if unpacked else ''}"
                             for direction, kind, name, unpacked in ports))
     lines.append(");")
     lines.append("")
     for _, kind, name, unpacked in outputs:
-        lines.append(f"  {kind} {name}{SUFFIX}{(' ' + unpacked) if unpacked else ''};")
+        lines.append(declaration(kind, name + SUFFIX, unpacked))
     lines.append("")
-    lines.append(f"  {unit.top} candidate (")
+    lines.append(f"  {unit.top}{override} candidate (")
     lines.append(",\n".join(f"    .{name}({name})" for _, _, name, _ in ports))
     lines.append("  );")
     lines.append("")
-    lines.append(f"  {unit.top}{SUFFIX} reference (")
-    lines.append(",\n".join(f"    .{name}({name}{SUFFIX if direction == 'output' else ''})"
-                            for direction, _, name, _ in ports))
+
+    # delayed inputs of the reference and delayed outputs of the candidate
+    late = {}
+    if delayed or lagging:
+        lines.append(f"  // the reference runs {unit.lag} cycle{'s' if unit.lag > 1 else ''} behind the candidate")
+        for _, kind, name, unpacked in delayed + lagging:
+            for stage in range(unit.lag):
+                lines.append(declaration(kind, f"{name}_lag{stage}", unpacked))
+            late[name] = f"{name}_lag{unit.lag - 1}"
+        lines.append("")
+        lines.append("  always @(posedge clk) begin")
+        for _, _, name, _ in delayed + lagging:
+            lines.append(f"    {name}_lag0 <= {name};")
+            for stage in range(1, unit.lag):
+                lines.append(f"    {name}_lag{stage} <= {name}_lag{stage - 1};")
+        lines.append("  end")
+        lines.append("")
+    lines.append(f"  {unit.top}{SUFFIX}{override} reference (")
+    lines.append(",\n".join(
+        f"    .{name}({name + SUFFIX if direction == 'output' else late.get(name, name)})"
+        for direction, _, name, _ in ports))
     lines.append("  );")
     lines.append("")
+
     lines.append("  // outputs sampled at the edge that ends the cycle, from the first edge out of reset")
     lines.append("  logic armed = 1'b0;")
     lines.append("  longint compared = 0;")
     lines.append("  int differences = 0;")
+    if unit.lag:
+        # A register delays the release of an asynchronous reset by a whole cycle but its assertion by less,
+        # so no port is compared while either copy is in reset.
+        lines.append("  logic either_reset;")
+        lines.append("")
+        lines.append(f"  assign either_reset = reset || {late['reset']};")
     lines.append("")
     lines.append("  always @(posedge clk) begin")
     lines.append("    if (!reset)")
     lines.append("      armed <= 1'b1;")
     lines.append("    if (armed || !reset) begin")
     for _, _, name, _ in outputs:
-        lines.append(f"      if ({name} !== {name}{SUFFIX}) begin")
+        value = late.get(name, name)
+        condition = f"{value} !== {name}{SUFFIX}"
+        if unit.lag:
+            condition = f"!either_reset && {condition}"
+        lines.append(f"      if ({condition}) begin")
         lines.append(f'        $display("lockstep difference in cycle %0d (testbench cycle %0d): port {name}, '
-                     f'candidate %h, reference %h, bits %h differ", compared, {unit.testbench_top}.cycle, '
-                     f'{name}, {name}{SUFFIX}, {name} ^ {name}{SUFFIX});')
+                     f'candidate %h, reference %h, bits %h differ", compared, {unit.testbench_top}.{unit.cycle}, '
+                     f'{value}, {name}{SUFFIX}, {value} ^ {name}{SUFFIX});')
         lines.append("        differences++;")
         lines.append("      end")
-    lines.append("      compared++;")
+    lines.append("      compared++;" if not unit.lag else "      compared += longint'(!either_reset);")
     lines.append("      if (differences != 0)")
     lines.append(f'        $fatal(1, "lockstep stopped after %0d cycles", compared);')
     lines.append("    end")
@@ -191,7 +253,7 @@ def pair_module(unit, imports, ports):
 
 def testbench(unit):
     text = (ROOT / unit.testbench).read_text()
-    text, count = re.subn(r"\b" + unit.top + r"(\s+)dut(\s*)\(", PAIR + r"\1dut\2(", text)
+    text, count = re.subn(r"\b" + unit.top + r"(\s+(?:#\s*\([^;]*?\)\s*)?)dut(\s*)\(", PAIR + r"\1dut\2(", text)
     if count != 1:
         raise SetupError(f"{unit.testbench} must place {unit.top} once as dut, found {count}")
     # probes of internal signals follow the reference copy
@@ -199,7 +261,7 @@ def testbench(unit):
     return text
 
 
-def build(unit, args, build_dir):
+def build(unit, args, build_dir, overrides=()):
     reference = reference_sources(args.reference, unit.patterns)
     candidate = candidate_sources(args.candidate, unit.patterns)
     for label, sources in (("reference", reference), ("candidate", candidate)):
@@ -211,8 +273,10 @@ def build(unit, args, build_dir):
     if clashes:
         raise SetupError(f"candidate defines {', '.join(clashes)}, which the comparison uses itself")
 
-    _, reference_ports = module_header(reference, unit.top)
-    imports, candidate_ports = module_header(candidate, unit.top)
+    _, reference_parameters, reference_ports = module_header(reference, unit.top)
+    imports, candidate_parameters, candidate_ports = module_header(candidate, unit.top)
+    if [name for _, name in reference_parameters] != [name for _, name in candidate_parameters]:
+        raise SetupError(f"parameters of {unit.top} differ")
     if reference_ports != candidate_ports:
         changed = [f"{' '.join(filter(None, old))} became {' '.join(filter(None, new))}"
                    for old, new in zip(reference_ports, candidate_ports) if old != new]
@@ -228,7 +292,7 @@ def build(unit, args, build_dir):
         for name, text in order_packages_first(sources):
             (build_dir / folder / name).write_text(text)
             files.append(build_dir / folder / name)
-    (build_dir / f"{PAIR}.sv").write_text(pair_module(unit, imports, candidate_ports))
+    (build_dir / f"{PAIR}.sv").write_text(pair_module(unit, imports, candidate_parameters, candidate_ports))
     (build_dir / f"{unit.testbench_top}.sv").write_text(testbench(unit))
     files += [build_dir / f"{PAIR}.sv", build_dir / f"{unit.testbench_top}.sv"]
     if "SYNTHESIS" in args.define:
@@ -239,7 +303,7 @@ def build(unit, args, build_dir):
     print(f"candidate {args.candidate}: {len(candidate)} files")
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-O2", "-j", "2",
                *[f"-D{define}" for define in args.define], "-Mdir", build_dir / "obj", *files,
-               "--top-module", unit.testbench_top, "-o", "simulation"]
+               "--top-module", unit.testbench_top, *[f"-G{item}" for item in overrides], "-o", "simulation"]
     result = run(command, 1800)
     (build_dir / "verilator.log").write_text(" ".join(map(str, command)) + "\n" + result.stdout + result.stderr)
     if result.returncode != 0:
@@ -344,6 +408,48 @@ def run_detector(args, build_dir, simulation):
     return results
 
 
+def fft_cases():
+    # the cases that keep the canceller disabled, whose words must equal the reference's
+    cases = [(path.stem, json.loads(path.read_text())) for path in sorted((ROOT / "tests/cases/fft").glob("*.json"))]
+    cases = [(name, case) for name, case in cases if "canceller" not in case]
+    if not cases:
+        raise SetupError("no cases without the canceller in tests/cases/fft")
+    return cases
+
+
+def run_fft(args, build_dir):
+    cases = fft_cases()
+    simulations = {}
+    for index in sorted({case.get("unit", 0) for _, case in cases}):
+        simulations[index] = build(UNITS["fft"], args, build_dir / f"unit{index}", [f"UNIT={index}"])
+    vectors = build_dir / "vectors"
+    result = run([sys.executable, ROOT / "tb/fft/make_vectors.py", "--out", vectors, *[name for name, _ in cases]], 600)
+    if result.returncode != 0:
+        print(result.stderr[-2000:])
+        return [report("fft", False, "vector generation failed")]
+    results = []
+    for name, case in cases:
+        directory = vectors / name
+        plusargs = (directory / "args").read_text().split()
+        code, log = simulate(simulations[case.get("unit", 0)], plusargs, directory / "sim.log", args.timeout)
+        if code is None:
+            results.append(report(name, False, log))
+            continue
+        good, note = lockstep_result(log)
+        model = re.search(r": (\d+) words, (\d+) rows, (\d+) overruns, (\d+) ignored ticks, (\d+) errors$", log,
+                          re.MULTILINE)
+        if model is None or not re.search(r"^PASS$", log, re.MULTILINE):
+            good = False
+            note += ", model check failed or gave no result"
+            for line in log.splitlines():
+                if line.startswith("error at"):
+                    print("  " + line)
+        else:
+            note += f", model check {model.group(1)} words of {model.group(2)} rows equal"
+        results.append(report(name, good and code == 0, note))
+    return results
+
+
 def run_random(args, build_dir, simulation):
     results = []
     for seed in range(args.seed, args.seed + max(args.random, 1)):
@@ -374,7 +480,7 @@ def main():
     parser.add_argument("--candidate", default=str(ROOT), help="source tree (with rtl/) or rtl folder")
     parser.add_argument("--random", type=int, default=None,
                         help="random chirps of the engine (300), extra random cases of the detector (0), "
-                             "random seeds of the row mover (4)")
+                             "random seeds of the row mover (4), none for fft")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--define", action="append", default=[], help="macro for both copies, e.g. SYNTHESIS")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per simulation")
@@ -382,6 +488,10 @@ def main():
     args = parser.parse_args()
     if args.random is None:
         args.random = {"engine": 300, "row_mover": 4}.get(args.unit, 0)
+    if args.unit == "fft" and args.random:
+        print("FAIL setup: the FFT unit has no random cases")
+        print("0 passed, 1 failed")
+        return 2
     unit = UNITS[args.unit]
     # by default each candidate tree builds in its own build folder
     tree = Path(args.candidate)
@@ -392,8 +502,11 @@ def main():
         if shutil.which("verilator") is None:
             raise SetupError("verilator not found")
         build_dir.mkdir(parents=True, exist_ok=True)
-        simulation = build(unit, args, build_dir)
-        results = RUNNERS[args.unit](args, build_dir, simulation)
+        if args.unit == "fft":
+            results = run_fft(args, build_dir)
+        else:
+            simulation = build(unit, args, build_dir)
+            results = RUNNERS[args.unit](args, build_dir, simulation)
     except Exception as error:  # noqa: BLE001, any failure to set up or run is a failed check
         print(f"FAIL setup: {error if isinstance(error, SetupError) else repr(error)}")
         print("0 passed, 1 failed")
