@@ -128,9 +128,6 @@ def unit_canceller(unit):
 
 def numbering(case, frame, j):
     """Frame and chirp number of tick j, the frame counting on at every chirp 0."""
-    if "numbers" in case:
-        offset, chirp = case["numbers"][j]
-        return (frame + offset) & 0xFFFF, chirp
     length = case.get("frame_chirps", 128)
     position = case.get("first_chirp", 0) + j
     return (frame + position // length) & 0xFFFF, position % length
@@ -160,8 +157,10 @@ def build(case, out):
     frame = rng.getrandbits(16)
     enable = enables[0]
     for j in range(chirps):
+        # a kind for all four channels or a list of one per channel
         kind = kinds[j % len(kinds)]
-        chirp_samples = [scene.signal(kind, c, j) or signal(kind, rng) for c in range(4)]
+        channel_kinds = kind if isinstance(kind, list) else [kind] * 4
+        chirp_samples = [scene.signal(k, c, j) or signal(k, rng) for c, k in enumerate(channel_kinds)]
         for c in range(4):
             samples_lines += [f"{s & 0xFFFF:04x}" for s in chirp_samples[c]]
 
