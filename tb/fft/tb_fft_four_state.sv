@@ -28,14 +28,17 @@ module tb_fft_four_state import rim_pkg::*;;
 
   always #5 clk = ~clk;
 
-  // engines return a ramp, so every address gives a known sample
+  // engines return a ramp, steeper in the second chirp, so every address gives a known sample
+  int chirp_index = 0;
+
   always @(posedge clk)
     for (int c = 0; c < 4; c++)
-      read_data[c] <= 16'(read_address) * 16'(c + 1);
+      read_data[c] <= 16'(read_address) * 16'(c + 1 + 4 * chirp_index);
 
   int cycles = 0;
   int errors = 0;
   int words = 0;
+  int cancelled = 0;
 
   always @(posedge clk) begin
     cycles <= cycles + 1;
@@ -46,6 +49,8 @@ module tb_fft_four_state import rim_pkg::*;;
         words <= words + 1;
         if ($isunknown(row_word))
           errors <= errors + 1;
+        if (row_word[33] && row_word[31:0] != '0)
+          cancelled <= cancelled + 1;
       end
     end
   end
@@ -58,18 +63,25 @@ module tb_fft_four_state import rim_pkg::*;;
       chirp_status[c] = status;
     settings = '0;
     settings.notch_bins = 4'd2;
+    // the second chirp is cancelled against the first, which reads the reference memory
+    settings.canceller_enable = 1'b1;
     repeat (5) @(posedge clk);
     reset <= 1'b0;
     repeat (20) @(posedge clk);
-    repeat (2) begin
+    for (int j = 0; j < 2; j++) begin
+      status.tick.chirp = 10'(j);
+      chirp_index = j;
+      for (int c = 0; c < 4; c++)
+        chirp_status[c] = status;
       tick <= 1'b1;
       @(posedge clk);
       tick <= 1'b0;
       repeat (4499) @(posedge clk);
     end
     repeat (2000) @(posedge clk);
-    $display("%0d cycles, %0d row words, %0d unknown control or data values", cycles, words, errors);
-    if (errors != 0 || words != 8 * ROW_WORDS)
+    $display("%0d cycles, %0d row words, %0d cancelled bins, %0d unknown control or data values", cycles, words,
+             cancelled, errors);
+    if (errors != 0 || words != 8 * ROW_WORDS || cancelled == 0)
       $fatal(1, "FAIL");
     $display("PASS");
     $finish;
