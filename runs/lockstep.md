@@ -106,3 +106,42 @@ FAIL quick_tick: outputs differ (1 ports in the first differing cycle), no model
 The old detector fails `quick_tick` against the model as well (4,096 of 4,617 checks,
 `runs/detector-offset-step.md`), so the difference is the intended one. The detector's `REFERENCE` now
 defaults to 8853ae5, which every case matches, while the engine's stays at cb8c909.
+
+## FFT unit against release 1.0
+
+The two-pulse canceller adds a stage to the FFT unit's drain, so every row word leaves one cycle later
+than in release 1.0 and the unit gets its own mode (`--unit fft`, `make -C tb/fft lockstep`, reference
+cd725f5). The reference runs one cycle behind the candidate: its inputs other than `clk` and `row_full` pass
+through a register, `row_word` and `row_write` are compared in the same cycle and `read_address` and
+`overrun` against the candidate's value of the cycle before. No port is compared while either copy is in
+reset. The runs use the twelve cases of `tests/cases/fft` that keep the canceller disabled, built for
+`UNIT` 0 and 1, Verilator 5.046.
+
+| Command | Result |
+| --- | --- |
+| `make -C tb/fft lockstep` on 81c0513 | 12 passed, 0 failed in 36 s, for example `stalls`: 44,054 cycles of 4 outputs equal, model check 7,950 words of 30 rows |
+| `make -C tb/burg lockstep`, `make -C tb/detector lockstep` on the same tree, after the parameter and lag support | 1 passed, 0 failed (1,470,529 cycles), 17 passed, 0 failed |
+| candidate with `out_word` bit 0 of bin 100 of every row inverted in `fft_canceller` | 0 passed, 12 failed |
+| candidate with the canceller stage bypassed (the queue fed from the halving and notch stage) | 0 passed, 12 failed |
+
+```
+  lockstep difference in cycle 1277 (testbench cycle 1287): port row_word, candidate 200010000, reference 200010001, bits 000000001 differ
+  error at cycle 1287, row 0 word 109: got 200010000 expected 200010001
+FAIL stalls: outputs differ (1 ports in the first differing cycle), model check failed or gave no result
+```
+
+```
+  lockstep difference in cycle 1167 (testbench cycle 1177): port row_word, candidate 82a3a0004, reference 000000000, bits 82a3a0004 differ
+  lockstep difference in cycle 1167 (testbench cycle 1177): port row_write, candidate 1, reference 0, bits 1 differ
+FAIL stalls: outputs differ (2 ports in the first differing cycle), model check failed or gave no result
+```
+
+The first version compared every port during reset as well and failed `reset_mid_read` and
+`reset_mid_row` on `read_address` in the first reset cycle (candidate 125, reference 000). The testbench
+raises `reset` in the cycle that the pair's register samples it, and the asynchronous reset acts on the
+register's output at once, so the reference entered reset in the same cycle as the candidate, not one
+later, while its release came one cycle later as intended. Comparing nothing while either copy is in reset
+removed the failure. The cycles around a reset are therefore not compared in this mode, and the
+comparison rests on the twelve cases. The bad candidates were copies of `rtl/` under
+`build/lockstep/bad/`, and the reference revision's own RTL cannot be a candidate, because the testbench
+now drives `canceller_enable`, which release 1.0's settings type lacks.

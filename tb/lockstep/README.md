@@ -13,13 +13,16 @@ python3 tb/lockstep/run.py --unit engine --candidate /path/to/tree
 python3 tb/lockstep/run.py --unit detector --reference HEAD~3 --candidate /path/to/tree
 make -C tb/burg lockstep
 make -C tb/detector lockstep REFERENCE=HEAD
+make -C tb/fft lockstep
 ```
 
 The make targets, which CI runs, compare the tree with a fixed revision, `REFERENCE` in
-`tb/burg/Makefile` and `tb/detector/Makefile`. The engine's defaults to cb8c909, the last revision before the
-area rewrites of the engine and the detector. The detector's defaults to 8853ae5, the first revision with
-its offset step in place 4 cycles after sample 511, which differs from cb8c909 only in the `quick_tick`
-case (`runs/lockstep.md`). The model testbenches, the top-level scenarios and the
+`tb/burg/Makefile`, `tb/detector/Makefile` and `tb/fft/Makefile`. The engine's defaults to cb8c909, the last
+revision before the area rewrites of the engine and the detector. The detector's defaults to 8853ae5, the
+first revision with its offset step in place 4 cycles after sample 511, which differs from cb8c909 only in
+the `quick_tick` case (`runs/lockstep.md`). The FFT unit's defaults to cd725f5, release 1.0, the last
+revision without the two-pulse canceller, so the comparison shows that the unit with the canceller
+disabled sends every word of release 1.0. The model testbenches, the top-level scenarios and the
 netlist smoke test were run on that RTL, and the rewrites were written apart from it, so the comparison
 is between two designs. Against `HEAD` a clean checkout compares the tree with itself, which exercises
 only the harness. A change that alters an output on purpose fails the comparison and must move the
@@ -29,10 +32,10 @@ shallow clone or a copy without `.git` they fail at setup.
 
 | Option | Default | Meaning |
 | --- | --- | --- |
-| `--unit` | none | `engine` (burg_repair_engine) or `detector` (burst_detector) |
+| `--unit` | none | `engine` (burg_repair_engine), `detector` (burst_detector) or `fft` (range_fft_unit) |
 | `--reference` | `HEAD` | git revision of the repository holding this script, or a source tree |
 | `--candidate` | this tree | source tree with `rtl/`, or an `rtl` folder itself |
-| `--random` | 300 for engine, 0 for detector | random engine chirps, or extra random detector cases |
+| `--random` | 300 for engine, 0 for detector | random engine chirps, or extra random detector cases, none for fft |
 | `--seed` | 1 | seed of the random chirps or cases |
 | `--define` | none | macro for both copies, repeatable |
 | `--timeout` | 1800 | seconds allowed per simulation |
@@ -44,8 +47,8 @@ so a candidate tree needs only its `rtl/`. The build folder defaults to the cand
 
 A revision is read with `git show` and nothing is checked out. The files taken from either side are
 `rtl/rim_pkg.sv` and `rtl/dsp_multiplier.sv` with `rtl/burg_*.sv` for the engine, and with
-`rtl/detector_*.sv` and `rtl/burst_detector.sv` for the detector, so a rewrite may add or drop files
-under these names. Every
+`rtl/detector_*.sv` and `rtl/burst_detector.sv` for the detector, and `rtl/rim_pkg.sv` with `rtl/fft_*.sv`
+and `rtl/range_fft_unit.sv` for the FFT unit, so a rewrite may add or drop files under these names. Every
 module and package defined in the reference files is renamed with the suffix `_reference` (the
 reference `rim_pkg` becomes `rim_pkg_reference`). The top-level ports of both copies must match in
 direction, name and order, otherwise the run fails before the build.
@@ -59,7 +62,14 @@ from the candidate's port list and holds both copies. The stimulus is therefore 
 own: `tb/burg/tb_burg.sv` with the vectors of `tb/burg/make_vectors.py`, and
 `tb/detector/tb_burst_detector.sv` with the vectors that `tb/detector/gen_vectors.py` makes from
 every case in `tests/cases/detector`. Extra detector cases from `--random` are copies of `random_mix`
-with the seeds `1000 * seed + index`. The generated sources stay in the build folder.
+with the seeds `1000 * seed + index`. For the FFT unit it is `tb/fft/tb_range_fft_unit.sv`, built once for
+each `UNIT` parameter, with the vectors of `tb/fft/make_vectors.py` for every case in `tests/cases/fft`
+that leaves the canceller disabled (no `canceller` key). The parameters of the unit are passed through
+`lockstep_pair` to both copies. The generated sources stay in the build folder.
+
+The reference and candidate share the settings type of the candidate's package. A field added at the top
+of `proc_settings_t` (as `canceller_enable` was) is cut off at the reference's narrower port, with a
+width warning, and the other fields keep their bits.
 
 ## Checks
 
@@ -73,7 +83,21 @@ differing port with both values and the differing bits in hexadecimal:
 lockstep difference in cycle 9409 (testbench cycle 9409): port read_data, candidate e9a1, reference e9a0, bits 0001 differ
 ```
 
-The first count is of compared edges, the second is the testbench's own `cycle` variable.
+The first count is of compared edges, the second is the testbench's own `cycle` variable (`cycle_count`
+in the FFT unit testbench).
+
+The FFT unit's canceller stage adds one cycle between the halving and notch stage and the output queue.
+In the `fft` mode the reference therefore runs one cycle behind: every input except `clk` and `row_full`
+reaches it through a register. Its drain then issues each word one cycle after the candidate's, both
+queues receive the word in the same cycle and see the same `row_full`, and `row_word` and `row_write` are
+compared in the same cycle. `read_address` and `overrun` are compared with the candidate's value of the
+cycle before. With the added stage the issue limit of nine words can hold the candidate's drain back a
+cycle longer than the reference's, which would show as a difference if it ever emptied the head register
+earlier. That was not seen in the cases with back-pressure (`stalls`, `heavy_backpressure`, `overrun_hold`),
+and no proof was made that it cannot happen. A register delays the release of an asynchronous reset by a
+whole cycle but its assertion by less than one, so in this mode no port is compared while either copy is
+in reset, and those cycles are not counted. The row that a reset cuts is discarded by the consumer and is
+not compared after the reset either, and the rows after it are.
 
 The model checks of the unit testbench stay in force and are reported next to the comparison. The
 ports of `lockstep_pair` carry the candidate's outputs, so the model checks act on the candidate. The engine testbench also reads internal signals of the
