@@ -576,41 +576,48 @@ derived 35.6 dB, the residue being that of the repair.
 Resources
 ^^^^^^^^^
 
-One unit synthesized and placed alone (``synth_ecp5 -nowidelut``, nextpnr ``--out-of-context``, figures from
-``runs/fft-rounding.md``):
+One unit synthesized and placed alone (``synth_ecp5 -nowidelut``, nextpnr ``--out-of-context``), with the
+canceller and in release 1.0 (figures from ``runs/fft-canceller-ooc.md``):
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
      - Count
+     - Release 1.0
    * - LUT4
+     - 2,060
      - 1,911
    * - CCU2C
+     - 663
      - 637
    * - TRELLIS_COMB after packing
+     - 3,784
      - 3,543
    * - TRELLIS_DPR16X4
+     - 22
      - 18
    * - FF
+     - 3,377
      - 3,154
    * - DP16KD
+     - 14
      - 12
    * - MULT18X18D
      - 18
+     - 18
 
 The block RAMs hold the delay lines of stages 1 to 4 (4), the twiddle tables 1 and 2 (2), the window table
-(1), the transform memories (4) and the metadata (1). The LUT RAM holds the delay line of stage 5 and the
-output queue. The multipliers are the two of the window and four in each twiddle multiplier. The metadata
-formatting (a 4-to-1 channel select of the ``chirp_status`` fields ahead of the word select) takes about 445
-of the LUT4s.
+(1), the transform memories (4), the metadata (1) and the canceller's reference memory (2). The LUT RAM
+holds the delay line of stage 5, the output queue and the frame and chirp fields of the reference records.
+The multipliers are the two of the window and four in each twiddle multiplier. The metadata formatting (a
+4-to-1 channel select of the ``chirp_status`` fields ahead of the word select) takes about 445 of the LUT4s.
 
-The table is the unit of release 1.0. The canceller adds the reference memory (2 DP16KD), two 17-bit
-subtractors whose halving needs no adder, the four reference records (108 flops), the stage register of the
-word and its reference, and the rule, which compares 24 bits of frame and chirp per row. That is estimated
-at 150 to 250 LUT4 and about 180 flops per unit and no multiplier, so a unit needs 14 DP16KD and the image
-102 of 208 (98 in run g) with its multipliers unchanged. The estimate is replaced by the synthesis and
-out-of-context figures once the RTL exists, and the unit is timed alone again a third above 90 MHz.
+The canceller alone takes 121 LUT4, 26 CCU2C, 8 DPR16X4, 190 flops and 2 DP16KD (synthesized without
+flattening) and no multiplier. Of its flops, 96 hold the reference word for the three cycles between its
+read at issue and the canceller stage. The image needs 102 of 208 DP16KD (98 in run g) with its
+multipliers unchanged. Alone, the unit passes 120 MHz on three seeds at 166.53, 161.11 and 151.93 MHz
+(release 1.0 167.03, 167.20 and 160.03 MHz).
 
 Verification
 ^^^^^^^^^^^^
