@@ -222,9 +222,14 @@ def build(case, out):
     (out / "rows.hex").write_text("".join(f"{r:x}\n" for r in rows) or "0\n")
 
     period = case.get("period", [4500, 4500])
+    if "periods" in case:
+        if len(case["periods"]) != chirps - 1:
+            sys.exit("a case with periods gives one before every tick after the first")
+        (out / "periods.hex").write_text("".join(f"{p:x}\n" for p in [0] + case["periods"]))
     args = {
         "chirps": chirps, "rows": len(rows), "stall": case.get("stall", 0), "seed": case.get("seed", 1),
-        "period_min": period[0], "period_max": period[1], "latency": case.get("latency", 0),
+        "period_min": period[0], "period_max": period[1], "period_list": int("periods" in case),
+        "latency": case.get("latency", 0),
         "reset_chirp": case.get("reset", {}).get("chirp", -1), "reset_offset": case.get("reset", {}).get("offset", 0),
         "reset2_chirp": case.get("reset2", {}).get("chirp", -1),
         "reset2_offset": case.get("reset2", {}).get("offset", 0),

@@ -38,6 +38,8 @@ module tb_range_fft_unit import rim_pkg::*; #(
   logic [6:0] context_table [MAX_CHIRPS];
   logic [1:0] mode_table [MAX_CHIRPS];
   logic enable_table [MAX_CHIRPS];
+  int period_table [MAX_CHIRPS];
+  int period_list;
 
   function automatic int plus_int(string name);
     int value;
@@ -98,6 +100,10 @@ module tb_range_fft_unit import rim_pkg::*; #(
       enable_table[j] = enable[0];
     end
     $fclose(file);
+
+    // a case may give the period before each tick instead of a random one
+    if (period_list != 0)
+      $readmemh({vectors, "/periods.hex"}, period_table, 0, chirps - 1);
   endtask
 
   // deterministic generator for periods and stalls
@@ -148,6 +154,7 @@ module tb_range_fft_unit import rim_pkg::*; #(
     seed = plus_int("seed");
     period_min = plus_int("period_min");
     period_max = plus_int("period_max");
+    period_list = plus_int("period_list");
     latency = plus_int("latency");
     reset_chirp = plus_int("reset_chirp");
     reset_offset = plus_int("reset_offset");
@@ -173,6 +180,8 @@ module tb_range_fft_unit import rim_pkg::*; #(
 
     for (int j = 0; j < chirps; j++) begin
       period = period_min + int'(next_random() % 32'(period_max - period_min + 1));
+      if (period_list != 0)
+        period = period_table[j];
       repeat (j == 0 ? 100 : period - 1) @(posedge clk);
       tick <= 1'b1;
       current <= j;

@@ -24,8 +24,9 @@ chirps it saw dropped, and a case that lists `dropped` fails unless the set is e
 | `canceller_side_flags` | 0 | 80 | 80 | 52 | 28 |
 | `canceller_side_flags_right` | 1 | 80 | 80 | 52 | 28 |
 | `canceller_reset` | 1 | 44 | 44 | 12 (chirp 0, the chirps after each reset) | 32 |
+| `canceller_short_period` | 0 | 28 | 28 | 16 (chirp 0, and chirps 3, 6 and 9 after ignored ticks) | 12 |
 
-All 20 cases pass. For the twelve cases of release 1.0 the samples, status records, expected rows and row
+All 21 cases pass. For the twelve cases of release 1.0 the samples, status records, expected rows and row
 lists were compared byte for byte with those of the generator before the change and are the same. Their
 settings files gained the enable column (always 0), and their first row word is now checked at *T* + 1,069. `make -C tb/fft four-state` now enables the canceller, so the second chirp is cancelled
 against the first (894 non-zero cancelled bins, no unknown value).
@@ -45,11 +46,19 @@ Each mutant is a copy of `rtl/` with one change in `fft_canceller.sv`, built and
 | rounding bit dropped | `in_phase_difference[1]` for the OR of bits 1 and 0 | lint fails (bit 0 unused) |
 | word 6 flags swapped | zero-filled in bit 17 of word 6 | lint fails (deadline record unused) |
 
+`canceller_short_period` gives the period before every tick, so that ticks 2, 5 and 8 come 1,500 or 1,572
+cycles after a started chirp and are ignored. The same case claiming only chirps 2 and 5 dropped fails
+from row 28 on, the first row of chirp 9, which the model then cancels against chirp 8:
+
+```
+error at cycle 28181, row 28 word 3: got 430c0c025 expected 410c0c025
+error at cycle 28185, row 28 word 7: got 400000000 expected 408030000
+```
+
 ## Not checked
 
 The chirp numbers in these cases run through one or two frames, and no case has a chirp number that jumps
-without an idle tick between. The unit cases do not reach a tick during the first 1,572 cycles of a chirp
-with the canceller on, and `short_period` runs with the enable clear only. The rule is checked at the unit
+without an idle tick between. The rule is checked at the unit
 only with the flags that the cases set on single chirps. The top-level scenarios with the canceller on
 (frame-boundary enable, mid-frame write, overrun, side loss, handover, mem reset in mid-row, proc reset in
 mid-frame, zero-filled reference) are not written, so the canceller is not yet run against the model at
