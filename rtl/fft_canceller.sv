@@ -118,6 +118,13 @@ module fft_canceller import rim_pkg::*; #(
     .read_data(reference_read)
   );
 
+`ifndef SYNTHESIS
+  // the memory is read with no_rw_check, so no read may meet the write of its own address
+  always_ff @(posedge clk)
+    if (is_bin && read_address == {row_channel, bin})
+      $error("reference read of channel %0d bin %0d collides with its write", row_channel, bin);
+`endif
+
   always_ff @(posedge clk) begin
     reference_delay[0] <= reference_read;
     reference_delay[1] <= reference_delay[0];

@@ -46,6 +46,14 @@ Each mutant is a copy of `rtl/` with one change in `fft_canceller.sv`, built and
 | rounding bit dropped | `in_phase_difference[1]` for the OR of bits 1 and 0 | lint fails (bit 0 unused) |
 | word 6 flags swapped | zero-filled in bit 17 of word 6 | lint fails (deadline record unused) |
 
+The reference memory is read with `no_rw_check`, so `fft_canceller` stops the simulation when a write
+meets a read of its own address. A copy whose read address trails the issued bin by four
+(`{channel, bin - 8'd4}` in `fft_output_buffer`) stops in `canceller_movers` at the first cancelled row:
+
+```
+[11855000] %Error: fft_canceller.sv:125: Assertion failed in tb_range_fft_unit.dut.output_buffer.canceller: reference read of channel 0 bin 0 collides with its write
+```
+
 `canceller_short_period` gives the period before every tick, so that ticks 2, 5 and 8 come 1,500 or 1,572
 cycles after a started chirp and are ignored. The same case claiming only chirps 2 and 5 dropped fails
 from row 28 on, the first row of chirp 9, which the model then cancels against chirp 8:
@@ -57,9 +65,10 @@ error at cycle 28185, row 28 word 7: got 400000000 expected 408030000
 
 ## Not checked
 
-The chirp numbers in these cases run through one or two frames, and no case has a chirp number that jumps
-without an idle tick between. The rule is checked at the unit
-only with the flags that the cases set on single chirps. The top-level scenarios with the canceller on
+The chirp numbers in these cases run through one or two frames, no case has a chirp number that jumps
+without an idle tick between, and the frame number does not wrap. The rule is checked at the unit only
+with the flags that the cases set on single chirps. The chirps dropped on overrun or ignored are stated
+by each case from its timing and checked by the testbench, not derived by the generator. The top-level scenarios with the canceller on
 (frame-boundary enable, mid-frame write, overrun, side loss, handover, mem reset in mid-row, proc reset in
 mid-frame, zero-filled reference) are not written, so the canceller is not yet run against the model at
 the top level.
