@@ -9,7 +9,7 @@ the row passes, and the record is written with the row's last bin.
 
 ## Cases
 
-`make -C tb/fft` on the tree with the model's canceller (81c0513 and later, Verilator 5.046). The generator
+`make -C tb/fft` on 77a18e3, which holds the model's canceller (81c0513), with Verilator 5.046. The generator
 carries one `UnitCanceller` of the model through every chirp of a case, skips the rows of the chirps the
 case says are dropped, and resets the records after each proc reset. The testbench reports the set of
 chirps it saw dropped, and a case that lists `dropped` fails unless the set is exactly that one.

@@ -119,7 +119,7 @@ reset. The runs use the twelve cases of `tests/cases/fft` that keep the cancelle
 
 | Command | Result |
 | --- | --- |
-| `make -C tb/fft lockstep` on 81c0513 | 12 passed, 0 failed in 36 s, for example `stalls`: 44,054 cycles of 4 outputs equal, model check 7,950 words of 30 rows |
+| `make -C tb/fft lockstep` on 77a18e3 | 12 passed, 0 failed in 36 s, for example `stalls`: 44,054 cycles of 4 outputs equal, model check 7,950 words of 30 rows |
 | `make -C tb/burg lockstep`, `make -C tb/detector lockstep` on the same tree, after the parameter and lag support | 1 passed, 0 failed (1,470,529 cycles), 17 passed, 0 failed |
 | candidate with `out_word` bit 0 of bin 100 of every row inverted in `fft_canceller` | 0 passed, 12 failed |
 | candidate with the canceller stage bypassed (the queue fed from the halving and notch stage) | 0 passed, 12 failed |
