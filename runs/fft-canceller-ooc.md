@@ -56,9 +56,26 @@ The specification's estimate was 150 to 250 LUT4 and about 180 flops. The LUT4 c
 flops exceed it because the estimate has one reference register, while reading the reference in the
 issue cycle needs three.
 
+## Whole image, synthesis and packing
+
+`make synth`, `scripts/check_copies.py` and `make pack` (nextpnr `--pack-only`) on 77a18e3 and, in a
+`git archive` of cd725f5, on release 1.0. The registered copies stay apart (6 passed, 0 failed).
+
+| build | LUT4 | CCU2C | TRELLIS_COMB | FF | DPR16X4 | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| release 1.0 | 34,506 | 9,289 | 62,627 (74%) | 52,730 | 781 | 98 | 148 |
+| canceller | 34,804 | 9,340 | 63,107 (75%) | 53,180 | 789 | 102 | 148 |
+
+    Info: 	              DP16KD:     102/    208    49%
+    Info: 	          MULT18X18D:     148/    156    94%
+    Info: 	        TRELLIS_COMB:   63107/  83640    75%
+
+The image grows by 480 TRELLIS_COMB, 450 flops and 4 DP16KD, about twice the unit's growth.
+
 ## Not checked
 
 Hold is not reported by this flow, and out of context there is no I/O timing. The unit was placed alone
-with the static placer, so the congestion and the cross-die routes of the full image are missing, and the
-full image was not placed and routed again with the canceller. The worst path through the canceller
+with the static placer, so the congestion and the cross-die routes of the full image are missing. The full
+image was synthesized and packed but not placed and routed again with the canceller, so whether it still
+closes on four seeds (routing stalled on 7 of 20 seeds in runs c to g at 74%) is open. The worst path through the canceller
 itself was not extracted, only the critical path of each seed.
