@@ -1,7 +1,7 @@
 # Range FFT unit with the two-pulse canceller, out-of-context timing
 
 `range_fft_unit` alone, before (release 1.0, cd725f5) and after the canceller stage (the RTL of 79170b6,
-unchanged since), target 120 MHz, a third above the 90 MHz proc clock. Both were run on the same machine
+to which 77a18e3 adds only a check under `ifndef SYNTHESIS`), target 120 MHz, a third above the 90 MHz proc clock. Both were run on the same machine
 with the same command, three seeds side by side:
 
     scripts/ooc.sh range_fft_unit 120 build/ooc/canceller "1 2 3" rtl/rim_pkg.sv rtl/fft_*.sv rtl/range_fft_unit.sv
