@@ -30,6 +30,7 @@ TARGETS = {
     "rtl/burg_trainer.sv": "make -C tb/burg",
     "rtl/fft_butterfly.sv": "make -C tb/fft",
     "rtl/fft_output_buffer.sv": "make -C tb/fft",
+    "rtl/fft_canceller.sv": "make -C tb/fft",
     "rtl/flash_access.sv": "make -C tb/flash",
     "constraints/shelter_rim.lpf": "make lpf-check",
 }

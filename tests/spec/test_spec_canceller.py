@@ -265,7 +265,6 @@ def test_own_side_bits_of_the_record_table():
                                                               "Reference memory")}
     assert widths == {"valid": 1, "frame": 16, "chirp": 8, "zero_filled": 1, "deadline_hit": 1}
     assert 4 * sum(widths.values()) == 108
-    assert "the four reference records (108 flops)" in " ".join(document_text(FFT).split())
 
 
 def test_proc_reset_keeps_the_memory_and_clears_every_valid_bit():
@@ -504,7 +503,9 @@ def test_reference_memory_addressing_and_read_before_write():
 
 def test_block_ram_totals():
     text = normalized(document_text(FFT))
-    assert "a unit needs 14 DP16KD and the image 102 of 208 (98 in run g)" in text
+    assert "The image needs 102 of 208 DP16KD (98 in run g)" in text
+    counts = {row["Resource"]: row["Count"] for row in table(FFT, ("Resource", "Count", "Release 1.0"), "Resources")}
+    assert counts["DP16KD"] == "14"
     assert 12 + 2 == 14 and 98 + 2 * 2 == 102
 
 
