@@ -13,11 +13,11 @@ MODELS := $(ROOT)/tb/models/adc_model.sv $(ROOT)/tb/models/sdram_model.sv $(ROOT
 BENCH := tb_top.sv
 INCLUDES := probes.svh
 
+CANCELLER_SCENARIOS := canceller_toggle canceller_overrun canceller_side_loss canceller_mem_reset \
+                       canceller_proc_reset canceller_zero_filled
 CI_SCENARIOS := base resets_pll resets_ports sides_loss sides_dropout skew_low skew_high skew_beyond worstcase \
                 settings_change status_registers frame_end_reset frame_config_change flash_access \
                 proc_reset_open_frame frame_config_no_side first_sample_change $(CANCELLER_SCENARIOS)
-CANCELLER_SCENARIOS := canceller_toggle canceller_overrun canceller_side_loss canceller_mem_reset \
-                       canceller_proc_reset canceller_zero_filled
 RESET_SCENARIOS := resets_pll resets_ports frame_end_reset proc_reset_open_frame
 SIDE_SCENARIOS := sides_loss sides_dropout skew_low skew_high skew_beyond
 
