@@ -493,9 +493,9 @@ it.
        timebase step flagged on a chirp leaves that chirp without a reference.
      - Model: ``test_side_flags_are_judged_per_side``, ``test_handover_leaves_no_reference`` and
        ``test_timebase_step_leaves_no_reference`` in ``tests/model/test_canceller.py``. Unit case
-       ``canceller_side_flags`` and top-level scenario ``canceller_side_loss`` (left side lost mid-frame,
-       right channels cancelled up to the handover and without a reference just after it, bit-exact) are
-       to be added with the RTL.
+       ``canceller_side_flags`` and ``canceller_side_flags_right``, and top-level scenario
+       ``canceller_side_loss`` (left side lost mid-frame, right channels cancelled up to the handover and
+       without a reference just after it, bit-exact).
    * - R48
      - mem is reset while the left unit drains chirp 40, channel 2, at bin 100. If the producer dropped the
        rest of the row, the reference would hold chirp 40 in bins 0 to 99 and chirp 39 above, chirp 41
@@ -505,9 +505,9 @@ it.
      - A row that mem drops is still drained through the notch and canceller stages in full, its words
        discarded by the row mover, so the reference always holds a whole chirp. The reference record is
        written with the channel's last bin.
-     - Model: ``test_row_dropped_at_mem_still_updates_reference``. Unit case ``canceller_reset`` and
-       top-level scenario ``canceller_mem_reset`` (mem reset in mid-row with the canceller on, the next
-       chirp bit-exact to the model) are to be added with the RTL.
+     - Model: ``test_row_dropped_at_mem_still_updates_reference``. Top-level scenario
+       ``canceller_mem_reset`` (mem reset in mid-row with the canceller on, the next chirp bit-exact). The
+       unit has no mem side, so no unit case covers the drop itself.
    * - R49
      - A mover of magnitude 22,360 at 10 kHz gives a difference of (40,000, 20,000), which saturation per
        part clips to (32,767, 20,000). Its magnitude falls by 1.3 dB and its phase moves 4.8°, differently
@@ -516,7 +516,7 @@ it.
      - The output is half the difference with the FFT's rounding (nearest, ties to odd), which always fits
        16 bits and keeps the phase. The mover's gain becomes :math:`|\sin(\pi f_d T)|`.
      - Model: ``test_difference_extremes_fit_16_bits`` and ``test_full_scale_movers_keep_gain_and_phase``.
-       Unit case ``canceller_movers`` is to be added with the RTL.
+       Unit case ``canceller_movers`` (differences up to ±65,535).
    * - R50
      - A 60-sample tapered-zero span in chirp *n* leaves about 13 dB less suppression in chirps *n* and
        *n* + 1, and the packet of chirp *n* + 1 does not show it.
@@ -524,4 +524,4 @@ it.
      - The header of a cancelled chirp carries the reference chirp's number (byte 24) and its zero-filled
        and deadline-hit flags (byte 25).
      - Model: ``test_zero_filled_reference_flags_carried``. Unit case ``canceller_side_flags`` and
-       top-level scenario ``canceller_zero_filled`` are to be added with the RTL.
+       top-level scenario ``canceller_zero_filled``.

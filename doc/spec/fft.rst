@@ -478,8 +478,10 @@ the next row of that channel issues its first word. The rule gives these outcome
      - cancelled
    * - master handover or timebase step flagged on chirp *n*
      - no reference
-   * - master handover flagged on chirp *n* − 1 only
-     - cancelled, both triggers came from the new master
+   * - master handover or timebase step flagged on chirp *n* − 1 only
+     - cancelled, both triggers came from the new master or the new timebase
+   * - tick of chirp *n* − 1 ignored, within 1,572 cycles of the tick before it
+     - no reference, chirp *n* − 1 left no row and no record
    * - first chirp of a channel after a proc reset
      - no reference
    * - row of chirp *n* − 1 dropped at mem
@@ -676,9 +678,9 @@ clean scene through the bit-exact chain and the floating-point chain against the
 (``runs/fft-rounding.md``).
 
 The cases above keep ``canceller_enable`` clear, so they hold the unit to the words of release 1.0, one
-cycle later. The canceller cases below are to be added with its RTL. In them the testbench changes the
-enable with the other settings, and the expected rows come from the model's canceller with its state carried
-from chirp to chirp.
+cycle later. In the canceller cases below the testbench changes the enable with the other settings, and
+the expected rows come from the model's canceller with its state carried from chirp to chirp. Which chirps
+a case drops on an overrun is part of the case, and the testbench fails unless exactly those drop.
 
 .. list-table::
    :header-rows: 1
@@ -700,13 +702,23 @@ from chirp to chirp.
    * - ``canceller_side_flags``
      - lost, misaligned, no-side, handover and timebase-step flags of either side on single chirps, and
        zero-filled and deadline-hit chirps as references
+   * - ``canceller_side_flags_right``
+     - the same flags on unit 1, whose own side is the right one
    * - ``canceller_reset``
-     - proc reset in mid-row and between rows, the first chirps after it without a reference
+     - proc resets in mid-row and between rows, the first chirps after them without a reference
+   * - ``canceller_short_period``
+     - ticks closer than 1,572 cycles, which the unit ignores, so the next chirp has no reference
 
 At the top level the scenarios with the canceller on are a frame-boundary enable and disable, a mid-frame
 write that waits for the next frame, an FFT overrun drop, a side loss in mid-frame on one side, a master
 handover, a mem reset in mid-row, a proc reset in mid-frame and a zero-filled span in a reference chirp,
-each bit-exact to the model. They are also to be added with the RTL.
+each bit-exact. They are ``canceller_toggle``, ``canceller_overrun``, ``canceller_side_loss``,
+``canceller_mem_reset``, ``canceller_proc_reset`` and ``canceller_zero_filled`` in the CI set of
+``make -C tb/top``, where the checker applies the rule of this section to the model's uncancelled rows,
+judged on the flags the unit writes into each chirp's packets. The FFT unit transforms a chirp at the
+second tick after the chirp's own tick record, which the checker relies on to place overrun drops.
+``make -C tb/fft lockstep`` compares the unit with the canceller disabled against release 1.0 (cd725f5),
+the reference one cycle behind.
 
 ``tests/model/test_canceller.py`` holds the model's canceller to this section: the datapath at the
 extremes of both parts, every case of the reference rule, the metadata words 2 and 6, full-scale movers

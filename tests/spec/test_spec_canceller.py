@@ -171,8 +171,12 @@ def scenarios(unit):
             [(f, 3, 0, None), (f, 4, step, None)],
             [(f, 3, 0, None), (f, 4, handover | step, None)],
         ],
-        "master handover flagged on chirp n − 1 only": [
+        "master handover or timebase step flagged on chirp n − 1 only": [
             [(f, 3, handover, None), (f, 4, 0, None)],
+            [(f, 3, step, None), (f, 4, 0, None)],
+        ],
+        "tick of chirp n − 1 ignored, within 1,572 cycles of the tick before it": [
+            [(f, 10, 0, None), (f, 11, 0, "skip"), (f, 12, 0, None)],
         ],
         "first chirp of a channel after a proc reset": [
             [(f, 3, 0, None), (f, 4, 0, "reset")],
