@@ -107,3 +107,19 @@ def test_pins_document_disagreeing_fails(tmp_path):
     result = run_check("--pins", str(pins))
     assert result.returncode != 0
     assert "sdram_cke: ball E10, the pins document has E11" in result.stderr
+
+
+# the pin plan is frozen at release 1.0 (eac9381), and every later release must keep its LPF byte for byte
+RELEASE_LPF_SHA256 = "9baa0611493795c314027ef6adc4bea61f57800f655477004004587d66c12fca"
+
+
+def test_lpf_unchanged_since_release_1_0():
+    import hashlib
+    assert hashlib.sha256(LPF.read_bytes()).hexdigest() == RELEASE_LPF_SHA256
+
+
+def test_lpf_digest_check_fails_on_one_changed_byte(tmp_path):
+    import hashlib
+    text = LPF.read_bytes()
+    changed = text[:-2] + bytes([text[-2] ^ 1]) + text[-1:]
+    assert hashlib.sha256(changed).hexdigest() != RELEASE_LPF_SHA256
