@@ -79,7 +79,7 @@ documents and run records only.
 | settings | processing settings taken with chirp 0 of a frame and carried with the chirp; network settings applied whole by `NETWORK_UPDATE` (`runs/settings-boundary.md`) |
 | status registers | side offset, misaligned and handover counts, FFT overruns, frame-buffer state, discarded packets and receive FCS errors mapped and read in the `status_registers` scenario |
 | frame-buffer protocol model check | passed with restarting frame numbers after a proc reset: 103.4 million states in 173 s on eight threads (`runs/murphi-frame-buffer.md`, run 14); the model still assumes the last chirp is known at frame start |
-| units timed alone, a third above their clocks | all met: repair engine 139.9/132.2/141.6 MHz (`runs/engine-area.md`), detector 141 to 146 after the offset-step change (`runs/detector-offset-step.md`), aligner 156.7/158.9, FFT unit 160.0 to 167.2, frame buffer 150.1 to 150.7 (at 135), register file 140.2 to 144.7 (`runs/*-ooc.md`) |
+| units timed alone, a third above their clocks | all met: repair engine 139.9/132.2/141.6 MHz (`runs/engine-area.md`), detector 141 to 146 after the offset-step change (`runs/detector-offset-step.md`), aligner 156.7/158.9, FFT unit 160.0 to 167.2 (151.93 to 166.53 with the canceller), frame buffer 150.1 to 150.7 (at 135), register file 140.2 to 144.7 (`runs/*-ooc.md`) |
 | line coverage | 95.1% of `rtl/` in the base scenario (4,354 of 4,580 lines, run i), bar 90%; the units below 90% on 8843503 are listed in `runs/coverage.md` |
 | four-state run | RTL under Icarus: 22 checks, no unknown control output after reset, in CI and in run i (`runs/fourstate-rtl.md`) |
 | synthesized netlist | netlist smoke test in run i: 31 checks pass, the 32 packets equal the RTL's bit for bit, start times included; the registered copies stay apart in synthesis, checked in CI (`runs/reset-copies.md`) |
@@ -87,7 +87,7 @@ documents and run records only.
 | full place and route | met: every clock, setup and hold, on all four seeds of run i (74.8% of TRELLIS_COMB); committed seed 2: proc 105.36 MHz (90), mem 112.99 (100), tx 173.22 (125), rx 165.59 (125), ADC 121.42 and 113.83 (80), no hold violation; the other seeds 103.62 to 107.09 for proc and 115.27 to 119.10 for mem (`runs/release-1.0.md`); run h of cd725f5 missed mem on every seed (`runs/release-run-h.md`) |
 | crossings and reset release on the routed design | met on every seed of run i: crossings 155 of 155 and reset release 59 of 59 on each, no synchronizer left apart |
 | external interface timing | one budget per interface from nextpnr's pad delays, the speed grade 8 figures and marked assumptions: 128 of 128 on the committed seed of run i (`doc/io_timing.rst`); clock tree insertions assumed (known issue 7) |
-| two-pulse canceller | not in release 1.0 |
+| two-pulse canceller | built after release 1.0, not yet closed at full size: specified (`doc/spec/fft.rst`), in the bit-exact model, and in the RTL of both FFT units behind `FFT_CONFIG` bit 4 (reset 0). Bit-exact in 21 unit cases and in six top-level scenarios with the canceller on, whose checker applies the rule written from the specification; with the enable clear the FFT unit equals release 1.0 in lockstep, one cycle later. Clean-chirp clutter suppression within 0.04 dB of the derived figure (78.65 dB on a 24,000 LSB reflector), movers within 0.001 dB of \|sin(πf_dT)\| (`runs/canceller-quality.md`). The FFT unit alone meets 120 MHz at 151.93 to 166.53 MHz; the image synthesizes to 63,107 TRELLIS_COMB (75%) and 102 DP16KD (`runs/fft-canceller-ooc.md`). The full-size run of release 1.1 is open |
 | CI | `.ci/run` in a fresh clone with an empty HOME: 19 passed, 0 failed in about 7 minutes on fffe232 (the RTL of cd725f5); eac9381 adds the row-mover lockstep as a twentieth step |
 
 ## Known issues
@@ -207,3 +207,28 @@ Every miss, waiver and weakness found so far, with its reason.
     (masking sweep of `model/canceller_quality.py`, `runs/canceller-quality.md`). The detection bar is
     therefore met only on scenes without strong stationary reflectors. The detector is unchanged; a
     statistic that rejects steady tones has not been tried.
+27. Canceller: the reference is written on every row the unit drains, whatever the enable, so at the unit,
+    where the settings may change at every chirp, a chirp can be cancelled against one sent uncancelled,
+    and a bin notched in only one of the two chirps has no special case; at the top level neither occurs,
+    because the settings change only at chirp 0. With the canceller on, chirp 0 of every frame and the
+    chirp after any drop, side fault, handover or timebase step carry zero bins. Flag 11 (no side) is
+    treated as a fault of the unit's own side. On the burst case the repair residue limits the
+    suppression of a 200 LSB reflector to 9.0 dB against 35.6 derived, and detector false alarms on clean
+    chirps to 15.2 dB (`runs/canceller-quality.md`). The derived residue rests on a Gaussian
+    approximation (0.04 dB from the measurement).
+28. Canceller tests: the top-level checker takes the expected canceller output from a reference written
+    from the specification, not from the model, and judges the rule on the flags in each chirp's packets,
+    so a capture flag that is wrong moves the expected outcome with it (the flag check still judges the
+    capture flags). At the top level every channel of an active chirp is active, so inactive channels are
+    tested at the unit only; the canceller scenarios check bit-exactness, not suppression; "access after
+    each reset" is the register access after the release, as in the other reset scenarios. The unit
+    cases come from the model, and the unit cases built from the specification's reference were not
+    merged because their generator declares resets and drops differently. The C1 case of a 10 ns side
+    offset at a handover is not modelled.
+29. Canceller RTL: the reference word is read at issue and held three cycles (96 flops per unit) where a
+    delayed read would need about 30. The FFT lockstep compares nothing while either copy is in reset,
+    and its equality under back-pressure rests on three cases. The engine and detector lockstep pass only
+    because the new settings field leads the settings structure and is cut off at the reference's
+    narrower port. The rule that no reference-memory write meets a read of its own address is a
+    simulation check, not a proof. On the unit timed alone seed 3 fell from 160.03 to 151.93 MHz on an
+    unchanged path (`runs/fft-canceller-ooc.md`).
