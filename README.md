@@ -28,10 +28,9 @@ The test command is `bash .ci/run`. It installs pytest, numpy and docutils if th
 side by side the LPF check, Verilator lint, the model and specification tests (pytest), every unit
 testbench, the lockstep comparison of the repair engine with cb8c909, of the detector with 8853ae5, of
 the row mover and of the FFT unit with cd725f5 (`tb/lockstep/README.md` gives the reason for each
-reference), the 23 top-level scenarios of the CI set
-on short frames, the RTL four-state run under Icarus, and synthesis of the whole
-design with the check that its registered copies stayed apart, followed by nextpnr packing for the
-device. The planted-fault check runs last. It ends with a line `N passed, N failed`.
+reference), the 23 top-level scenarios of the CI set on short frames, the RTL four-state run under
+Icarus, and synthesis of the whole design with the check that its registered copies stayed apart,
+followed by nextpnr packing for the device. The planted-fault check runs last. It ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -44,6 +43,7 @@ device. The planted-fault check runs last. It ends with a line `N passed, N fail
 | `make routed-checks` | clock crossings and reset release bounded on the routed design of every seed in `PNR_OUT` |
 | `make -C tb/burg lockstep`, `make -C tb/detector lockstep` | every output of the engine or detector compared cycle by cycle with `REFERENCE` (cb8c909 for the engine, 8853ae5 for the detector), `tb/lockstep/README.md` |
 | `make -C tb/fft lockstep` | every output of the FFT unit with the canceller disabled compared with release 1.0 (cd725f5), the row words in the same cycle as a reference run one cycle behind, `tb/lockstep/README.md` |
+| `make -C tb/frame_buffer lockstep` | every output of the row mover compared cycle by cycle with cd725f5 on random rows, cut rows and proc reset notices |
 | `make pins` | pin probe: a small design on the real pins, placed, routed and packed |
 | `make mutants` | planted faults of `tests/mutants.csv`, each must be caught by its check |
 | `make -C tb/top fieldrate` | two frames at the field settings (800 chirp periods, default packet interval) under the worst-case burst load: frame rate, every packet, readout time and SDRAM demand, about 30 minutes (outside CI, in `make release`) |
@@ -63,8 +63,8 @@ but does not fail the release by itself.
 
 Release 1.0 is eac9381, tagged `v1.0`. Its `make release` from a clean clone (release run i,
 `runs/release-1.0.md`) passed by its own summary, and the place-and-route, routed-check, coverage,
-netlist, field-rate and bitstream figures below come from that run. The commits after it change
-documents and run records only.
+netlist, field-rate and bitstream figures below come from that run. The commits after it add the
+two-pulse canceller, whose own row gives its state, and change the documents and run records.
 
 | item | state |
 |---|---|
