@@ -36,7 +36,7 @@ def difference(samples, order):
     for _ in range(order):
         coefficients = np.convolve(coefficients, [1, -1])
     out = np.convolve(values, coefficients)[order:CHIRP_SAMPLES]
-    out = (out + (1 << (order - 1))) >> order
+    out = saturate((out + (1 << (order - 1))) >> order)
     # the first samples have no full history and repeat the first complete output
     return np.concatenate((np.full(order, out[0]), out))
 
@@ -98,20 +98,20 @@ class Prefilter:
             if not self.referenced.any():
                 self.fallbacks += 1
                 return values
-            return (raw - self.reference + 1) >> 1
+            return saturate((raw - self.reference + 1) >> 1)
         if self.name == "clutter map":
             if self.map is None:
                 self.fallbacks += 1
                 return values
             reference = (self.map + (1 << (MAP_FRACTION - 1))) >> MAP_FRACTION
-            return (raw - reference + 1) >> 1
+            return saturate((raw - reference + 1) >> 1)
         if self.name.startswith("two-pulse"):
             frame_start = self.name.endswith("per frame") and index % self.chirps_per_frame == 0
             if self.previous is None or frame_start:
                 # without a reference the chirp goes to the detector as it is
                 self.fallbacks += 1
                 return values
-            return (raw - self.previous + 1) >> 1
+            return saturate((raw - self.previous + 1) >> 1)
         if self.name == "second difference":
             return difference(values, 1)
         if self.name == "third difference":
