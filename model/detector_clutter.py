@@ -12,7 +12,7 @@ from model.scene import CHANNELS, CHIRP_SAMPLES, generate, load_config
 from model.settings import Settings
 
 COEFFICIENT_SHIFT = 12
-COEFFICIENT_LIMIT = (1 << 15) - 1
+COEFFICIENT_BITS = {2: 16, 4: 16, 6: 20, 8: 20}
 SWEEP_BINS = MASKING_BINS + (240.0,)
 MOVERS = ((100.0, 1000.0, 5000.0), (100.0, 3000.0, 1000.0), (200.0, 24000.0, 2500.0))
 MAP_SHIFT = 3
@@ -21,6 +21,7 @@ CANDIDATES = ("first difference", "two-pulse, per frame", "two-pulse, across fra
               "clutter map",
               "second difference", "third difference", "prediction error, order 2",
               "prediction error, order 4")
+EXTRA_CANDIDATES = ("prediction error, order 6", "prediction error, order 8")
 
 
 def saturate(values):
@@ -58,7 +59,10 @@ def prediction_coefficients(samples, spans, order):
     history = values[rows[:, None] - np.arange(1, order + 1)]
     solution, *_ = np.linalg.lstsq(history, values[rows], rcond=None)
     quantized = np.round(-solution * (1 << COEFFICIENT_SHIFT))
-    return np.clip(quantized, -COEFFICIENT_LIMIT - 1, COEFFICIENT_LIMIT).astype(np.int64)
+    # an order-n filter with zeros near DC has coefficients up to n choose n/2, so orders above 4 get
+    # wider words
+    limit = 1 << (COEFFICIENT_BITS[order] - 1)
+    return np.clip(quantized, -limit, limit - 1).astype(np.int64)
 
 
 def prediction_error(samples, coefficients):
@@ -192,6 +196,7 @@ def sweep(config, names, workers, rows):
     cases += [(((bin_value, amplitude),), ()) for bin_value in SWEEP_BINS if f"{bin_value:g}" in rows
               for amplitude in MASKING_AMPLITUDES]
     cases += [((), (mover,)) for mover in MOVERS] if "movers" in rows else []
+    cases += [(config.clutter, config.movers)] if "case" in rows else []
     with ProcessPoolExecutor(max_workers=workers) as pool:
         results = list(pool.map(case_rates, [(config, clutter, movers, names) for clutter, movers in cases]))
     return [{"clutter": [list(entry) for entry in clutter], "movers": [list(entry) for entry in movers],
@@ -243,10 +248,10 @@ def main():
     parser = argparse.ArgumentParser(description="burst detection with a pre-filter ahead of the detector")
     parser.add_argument("case")
     parser.add_argument("--sweep", action="store_true", help="one reflector or mover at a time, no repair")
-    parser.add_argument("--row", action="append", choices=["none", "movers"] + [f"{b:g}" for b in SWEEP_BINS],
+    parser.add_argument("--row", action="append", choices=["none", "movers", "case"] + [f"{b:g}" for b in SWEEP_BINS],
                         help="sweep rows to run, all by default")
     parser.add_argument("--chirps", type=int)
-    parser.add_argument("--candidate", action="append", choices=CANDIDATES)
+    parser.add_argument("--candidate", action="append", choices=CANDIDATES + EXTRA_CANDIDATES)
     parser.add_argument("--workers", type=int, default=3)
     parser.add_argument("--out")
     arguments = parser.parse_args()
