@@ -175,10 +175,10 @@ def detect_channel(arguments):
 
 
 def case_rates(arguments):
-    config, clutter, movers, names = arguments
+    config, clutter, movers, names, *rest = arguments
+    settings = rest[0] if rest else Settings()
     _, chirps = generate(replace(config, clutter=clutter, movers=movers))
     raw = np.stack([chirp.raw for chirp in chirps]).astype(np.int32)
-    settings = Settings()
     per_channel = [detect_channel((raw[:, channel], settings, names)) for channel in range(CHANNELS)]
     rates = {}
     for name in names:
@@ -191,21 +191,21 @@ def case_rates(arguments):
     return rates
 
 
-def sweep(config, names, workers, rows):
+def sweep(config, names, workers, rows, settings):
     cases = [((), ())] if "none" in rows else []
     cases += [(((bin_value, amplitude),), ()) for bin_value in SWEEP_BINS if f"{bin_value:g}" in rows
               for amplitude in MASKING_AMPLITUDES]
     cases += [((), (mover,)) for mover in MOVERS] if "movers" in rows else []
     cases += [(config.clutter, config.movers)] if "case" in rows else []
     with ProcessPoolExecutor(max_workers=workers) as pool:
-        results = list(pool.map(case_rates, [(config, clutter, movers, names) for clutter, movers in cases]))
+        results = list(pool.map(case_rates, [(config, clutter, movers, names, settings)
+                                             for clutter, movers in cases]))
     return [{"clutter": [list(entry) for entry in clutter], "movers": [list(entry) for entry in movers],
              "rates": rates} for (clutter, movers), rates in zip(cases, results)]
 
 
-def repaired(config, names, workers):
+def repaired(config, names, workers, settings):
     """Detection, false alarms and floor of the full chain with the spans of each candidate."""
-    settings = Settings()
     targets, chirps = generate(config)
     raw = np.stack([chirp.raw for chirp in chirps]).astype(np.int32)
     reference_clean = np.stack([chirp.clean for chirp in chirps]).astype(np.int32)
@@ -252,6 +252,7 @@ def main():
                         help="sweep rows to run, all by default")
     parser.add_argument("--chirps", type=int)
     parser.add_argument("--candidate", action="append", choices=CANDIDATES + EXTRA_CANDIDATES)
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--workers", type=int, default=3)
     parser.add_argument("--out")
     arguments = parser.parse_args()
@@ -259,13 +260,14 @@ def main():
     if arguments.chirps:
         config = replace(config, chirps=arguments.chirps)
     names = tuple(arguments.candidate or CANDIDATES)
+    settings = quality.parse_settings(arguments.set)
     began = time.time()
     if arguments.sweep:
         rows = arguments.row or ["none", "movers"] + [f"{b:g}" for b in SWEEP_BINS]
-        result = sweep(config, names, arguments.workers, rows)
+        result = sweep(config, names, arguments.workers, rows, settings)
     else:
-        result = repaired(config, names, arguments.workers)
-    text = json.dumps({"chirps": config.chirps, "seconds": round(time.time() - began, 1), "result": result},
+        result = repaired(config, names, arguments.workers, settings)
+    text = json.dumps({"chirps": config.chirps, "settings": vars(settings), "seconds": round(time.time() - began, 1), "result": result},
                       indent=2, default=float)
     if arguments.out:
         with open(arguments.out, "w") as handle:
