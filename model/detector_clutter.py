@@ -12,7 +12,7 @@ from model.scene import CHANNELS, CHIRP_SAMPLES, generate, load_config
 from model.settings import Settings
 
 COEFFICIENT_SHIFT = 12
-COEFFICIENT_BITS = {2: 16, 4: 16, 6: 20, 8: 20}
+COEFFICIENT_BITS = {2: 16, 4: 16, 6: 20, 8: 20, 12: 28, 16: 28}
 SWEEP_BINS = MASKING_BINS + (240.0,)
 MOVERS = ((100.0, 1000.0, 5000.0), (100.0, 3000.0, 1000.0), (200.0, 24000.0, 2500.0))
 MAP_SHIFT = 3
@@ -21,7 +21,8 @@ CANDIDATES = ("first difference", "two-pulse, per frame", "two-pulse, across fra
               "clutter map",
               "second difference", "third difference", "prediction error, order 2",
               "prediction error, order 4")
-EXTRA_CANDIDATES = ("prediction error, order 6", "prediction error, order 8")
+EXTRA_CANDIDATES = ("prediction error, order 6", "prediction error, order 8", "prediction error, order 12",
+                    "prediction error, order 16")
 
 
 def saturate(values):
