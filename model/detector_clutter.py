@@ -218,6 +218,10 @@ def repaired(config, names, workers, settings):
         detected = np.stack([results[channel][0] for channel in range(CHANNELS)], axis=1)
         reference = np.stack([results[CHANNELS + channel][0] for channel in range(CHANNELS)], axis=1)
         keep = quality.floor_bins(targets, settings.notch_bins)
+        for entry in config.clutter + config.movers:
+            # reflectors and movers are kept out of the floor like the targets
+            keep[max(0, int(np.floor(entry[0])) - quality.TARGET_GUARD_BINS):
+                 int(np.ceil(entry[0])) + quality.TARGET_GUARD_BINS + 1] = False
         report = {}
         for name in names:
             spans = [[results[channel][1][name][index] for channel in range(CHANNELS)] for index in range(count)]
