@@ -18,8 +18,7 @@ MOVERS = ((100.0, 1000.0, 5000.0), (100.0, 3000.0, 1000.0), (200.0, 24000.0, 250
 MAP_SHIFT = 3
 MAP_FRACTION = 8
 CANDIDATES = ("first difference", "two-pulse, per frame", "two-pulse, across frames", "two-pulse, masked",
-              "clutter map",
-              "second difference", "third difference", "prediction error, order 2",
+              "clutter map", "second difference", "third difference", "prediction error, order 2",
               "prediction error, order 4")
 EXTRA_CANDIDATES = ("prediction error, order 6", "prediction error, order 8", "prediction error, order 12",
                     "prediction error, order 16")
