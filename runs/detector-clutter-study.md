@@ -115,6 +115,24 @@ tapered to zero, which is what moves the floor.
 
 No span of any candidate was tapered for the repair budget in either case.
 
+## Floor with a reflector
+
+The main case with one reflector added, through the whole chain. The reflector's bins are kept out of the
+floor like a target's (±6 bins, 36c4a27). Clean floors 2.525 and 2.526 LSB².
+
+| reflector | candidate | detection | false-alarm spans | repaired floor | over clean | zero-filled spans |
+|---|---|---|---|---|---|---|
+| 1,000 LSB, bin 200 | first difference | 1.21% | 0 | 328.0 | +21.14 dB | 0 |
+| 1,000 LSB, bin 200 | two-pulse, masked | 96.04% | 5,618 | 6.068 | +3.81 dB | 24 |
+| 1,000 LSB, bin 200 | PEF 4 | 99.03% | 4,499 | 4.395 | +2.41 dB | 14 |
+| 24,000 LSB, bin 100 | first difference | 0.00% | 0 | 369.8 | +21.66 dB | 0 |
+| 24,000 LSB, bin 100 | two-pulse, masked | 96.09% | 5,616 | 4,143.9 | +32.15 dB | 24 |
+| 24,000 LSB, bin 100 | PEF 4 | 99.29% | 3,878 | 2,907.2 | +30.61 dB | 5 |
+
+With the 24,000 LSB reflector the bursts are found but the repaired spans leave far more than the bursts
+did. The spans were repaired (13,850 of 13,855 for PEF 4), so the excess comes from the order-16 fill of
+a tone 63 dB above the noise. That was not analysed further.
+
 ## Several reflectors and movers
 
 The canceller's scenes (`tests/cases/canceller/`) have several tones at once. `clutter.json` holds
@@ -173,7 +191,9 @@ coefficients fitted to the previous chirp of the same channel outside that chirp
 the unfiltered chirp after a chirp without a valid fit (chirp 0 after reset, an inactive, flagged or cut
 chirp). It is the only candidate that keeps the 98% bar from 50 LSB to 24,000 LSB at bins 10 to 240 and
 with movers, and it keeps the main and worst cases. Its limit of one dominant tone besides the leakage
-must be listed as a known issue. The two-pulse input is cheaper but fails the bar on the main case
+must be listed as a known issue. Detection alone does not keep the floor bar under strong clutter. At
+24,000 LSB the repaired floor is +30.61 dB with PEF 4, so the repair of spans under a strong tone needs
+its own study before the floor bar can be claimed with clutter. The two-pulse input is cheaper but fails the bar on the main case
 without clutter, and should not be used for detection.
 
 The cost below is estimated from the release 1.0 detector and the device totals, not synthesized.
@@ -219,14 +239,19 @@ python3 -m model.detector_clutter tests/cases/quality/worst_case.json --out buil
 python3 -m model.detector_clutter tests/cases/quality/main.json --set scale=0x0300 --candidate "first difference" --candidate "two-pulse, per frame" --candidate "two-pulse, masked" --out build/clutter/main_scale.json
 python3 -m model.detector_clutter tests/cases/canceller/clutter.json --sweep --row case --workers 1 --candidate NAME ... --out build/clutter/case_clutter.json
 python3 -m model.detector_clutter tests/cases/canceller/main_clutter.json --sweep --row case --workers 1 --candidate NAME ... --out build/clutter/case_main_clutter.json
+python3 -c "import json; c = json.load(open('tests/cases/quality/main.json')); c['clutter'] = [[100.0, 24000.0]]; json.dump(c, open('build/clutter/main_24000_bin100.json', 'w'))"
+python3 -m model.detector_clutter build/clutter/main_24000_bin100.json --candidate "first difference" --candidate "two-pulse, masked" --candidate "prediction error, order 4" --out build/clutter/rep_main_24000_bin100.json
+(likewise with 1,000 LSB at bin 200)
 python3 -m pytest -q tests/model/test_detector_clutter.py
 ```
 
 The canceller scenes were run once with the nine default candidates and PEF 6 and 8 named by
 `--candidate`, and once with PEF 12 and 16. Each sweep row took 129 to 160 s on three processes, the main
-case 290 s, the worst case 68 s and each canceller scene 34 to 95 s on one. The runs were made from
-070cfe5 to 370c9cc while the script gained its options. The default candidates' code is the same in all
-of them apart from the saturation.
+case 290 s, the worst case 68 s and each main case with a reflector 108 and 119 s. Each canceller scene
+took 34 to 95 s on one process. The runs were made from 070cfe5 to 36c4a27 while the script gained its
+options, and the default candidates' code is the same in all of them apart from the saturation. The
+floors with a reflector were run on 36c4a27, which first kept the reflector's bins out of the floor, and
+on e56c32c, which changes only the layout.
 
 ## Not checked
 
@@ -237,7 +262,13 @@ not measured. The scenes repeat leakage and DC exactly from chirp to chirp, so t
 clutter map were never shown a leakage or offset drift, and the scene has no range migration of movers
 over a frame. The detector settings were kept at their defaults for every candidate (scale 0x0300 was
 tried for the two-pulse inputs only), so no candidate was tuned, and the scale, guard and margin that PEF 4
-would want are unknown. The canceller scenes were not run through repair, PEF 12 and 16 ran only on the
-clutter scene and the main case without a reflector, and the combination of a two-pulse input with a
-prediction error filter was not tried. Two reflectors of the sweep's sizes at once, and the repaired
-floor with a reflector present, were not measured.
+would want are unknown. The masked reference takes chirp 0 of a frame whole, bursts included, so chirp 1
+can carry their ghosts.
+
+The canceller scenes were not run through repair. The floor with a reflector was run for two reflectors
+and three candidates only, and its +30 dB at 24,000 LSB was not traced to its cause. PEF 12 and 16 ran
+only on the clutter scene and the main case without a reflector. The combination of a two-pulse input
+with a prediction error filter and two reflectors of the sweep's sizes at once were not tried. The full
+`make test-model` was not run, because the quality tests use every core. Only
+`tests/model/test_detector_clutter.py` and `tests/model/test_detector.py` were run (109 passed), and no
+existing model file was changed.
