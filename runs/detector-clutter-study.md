@@ -131,7 +131,11 @@ floor like a target's (±6 bins, 36c4a27). Clean floors 2.525 and 2.526 LSB².
 
 With the 24,000 LSB reflector the bursts are found but the repaired spans leave far more than the bursts
 did. The spans were repaired (13,850 of 13,855 for PEF 4), so the excess comes from the order-16 fill of
-a tone 63 dB above the noise. That was not analysed further.
+a tone 63 dB above the noise. A direct call of `model.burg.repair_chirp` with the default settings
+(order 16, context 20) on a tone at bin 100 with 16 LSB of noise and spans of 60 and 100 samples, six
+phases each, gave rms fill errors of 24 to 536 LSB at 1,000 LSB and 31 to 453 LSB at 24,000 LSB, where
+an ideal fill would miss by about the noise. How these errors add up to the floor, which stays within the
+bar at 1,000 LSB and bin 200, was not worked out.
 
 ## Several reflectors and movers
 
@@ -266,7 +270,7 @@ would want are unknown. The masked reference takes chirp 0 of a frame whole, bur
 can carry their ghosts.
 
 The canceller scenes were not run through repair. The floor with a reflector was run for two reflectors
-and three candidates only, and its +30 dB at 24,000 LSB was not traced to its cause. PEF 12 and 16 ran
+and three candidates only, and its +30 dB at 24,000 LSB was traced only as far as the fill error above. PEF 12 and 16 ran
 only on the clutter scene and the main case without a reflector. The combination of a two-pulse input
 with a prediction error filter and two reflectors of the sweep's sizes at once were not tried. The full
 `make test-model` was not run, because the quality tests use every core. Only
