@@ -2,8 +2,8 @@
 
 The detector's statistic is the magnitude of the first difference of the DC-removed chirp, and a tone
 raises it everywhere in the chirp. One stationary reflector added to the main quality case therefore
-lowers the burst detection rate below the bar of 98% from 100 LSB at bin 40 and from 50 LSB at bins 100
-to 240. This study puts candidate pre-filters ahead of the unchanged detector model and measures them in
+lowers the burst detection rate below the bar of 98% from 1,000 LSB at bin 10, from 100 LSB at bin 40
+and from 50 LSB at bins 100 to 240. This study puts candidate pre-filters ahead of the unchanged detector model and measures them in
 the model only. No design file, specification or existing model result was changed.
 
 ## Method
@@ -89,7 +89,7 @@ The whole chain on each candidate's spans, default settings. The floor bar is 3 
 (2.525 LSB² on the main case, 2.521 LSB² on the worst case). Whole-chirp spans have no context and are
 tapered to zero, which is what moves the floor.
 
-| main case, 1,024 chirps | detection | spans | false-alarm spans | repaired floor | over clean | zero-filled spans | zero-filled samples |
+| main case, 1,024 chirps | detection | spans | false-alarm spans | repaired floor (LSB²) | over clean | zero-filled spans | zero-filled samples |
 |---|---|---|---|---|---|---|---|
 | first difference | 99.01% | 13,236 | 3,277 | 3.257 | +1.10 dB | 1 | 512 |
 | two-pulse, per frame | 96.23% | 15,277 | 5,693 | 5.313 | +3.23 dB | 28 | 14,336 |
@@ -101,7 +101,7 @@ tapered to zero, which is what moves the floor.
 | PEF 2 | 99.34% | 13,677 | 3,600 | 3.682 | +1.64 dB | 5 | 2,560 |
 | PEF 4 | 99.35% | 14,301 | 4,159 | 4.185 | +2.19 dB | 10 | 5,120 |
 
-| worst case, 256 chirps | detection | spans | false-alarm spans | repaired floor | over clean | zero-filled spans | zero-filled samples |
+| worst case, 256 chirps | detection | spans | false-alarm spans | repaired floor (LSB²) | over clean | zero-filled spans | zero-filled samples |
 |---|---|---|---|---|---|---|---|
 | first difference | 98.54% | 3,789 | 478 | 1.987 | −1.03 dB | 2 | 1,024 |
 | two-pulse, per frame | 93.47% | 3,918 | 852 | 3.144 | +0.96 dB | 36 | 18,432 |
@@ -120,7 +120,7 @@ No span of any candidate was tapered for the repair budget in either case.
 The main case with one reflector added, through the whole chain. The reflector's bins are kept out of the
 floor like a target's (±6 bins, 36c4a27). Clean floors 2.525 and 2.526 LSB².
 
-| reflector | candidate | detection | false-alarm spans | repaired floor | over clean | zero-filled spans |
+| reflector | candidate | detection | false-alarm spans | repaired floor (LSB²) | over clean | zero-filled spans |
 |---|---|---|---|---|---|---|
 | 1,000 LSB, bin 200 | first difference | 1.21% | 0 | 328.0 | +21.14 dB | 0 |
 | 1,000 LSB, bin 200 | two-pulse, masked | 96.04% | 5,618 | 6.068 | +3.81 dB | 24 |
