@@ -71,7 +71,7 @@ two-pulse canceller, whose own row gives its state, and change the documents and
 | pin, bank and clock plan | frozen, LPF checked against the Trellis iodb, pin probe placed and routed on four seeds (`runs/pin-probe.md`) |
 | bit-exact model and floating-point reference | complete for DC removal, detector, repair, window, FFT, separation, notch and metadata; 634 specification tests, written from the documents, agree with it (`runs/spec-tests.md`) |
 | detection bar (at least 98% of bursts of 10 dB INR or more) | met in the model on the quality cases, whose targets are 3 to 12 LSB: 99.01% of 9,960 burst-channel instances on the main case, 98.54% on the worst case (`runs/quality.md`, 9b96173); missed when a stationary reflector of 100 LSB or more lies beyond bin 10 (known issue 26) |
-| repaired floor (within 3 dB of clean) | met in the model: +1.10 dB on the main case, -1.03 dB on the worst case, against +21.7 dB without repair; the floating-point chain with the same spans gives +1.94 dB (`runs/quality.md`) |
+| repaired floor (within 3 dB of clean) | met in the model on the quality cases: +1.10 dB on the main case, -1.03 dB on the worst case, against +21.7 dB without repair; the floating-point chain with the same spans gives +1.94 dB (`runs/quality.md`); missed behind a strong stationary reflector (+30.6 dB with 24,000 LSB in bin 100, known issue 26) |
 | FFT rounding | unbiased (nearest, ties to odd): clean floor 0.86 dB above the floating-point chain, 0.83 dB derived (`runs/fft-rounding.md`) |
 | RTL against the model | bit-exact: every bin of every UDP packet over the 17 top-level scenarios of the CI set, the full-frame and field-rate runs, and every unit testbench |
 | worst-case burst load | repaired in full: one 128-chirp frame on all eight channels with two bursts totalling 128 samples in every chirp, 1,024 packets bit-exact, no budget-forced tapered zero, no deadline hit (`runs/worstcase-full-frame.md`); passed again in run i |
@@ -205,8 +205,14 @@ Every miss, waiver and weakness found so far, with its reason.
     the model finds 98.83% of the bursts at 50 LSB in bin 40, 80.42% at 100 LSB in bin 100, 50.35% at
     300 LSB in bin 100 and none at 24,000 LSB at any bin swept (10, 40, 100, 200), against the bar of 98%
     (masking sweep of `model/canceller_quality.py`, `runs/canceller-quality.md`). The detection bar is
-    therefore met only on scenes without strong stationary reflectors. The detector is unchanged; a
-    statistic that rejects steady tones has not been tried.
+    therefore met only on scenes without strong stationary reflectors. The detector is unchanged. A model
+    study of pre-filters ahead of it (`runs/detector-clutter-study.md`) found that only an order-4
+    prediction error filter, fitted on the previous chirp, keeps 98% over the whole sweep (98.97% at the
+    least, 99.35% and +2.19 dB on the main case), at about 16 multipliers that the device no longer has
+    free; a chirp-to-chirp difference of the samples fails the bar even without clutter (about 96%), and
+    several strong tones defeat every candidate. The repaired floor fails too behind a strong reflector:
+    +30.6 dB against the bar of 3 dB with a 24,000 LSB reflector in bin 100, because the Burg fill under a
+    strong tone errs by 24 to 536 LSB rms, whatever the detector finds.
 27. Canceller: the reference is written on every row the unit drains, whatever the enable, so at the unit,
     where the settings may change at every chirp, a chirp can be cancelled against one sent uncancelled,
     and a bin notched in only one of the two chirps has no special case; at the top level neither occurs,
