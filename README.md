@@ -241,3 +241,6 @@ Every miss, waiver and weakness found so far, with its reason.
     narrower port. The rule that no reference-memory write meets a read of its own address is a
     simulation check, not a proof. On the unit timed alone seed 3 fell from 160.03 to 151.93 MHz on an
     unchanged path (`runs/fft-canceller-ooc.md`).
+30. `make -C tb/top lint`, which lints the top-level testbench with `-Wall` and is not in CI, fails with 45
+    Verilator warnings in the bench and its models (style and width warnings, none in `rtl/`, whose lint
+    in CI is clean). It failed the same way before the canceller's bench changes.
