@@ -442,7 +442,7 @@ bit 15. A counter of another domain reaches proc as a whole value within 0.3 µs
    * - 0x40
      - ``RX_FCS_ERRORS``
      - rx
-     - received frames with a bad FCS or with RX_ER
+     - received frames with a bad FCS or with RX_ER on any byte, preamble and SFD included
 
 The sources of ``IRQ_STATUS`` are listed below. A source sets its bit, the bit stays set until a one is
 written to it, and ``mcu_irq`` is high (active high) while any set bit is enabled in ``IRQ_ENABLE``.

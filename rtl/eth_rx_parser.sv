@@ -95,7 +95,7 @@ module eth_rx_parser (
         IDLE: begin
           index <= '0;
           crc <= '1;
-          error_seen <= 1'b0;
+          error_seen <= rx_valid && rx_error;
           if (rx_valid) begin
             if (rx_data == 8'h55) state <= PREAMBLE;
             else if (rx_data == 8'hD5) state <= BODY;
@@ -109,10 +109,10 @@ module eth_rx_parser (
           if (!rx_valid) begin
             state <= IDLE;
             frame_end <= 1'b1;
-          end else if (rx_data == 8'hD5) begin
-            state <= BODY;
-          end else if (rx_data != 8'h55) begin
-            state <= SKIP;
+          end else begin
+            if (rx_error) error_seen <= 1'b1;
+            if (rx_data == 8'hD5) state <= BODY;
+            else if (rx_data != 8'h55) state <= SKIP;
           end
 
         BODY:

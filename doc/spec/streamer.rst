@@ -308,8 +308,9 @@ Replies and data packets share the transmitter as follows.
 Receive and counters
 ^^^^^^^^^^^^^^^^^^^^
 
-The parser accepts a preamble of any length, including none, before the SFD. Frames are not checked
-for a maximum length. The in-band status on RXD between frames (RX_DV and RX_ER low) gives ``link_up``
+The parser accepts a preamble of any length, including none, before the SFD. RX_ER together with RX_DV
+on any byte, preamble and SFD included, spoils the frame as a bad FCS does. Frames are not checked for a
+maximum length. The in-band status on RXD between frames (RX_DV and RX_ER low) gives ``link_up``
 from RXD bit 0.
 
 .. list-table:: Counters (32 bits, wrapping, cleared by the reset of their domain)
@@ -333,7 +334,7 @@ from RXD bit 0.
        invalid rx copy, frames shorter than 64 bytes, and frames with a broken preamble
    * - ``rx_fcs_errors``
      - rx
-     - frames with a bad FCS or with RX_ER in any byte
+     - frames with a bad FCS or with RX_ER in any byte, preamble and SFD included
 
 MDIO and PHY assumptions
 ^^^^^^^^^^^^^^^^^^^^^^^^
