@@ -148,7 +148,8 @@ to 0x0E) and the address registers (0x10 to 0x16) reach their units only at the 
      - RW
      - 0x0000_0004
      - adc, tx, proc
-     - bit 0 acquire (adc copies), bit 1 stream (tx copy), bit 2 repair enable (proc settings)
+     - bit 0 acquire (adc copies): enables ``chirp_trigger`` and ``frame_pulse``. Capture, processing and
+       streaming run whatever its value. Bit 1 stream (tx copy), bit 2 repair enable (proc settings)
    * - 0x03
      - ``STATUS``
      - RO
@@ -333,8 +334,9 @@ to 0x0E) and the address registers (0x10 to 0x16) reach their units only at the 
      - RO
      - 0
      - proc
-     - last measured arrival difference of the joining side after correction, signed, in units of
-       1/4,096 proc cycle (4,096 units are 11.1 ns), sign-extended from 16 bits
+     - last measured arrival difference of the joining side after correction, signed, positive when the
+       joining side's words arrive later than the master's, in units of 1/4,096 proc cycle (4,096 units
+       are 11.1 ns), sign-extended from 16 bits
    * - 0x24
      - ``FLASH_CONTROL``
      - RW
@@ -370,7 +372,8 @@ to 0x0E) and the address registers (0x10 to 0x16) reach their units only at the 
 
 Counters are read-only. Each one counts in the domain that produces it and is cleared by that
 domain's reset. The 32-bit counters wrap. The aligner's 16-bit counters stop at 0xFFFF and read zero above
-bit 15. A counter of another domain reaches proc as a whole value within 0.3 µs.
+bit 15. A counter of another domain reaches proc as a whole value within 0.3 µs while that domain's clock runs.
+While it is stopped proc shows the last value that crossed, and the cleared value once the clock returns.
 
 .. list-table::
    :header-rows: 1
@@ -822,7 +825,8 @@ field is big-endian. Each bin is the 16-bit real part followed by the 16-bit ima
    * - 10
      - a row of this chirp was lost to a reset
    * - 11
-     - no side present, the samples are synthetic zeros
+     - synthetic slots since the previous tick. The samples of a side are synthetic zeros where the side
+       status shows it absent, and are real on the first chirp after a rejoin alone (bits 5 and 11).
    * - 12
      - the two-pulse canceller is enabled in this chirp's settings set
    * - 13

@@ -488,7 +488,9 @@ Latency
 
 The trigger is launched when the position-0 sample reaches the capture domain, so sample 0 of the window
 is taken ``FIRST_SAMPLE`` samples after the position-0 sample, which the ADC took its pipeline delay plus
-about two sample periods before the trigger edge.
+about two sample periods before the trigger edge. After a handover the trigger and frame pulse leave from
+the new master's clock, so their edges move against the window by the board skew between the sides, plus
+one bit period where only one side uses the one-bit delay. The window keeps its sample.
 
 Status
 ^^^^^^
@@ -512,7 +514,8 @@ Status
    * - 15:14
      - 0 synthetic, 1 a side is master, 2 a side rejoining alone
    * - 31:16
-     - last measured difference after correction, signed, in units of 1/4,096 proc cycle
+     - last measured difference after correction, signed, positive when the joining side's words arrive
+       later than the master's, in units of 1/4,096 proc cycle
 
 Verification
 ^^^^^^^^^^^^

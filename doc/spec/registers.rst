@@ -301,7 +301,9 @@ Each interrupt source sets its bit of ``IRQ_STATUS``, which stays set until the 
    * - ``led[3]``
      - ``mcu_irq`` is high
 
-The LEDs are active high and all dark during a proc reset.
+The LEDs are active high. A proc reset darkens the LEDs, drops ``mcu_irq`` and ends a reboot pulse from the
+first proc edge after ``rst_proc`` rises. While ``clk_proc`` is stopped (board reset, PLL A unlocked) these
+outputs keep their last values.
 
 MDIO
 ^^^^
@@ -498,7 +500,7 @@ Proc reset
 ^^^^^^^^^^
 
 A proc reset puts every register at its reset value, clears ``IRQ_STATUS`` and the pending copies, ends
-a reboot pulse and releases the PHY reset. A frame counts only if all forty of its rising edges are
+a reboot pulse and releases the PHY reset, from the first proc edge after ``rst_proc`` rises. A frame counts only if all forty of its rising edges are
 detected after the reset has ended. A frame cut by the reset therefore shows fewer than forty edges and
 has no effect, and a frame that starts in the first proc cycle after the reset is taken normally. The
 synchronizer's CS_N stage leaves reset high so that it does not have to wait for a deselect. Read data of
