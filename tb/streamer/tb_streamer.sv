@@ -61,6 +61,16 @@ module tb_streamer;
   logic rgmii_rx_ctl;
   logic [3:0] rgmii_rxd;
 
+  // the bench takes the receive lines over for frames the PHY model cannot make
+  bit bench_rx_drive = 1'b0;
+  logic bench_rx_ctl = 1'b0;
+  logic [3:0] bench_rxd = 4'b1101;
+  logic dut_rx_ctl;
+  logic [3:0] dut_rxd;
+
+  assign dut_rx_ctl = bench_rx_drive ? bench_rx_ctl : rgmii_rx_ctl;
+  assign dut_rxd = bench_rx_drive ? bench_rxd : rgmii_rxd;
+
   udp_streamer dut (
     .mem_clk(mem_clk),
     .mem_reset(mem_reset),
@@ -94,8 +104,8 @@ module tb_streamer;
     .rx_dropped(rx_dropped),
     .rx_fcs_errors(rx_fcs_errors),
     .link_up(link_up),
-    .rgmii_rx_ctl(rgmii_rx_ctl),
-    .rgmii_rxd(rgmii_rxd)
+    .rgmii_rx_ctl(dut_rx_ctl),
+    .rgmii_rxd(dut_rxd)
   );
 
   logic mdio_start = 1'b0;
@@ -371,6 +381,51 @@ module tb_streamer;
     result = mdio_read_data;
   endtask
 
+  // ARP request for SOURCE_IP with a chosen preamble length and RX_ER with RX_DV on one byte;
+  // error_byte counts from the first preamble byte, so preamble_bytes is the SFD and -1 is none
+  task automatic send_request_with_error(int preamble_bytes, int error_byte);
+    byte unsigned frame[$];
+    byte unsigned body[$];
+    logic [31:0] fcs;
+
+    for (int i = 0; i < preamble_bytes; i++) frame.push_back(8'h55);
+    frame.push_back(8'hD5);
+    phy.push_field(body, BROADCAST, 6);
+    phy.push_field(body, HOST_MAC, 6);
+    phy.push_field(body, 48'h0806, 2);
+    phy.push_field(body, 48'h0001, 2);
+    phy.push_field(body, 48'h0800, 2);
+    phy.push_field(body, 48'h0604, 2);
+    phy.push_field(body, 48'h0001, 2);
+    phy.push_field(body, HOST_MAC, 6);
+    phy.push_field(body, 48'(HOST_IP), 4);
+    phy.push_field(body, 48'h0, 6);
+    phy.push_field(body, 48'(OWN_IP), 4);
+    while (body.size() < 60) body.push_back(8'h00);
+    foreach (body[i]) frame.push_back(body[i]);
+    fcs = phy.crc32(frame, preamble_bytes + 1, frame.size() - 1);
+    for (int i = 0; i < 4; i++) frame.push_back(fcs[8*i +: 8]);
+
+    while (phy.rx_queue.size() != 0 || rgmii_rx_ctl) @(posedge phy.rx_clock);
+    repeat (12) @(posedge phy.rx_clock);
+
+    // RX_CTL carries RX_DV on the rising edge and RX_DV xor RX_ER on the falling edge
+    bench_rx_drive = 1'b1;
+    foreach (frame[i]) begin
+      if (i != 0) @(posedge phy.rx_clock);
+      bench_rx_ctl = 1'b1;
+      bench_rxd = frame[i][3:0];
+      @(negedge phy.rx_clock);
+      bench_rx_ctl = !(i == error_byte);
+      bench_rxd = frame[i][7:4];
+    end
+    @(posedge phy.rx_clock);
+    bench_rx_ctl = 1'b0;
+    bench_rxd = 4'b1101;
+    repeat (12) @(posedge phy.rx_clock);
+    bench_rx_drive = 1'b0;
+  endtask
+
   task automatic wait_tx_cycles(int cycles);
     repeat (cycles) @(posedge tx_clk);
   endtask
@@ -499,6 +554,62 @@ module tb_streamer;
     phy.send_arp_request(OWN_MAC, HOST_MAC, HOST_IP, OWN_IP, 1'b0, 0);
     wait_replies(replies + 1, 3000);
     check(phy.arp_replies.size() == replies + 1, "unicast ARP request answered");
+
+    // RX_ER with RX_DV on a preamble byte or the SFD spoils the frame
+    begin
+      int control_missed;
+      int preamble_answered;
+      int preamble_uncounted;
+      int sfd_answered;
+      int sfd_uncounted;
+      int dropped_moved;
+
+      control_missed = 0;
+      preamble_answered = 0;
+      preamble_uncounted = 0;
+      sfd_answered = 0;
+      sfd_uncounted = 0;
+      dropped_moved = 0;
+      for (int length = 1; length <= 7; length++) begin
+        replies = phy.arp_replies.size();
+        errors = rx_fcs_errors;
+        send_request_with_error(length, -1);
+        wait_replies(replies + 1, 3000);
+        if (phy.arp_replies.size() != replies + 1 || rx_fcs_errors != errors) begin
+          control_missed++;
+          $display("%0t request with %0d preamble bytes and no RX_ER: %0d replies, RX_FCS_ERRORS +%0d",
+                   $realtime, length, phy.arp_replies.size() - replies, rx_fcs_errors - errors);
+        end
+
+        for (int position = 0; position <= length; position++) begin
+          replies = phy.arp_replies.size();
+          errors = rx_fcs_errors;
+          dropped = rx_dropped;
+          send_request_with_error(length, position);
+          wait_tx_cycles(3000);
+          if (phy.arp_replies.size() != replies || rx_fcs_errors != errors + 1)
+            $display("%0t RX_ER on %s of %0d preamble bytes: %0d replies, RX_FCS_ERRORS +%0d",
+                     $realtime, position == length ? "the SFD" : $sformatf("preamble byte %0d", position),
+                     length, phy.arp_replies.size() - replies, rx_fcs_errors - errors);
+          if (position == length) begin
+            if (phy.arp_replies.size() != replies) sfd_answered++;
+            if (rx_fcs_errors != errors + 1) sfd_uncounted++;
+          end else begin
+            if (phy.arp_replies.size() != replies) preamble_answered++;
+            if (rx_fcs_errors != errors + 1) preamble_uncounted++;
+          end
+          if (rx_dropped != dropped) dropped_moved++;
+        end
+      end
+
+      check(control_missed == 0,
+            "ARP requests with 1 to 7 preamble bytes and no RX_ER answered, RX_FCS_ERRORS unchanged");
+      check(preamble_answered == 0, "RX_ER on a preamble byte: request not answered (28 frames)");
+      check(preamble_uncounted == 0, "RX_ER on a preamble byte: RX_FCS_ERRORS one higher per frame");
+      check(sfd_answered == 0, "RX_ER on the SFD: request not answered (7 frames)");
+      check(sfd_uncounted == 0, "RX_ER on the SFD: RX_FCS_ERRORS one higher per frame");
+      check(dropped_moved == 0, "RX_ER frames not counted in rx_dropped");
+    end
 
     // ARP request arriving while a data packet is on the wire
     wait_delivered(payloads_checked + 2, 20000);
