@@ -92,6 +92,9 @@ seed_steps() {
     echo "127 0" > "$out/status/io-timing"
   fi
 }
+run_step reset-domains reset_domains.log python3 scripts/check_reset_domains.py build/synth/shelter_rim_top.json \
+  --details "$out/reset_domains.txt" &
+jobs+=($!)
 run_step pnr-netlist pnr_netlist.log make PNR_OUT="$out" "$out/design.json"
 read -r code _ < "$out/status/pnr-netlist"
 if [ "$code" -eq 0 ]; then

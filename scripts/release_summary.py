@@ -417,6 +417,7 @@ def judge(out, seeds, committed):
         pnr_step(out, seeds, records),
         bar_step(records, committed),
         routed_checks_step(out, records),
+        counted_step(out, "reset-domains", "reset_domains.log"),
         file_step(out, "placement picture", "placement", "placement.png", committed_record),
         file_step(out, "bitstream", "bitstream", "shelter_rim.bit", committed_record),
         file_step(out, "flash image", "flash-image", "flash.bin", committed_record, lambda: flash_check(out)),

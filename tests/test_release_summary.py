@@ -251,3 +251,14 @@ def test_timing_summary_judges_as_release(release):
     result = subprocess.run(["python3", str(TIMING), str(release), "2", "1", "3", "4"], capture_output=True, text=True)
     assert result.returncode != 0
     assert result.stdout.splitlines()[-1] == "committed seed 2 missed; other seeds met: 3, 4"
+
+
+def test_reset_domain_listing_fails(release):
+    """A listing of the reset-domain check fails the release.
+
+    Seen failing with the step run by release.sh but not judged."""
+    write_status(release, "reset-domains", 1)
+    (release / "reset_domains.log").write_text("domain clk_proc: 79 flops listed: FAIL\n2 passed, 6 failed\n")
+    code, summary = summarize(release)
+    assert code != 0
+    assert failed(summary) == ["reset-domains"]
