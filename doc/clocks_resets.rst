@@ -583,6 +583,22 @@ with an asynchronous reset that no flop of its own clock releases, other than th
 ``reset_sync``, is a failure, and so is a clock whose flops have asynchronous resets but no reset
 network.
 
+Reset assertion
+~~~~~~~~~~~~~~~
+
+A peer's reset may change a flop that other flops of its own domain sample only on an edge of that
+domain's clock, for example through a synchronizer that also asserts on that clock.
+``scripts/check_reset_domains.py`` checks this on the synthesized netlist, in CI after synthesis and
+in the release. It lists every flop whose asynchronous clear or preset is reached from a flop of
+another clock domain, through logic and through the asynchronous resets of flops of its own domain,
+and whose output reaches the data, enable or synchronous reset input of a flop of its own domain
+that has no asynchronous reset from that peer. A domain's own reset from the table in Resets is no
+peer, because the whole domain restarts under it, and neither are pads and PLL lock outputs. RAM
+ports and multiplier registers are not counted among the sampling flops. The check fails on any
+listed flop and on a flop whose clock it cannot trace to a port, a PLL or a CLKDIVF.
+``tests/test_reset_domains.py`` runs it on the two small designs in ``tests/cases/reset_domains/``,
+and ``runs/reset-domain-check.md`` gives its listing.
+
 Not checked
 ~~~~~~~~~~~
 

@@ -29,7 +29,8 @@ side by side the LPF check, Verilator lint, the model and specification tests (p
 testbench, the lockstep comparison of the repair engine with cb8c909, of the detector with 8853ae5, of
 the row mover and of the FFT unit with cd725f5 (`tb/lockstep/README.md` gives the reason for each
 reference), the 23 top-level scenarios of the CI set on short frames, the RTL four-state run under
-Icarus, and synthesis of the whole design with the check that its registered copies stayed apart,
+Icarus, and synthesis of the whole design with the checks that its registered copies stayed apart and
+that no peer's reset clears a flop sampled in a running domain (`scripts/check_reset_domains.py`),
 followed by nextpnr packing for the device. The planted-fault check runs last. It ends with a line `N passed, N failed`.
 
 | target | what it does |
@@ -48,7 +49,7 @@ followed by nextpnr packing for the device. The planted-fault check runs last. I
 | `make mutants` | planted faults of `tests/mutants.csv`, each must be caught by its check |
 | `make -C tb/top fieldrate` | two frames at the field settings (800 chirp periods, default packet interval) under the worst-case burst load: frame rate, every packet, readout time and SDRAM demand, about 30 minutes (outside CI, in `make release`) |
 | `make model` | Murphi model check of the frame-buffer protocol (needs rumur, outside CI) |
-| `make release` | full-size runs from a clean checkout: four seeds, routed checks on every routed seed, picture, bitstream, flash image and I/O timing of the committed seed, and beside them the full-frame Verilator run, coverage, four-state run, netlist smoke test and field-rate run; judged in `build/release/COMMIT/summary.md` and `summary.json` |
+| `make release` | full-size runs from a clean checkout: four seeds, routed checks on every routed seed, the reset-domain check of the synthesized netlist, picture, bitstream, flash image and I/O timing of the committed seed, and beside them the full-frame Verilator run, coverage, four-state run, netlist smoke test and field-rate run; judged in `build/release/COMMIT/summary.md` and `summary.json` |
 
 `make release` records each seed as met, missed (with its failing clocks, slack and hold violations),
 not routed within `PNR_LIMIT` or failed in nextpnr, and every step's exit status. `scripts/release_summary.py`
