@@ -219,6 +219,7 @@ class Run:
 
         self.triggers = []
         self.frame_pulses = []
+        self.pin_falls = {"trigger": [], "frame": []}
         with open(self.directory / "pins.txt") as handle:
             for line in handle:
                 parts = line.split()
@@ -226,6 +227,8 @@ class Run:
                     self.triggers.append((int(parts[1]), int(parts[2])))
                 elif parts and parts[0] == "frame":
                     self.frame_pulses.append((int(parts[1]), int(parts[2])))
+                elif parts and parts[0] in ("trigger_fall", "frame_fall"):
+                    self.pin_falls[parts[0][:-5]].append(int(parts[1]))
 
         self.packets = []
         self.arp_replies = []
@@ -407,6 +410,9 @@ def run_unit(state, unit, raw, flagged, settings_detect, settings_repair, settin
 
 
 CANCELLER_FLAGS = "canceller flags 12 and 13 follow the reference rule"
+# 20 samples of 50 ns, and one sample more as margin
+PULSE_LIMIT_PS = 1_050_000
+PIN_NAMES = {"trigger": "chirp_trigger", "frame": "frame_pulse"}
 # The FFT unit transforms a chirp at the second tick after the chirp's own tick record, after detection
 # and repair, and its overrun pulse follows that tick by 547 proc cycles.
 FFT_TICK_LAG = 2
@@ -1266,6 +1272,73 @@ class Checker:
                                              f"furthest at frame {worst.frame} chirp {worst.chirp} epoch {worst.epoch}")
             report.note(latency_name, f"{min(values) / 1000:.1f} to {max(values) / 1000:.1f} ns")
 
+    # chirp trigger and frame pulse
+    def pin_pulses(self):
+        """Both pins carry pulses of 20 samples, so no pulse may outlast PULSE_LIMIT_PS, whatever becomes of
+        the side that raised it. A pin still high at the end of the run is measured to the end."""
+        report = self.report
+        name = f"no chirp_trigger or frame_pulse pulse longer than {PULSE_LIMIT_PS / 1e6:g} us"
+        report.declare(name)
+        longest = {}
+        for pin, rises in (("trigger", self.run.triggers), ("frame", self.run.frame_pulses)):
+            starts = sorted(time for time, _ in rises)
+            falls = sorted(self.run.pin_falls[pin])
+            if starts and not falls:
+                report.problem(name, f"{len(starts)} {PIN_NAMES[pin]} rises and no falling edge logged")
+                continue
+            widths = []
+            for position, start in enumerate(starts):
+                following = starts[position + 1] if position + 1 < len(starts) else None
+                ends = [f for f in falls if f > start and (following is None or f <= following)]
+                if not ends and following is not None:
+                    report.problem(name, f"{PIN_NAMES[pin]} rose at {start} ps and again at {following} ps "
+                                         f"without a falling edge logged")
+                    continue
+                end = ends[0] if ends else self.run.end_time
+                widths.append(end - start)
+                if end - start > PULSE_LIMIT_PS:
+                    report.problem(name, f"{PIN_NAMES[pin]} high from {start} ps for {(end - start) / 1e6:.3f} us"
+                                         + ("" if ends else ", still high at the end of the run"))
+            longest[pin] = max(widths, default=None)
+            report.note(name, f"{len(starts)} {PIN_NAMES[pin]} pulses"
+                              + (f", longest {longest[pin] / 1e6:.3f} us" if widths else ""))
+        if not self.run.triggers:
+            report.problem(name, "no chirp_trigger pulse at all")
+
+    def frame_mark(self, tick):
+        """FIRST_SAMPLE that the capture took at the frame pulse of the tick's frame."""
+        first = min((t for t in self.run.ticks if t.epoch == tick.epoch and t.frame == tick.frame),
+                    key=lambda t: t.time)
+        pulses = [time for time, _ in self.run.frame_pulses if time <= first.time]
+        moment = pulses[-1] if pulses else first.time
+        return self.timeline.proc_values(moment).get("FIRST_SAMPLE", 64)
+
+    def pins_every_chirp(self, name, after):
+        """One chirp_trigger rise for every active chirp with samples after the mark, and one frame_pulse rise
+        for every such chirp 0, about FIRST_SAMPLE samples before the chirp's tick."""
+        report = self.report
+        triggers = sorted(time for time, _ in self.run.triggers)
+        frames = sorted(time for time, _ in self.run.frame_pulses)
+        judged = 0
+        for tick in self.run.ticks:
+            if not tick.active or tick.synthetic or tick.time <= after:
+                continue
+            following = self.next_tick(tick)
+            if following is not None and (following.frame, following.chirp) == (tick.frame, tick.chirp):
+                continue
+            centre = tick.time - self.frame_mark(tick) * SAMPLE_PS
+            low, high = centre - 500 * SAMPLE_PS, centre + 480 * SAMPLE_PS
+            wanted = [("chirp_trigger", triggers)] + ([("frame_pulse", frames)] if tick.chirp == 0 else [])
+            for pin, rises in wanted:
+                found = [time for time in rises if low < time <= high]
+                if len(found) != 1:
+                    report.problem(name, f"frame {tick.frame} chirp {tick.chirp} (tick at {tick.time} ps, "
+                                         f"{'right' if tick.side_status & 4 else 'left'} master): {len(found)} "
+                                         f"{pin} rises before its window")
+            judged += 1
+        report.expect(name, judged > 0, "no active chirp after the mark")
+        report.note(name, f"{judged} chirps")
+
     # addresses, pacing, ARP, link
     def addressing(self):
         report = self.report
@@ -1430,6 +1503,8 @@ class Checker:
                 report.note(name, f"{count} overruns")
             elif kind == "register":
                 self.register_value(name, item, marks)
+            elif kind == "pins_every_chirp":
+                self.pins_every_chirp(name, after)
             elif kind == "settings_sets":
                 report.expect(name, self.distinct_sets >= int(item["count"]),
                               f"{self.distinct_sets} distinct settings sets in the headers, {item['count']} wanted")
@@ -1751,6 +1826,7 @@ class Checker:
         self.readout_follows_frame()
         self.damage_reported()
         self.fixed_latency()
+        self.pin_pulses()
         self.settings_per_frame()
         self.addressing()
         self.expectations()

@@ -58,6 +58,7 @@ FLASH_SELECT = 1
 FLASH_WAIT_US = 3
 SIDES = {"left": 0, "right": 1}
 PLLS = {"A": 0, "B": 1}
+PINS = {"trigger": 0, "frame": 1}
 
 
 def load_scenario(path):
@@ -176,6 +177,8 @@ def value(item):
             return SIDES[item]
         if item in PLLS:
             return PLLS[item]
+        if item in PINS:
+            return PINS[item]
         return int(item, 0)
     return int(item)
 

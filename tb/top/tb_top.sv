@@ -376,6 +376,10 @@ module tb_top;
     end
   end
 
+  // falling edges, for the pulse widths
+  always @(negedge chirp_trigger) $fwrite(pins_log, "trigger_fall %s\n", tag_time());
+  always @(negedge frame_pulse) $fwrite(pins_log, "frame_fall %s\n", tag_time());
+
   // board outputs that must stay quiet: no reboot, no interrupt while none is enabled
   initial begin
     reboot_seen = 1'b0;
@@ -701,6 +705,25 @@ module tb_top;
                  && longint'($realtime) < deadline) #100_000;
           check((opcode == "wait_trigger" ? trigger_count : frame_count) >= target,
                 $sformatf("%0d more %s pulses", a, opcode == "wait_trigger" ? "chirp trigger" : "frame"));
+        end
+        "pin_rise": begin
+          bit seen = 1'b0;
+          // the outer fork keeps disable fork away from faults still running in the background
+          fork
+            begin
+              fork
+                begin
+                  if (a == 0) @(posedge chirp_trigger);
+                  else @(posedge frame_pulse);
+                  seen = 1'b1;
+                end
+                #(c * 1_000_000);
+              join_any
+              disable fork;
+            end
+          join
+          check(seen, $sformatf("%s rises within %0d us", a == 0 ? "chirp_trigger" : "frame_pulse", c));
+          if (seen) #(b * 1000);
         end
         "wait_tick": begin
           longint deadline = longint'($realtime) + b * 1_000_000;

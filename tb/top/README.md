@@ -35,6 +35,7 @@ first chirp of each run of chirps, and the checks below are made on every packet
 | fixed latency | one sample-index offset between proc resets and flagged rejoins, one trigger-to-window offset less the `FIRST_SAMPLE` taken at the frame pulse, and one tick latency within synchronizer jitter across every reset (R1) |
 | addresses | MAC, IP and ports of every packet are one whole set taken by `NETWORK_UPDATE` (R13, R18), the packet interval is kept |
 | registers | values read by `observe` commands meet the bounds of the scenario's `register` expectations |
+| pins | no `chirp_trigger` or `frame_pulse` pulse lasts longer than 1.05 µs, in every scenario, a pin still high at the end counting to the end; with `pins_every_chirp`, one trigger rise for every active chirp with samples and one frame pulse rise for every chirp 0, whichever side is master |
 | board | ARP replies, FCS errors only from transmit resets, SDRAM, PHY, SPI and pin checks of the bench itself |
 | engine read cycle | no engine tick falls in a cycle in which its FFT unit presents a read whose data it uses, so the FFT unit never takes `read_data` two cycles after a tick (R38) |
 | flash | the flash model reports no timing or protocol error, and a proc reset inside a transfer leaves `flash_cs_n` high, the flash clock stopped and both flash registers at zero |
@@ -56,8 +57,9 @@ reset and the 2 µs after it, and every violation outside it fails the run.
 
 | command | runs |
 |---|---|
-| `make -C tb/top` | the CI set in parallel: base, resets, sides, the short worst case, the register scenarios and `flash_access` |
+| `make -C tb/top` | the CI set in parallel: base, resets, sides, the short worst case, the register scenarios, `flash_access`, the canceller scenarios and `trigger_stop` |
 | `make -C tb/top base`, `resets`, `sides`, `canceller`, `worstcase`, `registers` | one group |
+| `make -C tb/top triggers` | `trigger_stop` and `trigger_slip`, the second outside CI |
 | `make -C tb/top worstcase-full` | one whole 128-chirp frame under the worst-case load, outside CI |
 | `make -C tb/top fieldrate` | two 128-chirp frames at the field settings under the worst-case load, outside CI (about 30 minutes) |
 | `make -C tb/top selftest` | the checker on the base run with one bin bit flipped, which must fail |
@@ -68,6 +70,8 @@ reset and the 2 µs after it, and every violation outside it fails the run.
 The bench logs every `overrun` pulse of the FFT units, and the checker maps it to the chirp two ticks
 before the pulse's tick, which the unit was transforming. The `wait_tick N` command waits for N pipeline
 ticks, so that a fault can be placed a number of microseconds into a chirp's drain.
+The `pin_rise PIN DELAY_NS` command waits for the next rise of `chirp_trigger` or `frame_pulse` and then
+the given nanoseconds, so that a fault can be placed inside a pulse.
 
 Scenario files are in `tests/cases/top/`. Each run leaves its logs, `sim.log` and `check.log` in
 `build/top/<scenario>/`, and every command ends with a count of passed and failed checks.
@@ -98,3 +102,5 @@ Scenario files are in `tests/cases/top/`. Each run leaves its logs, `sim.log` an
 | `canceller_proc_reset` | canceller on, a proc reset from PLL A in mid-frame, registers read at once after the release, the canceller off until the next chirp 0 after the MCU programs the image again |
 | `canceller_zero_filled` | canceller on with a repair budget of 700 cycles, so reference chirps carry tapered-zero spans and byte 25 of the chirps cancelled against them carries flag 6 |
 | `status_registers` | side offset, buffer states, FCS errors, misaligned counts and a handover from one-word dropouts, and a forced reset of mem alone that cuts a packet and holds a frame's rows, each read over SPI |
+| `trigger_stop` | the master's bit clock stopped 300, 900, 0 and 600 ns after a frame or chirp trigger rise, for 12, 28, 2 and 20 µs on alternate sides, then 950 ns after a frame rise for good on the left, with two active chirps in ten periods |
+| `trigger_slip` | the master's frame clock and data slipped against the bit clock by 4, 15, 1 and 8 bits, 200, 900, 0 and 500 ns after a rise, for 2, 3, 1 and 2 µs on alternate sides (outside CI) |
