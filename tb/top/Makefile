@@ -16,10 +16,11 @@ INCLUDES := probes.svh
 CANCELLER_SCENARIOS := canceller_toggle canceller_overrun canceller_side_loss canceller_mem_reset \
                        canceller_proc_reset canceller_zero_filled
 TRIGGER_SCENARIOS := trigger_stop trigger_slip
+COUNTER_SCENARIOS := span_counters span_deadline
 CI_SCENARIOS := base resets_pll resets_ports sides_loss sides_dropout skew_low skew_high skew_beyond worstcase \
                 settings_change status_registers frame_end_reset frame_config_change flash_access \
                 proc_reset_open_frame frame_config_no_side first_sample_change $(CANCELLER_SCENARIOS) \
-                trigger_stop
+                trigger_stop $(COUNTER_SCENARIOS)
 RESET_SCENARIOS := resets_pll resets_ports frame_end_reset proc_reset_open_frame
 SIDE_SCENARIOS := sides_loss sides_dropout skew_low skew_high skew_beyond
 
@@ -30,7 +31,7 @@ SIM := $(BUILD)/sim/Vtb_top
 COVERAGE_SIM := $(BUILD)/coverage/Vtb_top
 RUN := $(PYTHON) run.py --jobs $(JOBS) --build $(BUILD)
 
-.PHONY: ci base resets sides canceller canceller-selftest worstcase worstcase-full fieldrate registers triggers \
+.PHONY: ci base resets sides canceller canceller-selftest worstcase worstcase-full fieldrate registers triggers counters \
         selftest fourstate coverage lint clean
 
 ci: $(SIM)
@@ -56,6 +57,9 @@ registers: $(SIM)
 
 triggers: $(SIM)
 	$(RUN) --binary $(SIM) $(TRIGGER_SCENARIOS)
+
+counters: $(SIM)
+	$(RUN) --binary $(SIM) $(COUNTER_SCENARIOS)
 
 worstcase-full: $(SIM)
 	$(RUN) --binary $(SIM) --timeout 14400 worstcase_full

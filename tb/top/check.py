@@ -17,7 +17,7 @@ sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(HERE))
 sys.path.insert(0, str(ROOT / "tests" / "spec"))
 
-from model import burg, detector, fft, metadata  # noqa: E402
+from model import burg, detector, fft, metadata, repair_cycles  # noqa: E402
 from model.settings import FrameSettings  # noqa: E402
 import registers  # noqa: E402
 import spec_canceller as canceller  # noqa: E402
@@ -394,15 +394,70 @@ class ModelState:
         return copy.deepcopy(self)
 
 
-def run_unit(state, unit, raw, flagged, settings_detect, settings_repair, settings_fft):
-    """Detector, repair and FFT of one unit's four channels; updates the detectors."""
+# The deadline guard is not in the model. Its outcome is taken from the schedule of the repair engine
+# section: a span is finished when its last phase ends before the tick after the one that started the
+# repair. A span end this close to that tick, or an unfinished chirp whose span map may be incomplete,
+# leaves the outcome undecided, which fails the run.
+DEADLINE_DOUBT_CYCLES = 2
+# the span map takes one entry a cycle after the planner's sweep and is complete within 532 cycles
+SPAN_MAP_CYCLES = (512, 532)
+
+
+def deadline_masked(status, settings_repair, cycles):
+    """Spans masked by the deadline guard when the next tick comes `cycles` after the tick that started the
+    repair, whether the whole chirp reads as zero, and whether the schedule leaves it undecided."""
+    decisions = status.get("spans", [])
+    if cycles is None or not decisions:
+        return 0, False, False
+    order = burg.repair_settings(settings_repair).order
+    end = repair_cycles.START_DELAY + repair_cycles.PLAN
+    finished = 0
+    undecided = False
+    for entry in decisions:
+        if entry["decision"] == burg.REPAIR:
+            lengths = [c for c, used in ((entry["left"], entry["use_left"]), (entry["right"], entry["use_right"]))
+                       if used]
+            end += repair_cycles.span_cycles(order, entry["length"], lengths)
+        else:
+            end += repair_cycles.zero_cycles(entry["length"])
+        if abs(end - cycles) <= DEADLINE_DOUBT_CYCLES:
+            undecided = True
+        if end >= cycles:
+            break
+        finished += 1
+    masked = len(decisions) - finished
+    whole = bool(masked) and cycles < SPAN_MAP_CYCLES[0]
+    if masked and SPAN_MAP_CYCLES[0] - DEADLINE_DOUBT_CYCLES <= cycles <= SPAN_MAP_CYCLES[1] + DEADLINE_DOUBT_CYCLES:
+        undecided = True
+    return (len(decisions) if whole else masked), whole, undecided
+
+
+def span_counts(status, masked):
+    """Spans predicted, tapered and masked in one row, as the plan decided them."""
+    decisions = status.get("spans", [])
+    predicted = sum(1 for entry in decisions if entry["decision"] == burg.REPAIR)
+    return predicted, len(decisions) - predicted, masked
+
+
+def run_unit(state, unit, raw, flagged, settings_detect, settings_repair, settings_fft, cycles=None):
+    """Detector, repair and FFT of one unit's four channels; updates the detectors. With `cycles`, the
+    cycles from the tick that starts the repair to the next one, spans cut by the deadline guard read as
+    zero."""
     outputs = []
     for lane in range(4):
         channel = 4 * unit + lane
         clean, spans, info = state.detectors[channel].process_chirp(
             [int(v) for v in raw[channel]], True, flagged[channel], settings_detect)
         repaired, status = burg.repair_chirp(clean, spans, settings_repair)
-        outputs.append({"spans": spans, "info": info, "status": status, "repaired": repaired})
+        masked, whole, undecided = deadline_masked(status, settings_repair, cycles)
+        if whole:
+            repaired = [0] * CHIRP_SAMPLES
+        elif masked:
+            repaired = list(repaired)
+            for entry in status["spans"][len(status["spans"]) - masked:]:
+                repaired[entry["start"]:entry["start"] + entry["length"]] = [0] * entry["length"]
+        outputs.append({"spans": spans, "info": info, "status": status, "repaired": repaired,
+                        "counts": span_counts(status, masked), "undecided": undecided})
     bins = fft.fft_unit_chirp([o["repaired"] for o in outputs], settings_fft.notch_bins)
     for lane in range(4):
         outputs[lane]["bins"] = np.asarray(bins[lane], dtype=np.int64)
@@ -410,9 +465,14 @@ def run_unit(state, unit, raw, flagged, settings_detect, settings_repair, settin
 
 
 CANCELLER_FLAGS = "canceller flags 12 and 13 follow the reference rule"
+DEADLINE_NAME = "deadline guard outcome decided by the repair schedule"
 # 20 samples of 50 ns, and one sample more as margin
 PULSE_LIMIT_PS = 1_050_000
 PIN_NAMES = {"trigger": "chirp_trigger", "frame": "frame_pulse"}
+# a chirp's counts reach the counters within this time of the tick that releases it
+COUNT_SETTLE_PS = 2_000_000
+COUNTER_WORDS = {"SPANS_REPAIRED": "predicted", "SPANS_ZERO_FILLED": "tapered",
+                 "DEADLINE_HITS": "left masked by the deadline guard"}
 # The FFT unit transforms a chirp at the second tick after the chirp's own tick record, after detection
 # and repair, and its overrun pulse follows that tick by 547 proc cycles.
 FFT_TICK_LAG = 2
@@ -453,6 +513,8 @@ class Checker:
         registers_written = run.scenario.get("registers", {})
         self.frame_period = int(registers_written.get("FRAME_PERIOD", 800))
         self.frame_ps = self.frame_period * PERIOD_PS
+        self.proc_period_ps = 1e6 / 90 / (1.0 + float(run.scenario.get("reference_ppm", 0.0)) * 1e-6)
+        self.row_counts = {}
         self.faults = self.fault_windows()
         self.frame_settings = None
         self.distinct_sets = 0
@@ -566,10 +628,19 @@ class Checker:
                     state.detectors[channel].reset(capture=True)
         outputs = [None] * CHANNELS
         for unit in units:
-            result = run_unit(state, unit, raw, flagged, *settings)
+            result = run_unit(state, unit, raw, flagged, *settings, cycles=self.repair_cycles(tick))
             for lane in range(4):
                 outputs[4 * unit + lane] = result[lane]
         return outputs, settings
+
+    def repair_cycles(self, tick):
+        """Proc cycles between the two ticks after a chirp's own, in which its engine repairs it."""
+        if tick.index + 2 >= len(self.run.ticks):
+            return None
+        start, end = self.run.ticks[tick.index + 1], self.run.ticks[tick.index + 2]
+        if start.epoch != tick.epoch or end.epoch != tick.epoch:
+            return None
+        return round((end.time - start.time) / self.proc_period_ps)
 
     # two-pulse canceller
     def canceller_setup(self):
@@ -910,6 +981,12 @@ class Checker:
         where = f"frame {tick.frame} chirp {tick.chirp}"
         _, repair_settings, fft_settings = settings
 
+        self.row_counts[tick.index] = [None if tick.disturbed[channel // 4] or outputs[channel] is None
+                                       else outputs[channel]["counts"] for channel in range(CHANNELS)]
+        masked = [outputs[channel]["counts"][2] for channel in tick.packets
+                  if not tick.disturbed[channel // 4] and outputs[channel] is not None]
+        if any(masked):
+            report.note(DEADLINE_NAME, f"{where}: {sum(masked)} spans masked in {sum(1 for m in masked if m)} rows")
         required, allowed = self.capture_flags(tick)
         dropped_allowed = self.excused(tick, ("proc", "mem", "tx"), frames=3) or any(
             start <= tick.time for domain in ("mem", "tx") for start, _ in self.mid[domain])
@@ -974,7 +1051,11 @@ class Checker:
                                           f"bits {capture & ~allowed:03x} without a cause")
             expected_fixed = {metadata.FLAG_DEADLINE_HIT: False}
             if not disturbed:
+                expected_fixed[metadata.FLAG_DEADLINE_HIT] = bool(out["counts"][2])
                 expected_fixed[metadata.FLAG_SPAN_ZERO_FILLED] = bool(status.get("zero_filled", False))
+                if out["undecided"]:
+                    report.problem(DEADLINE_NAME, f"{where} channel {channel}: a span ends within "
+                                                  f"{DEADLINE_DOUBT_CYCLES} cycles of the tick that ends its repair")
                 expected_fixed[metadata.FLAG_SPAN_OVERFLOW] = bool(out["info"]["overflow"])
             for bit, wanted in expected_fixed.items():
                 if bool((flags >> bit) & 1) != wanted:
@@ -1338,6 +1419,102 @@ class Checker:
             judged += 1
         report.expect(name, judged > 0, "no active chirp after the mark")
         report.note(name, f"{judged} chirps")
+
+    # repair counters
+    def span_counters(self):
+        """Growth of SPANS_REPAIRED, SPANS_ZERO_FILLED and DEADLINE_HITS between reads, against the spans
+        the model predicted, tapered and the deadline guard masked, over the rows of every active chirp.
+
+        A chirp is counted once its status reaches the FFT read buffer, at the second tick after its own,
+        and not before its repair starts at the first. A read within that interval of a chirp that adds
+        to the counter cannot be judged and fails, as does a chirp whose rows the model does not know.
+        """
+        report = self.report
+        reads = defaultdict(list)
+        for time, address, data in self.run.readbacks:
+            reads[address].append((time, data))
+        for position, register in enumerate(("SPANS_REPAIRED", "SPANS_ZERO_FILLED", "DEADLINE_HITS")):
+            values = reads.get(registers.ADDRESS[register], [])
+            if not values:
+                continue
+            name = f"{register} grows by the spans the model {COUNTER_WORDS[register]}"
+            report.declare(name)
+            grown = []
+            for (before, first), (after, second) in zip(values, values[1:]):
+                if any(before <= start <= after for start, _ in self.mid["proc"]):
+                    report.note(name, f"reads at {before} and {after} ps straddle a proc reset, not judged")
+                    continue
+                wanted = 0
+                for tick in self.run.ticks:
+                    if not tick.active:
+                        continue
+                    counted = self.counted_between(tick, before, after)
+                    counts = self.row_counts.get(tick.index)
+                    known = counts is not None and all(row is not None for row in counts)
+                    if counted is None:
+                        if not known or any(row[position] for row in counts):
+                            report.problem(name, f"read at {before} or {after} ps falls while frame {tick.frame} "
+                                                 f"chirp {tick.chirp} is counted")
+                        continue
+                    if not counted:
+                        continue
+                    if not known:
+                        report.problem(name, f"frame {tick.frame} chirp {tick.chirp} counted between the reads at "
+                                             f"{before} and {after} ps, its rows not known to the model")
+                        continue
+                    wanted += sum(row[position] for row in counts)
+                seen = (second - first) & 0xFFFF_FFFF
+                grown.append(f"{seen}/{wanted}")
+                if seen != wanted:
+                    report.problem(name, f"grew by {seen} between the reads at {before} and {after} ps, "
+                                         f"the model {COUNTER_WORDS[register]} {wanted} spans")
+            report.expect(name, len(values) > 1, f"{register} read {len(values)} times, two reads needed")
+            report.note(name, "growth seen/expected " + ", ".join(grown))
+        self.deadline_interrupt(reads)
+
+    def counted_between(self, tick, before, after):
+        """True if the chirp is counted after the read at `before` and before the one at `after`, False if
+        outside them, None if either read falls while it may be counted."""
+        ticks = self.run.ticks
+        start = ticks[tick.index + 1].time if tick.index + 1 < len(ticks) else None
+        release = ticks[tick.index + 2].time if tick.index + 2 < len(ticks) else None
+        if start is None or start > after:
+            return False
+        # a read is logged at its end and takes its value up to one SPI frame earlier
+        high = (release if release is not None else self.run.end_time) + COUNT_SETTLE_PS
+        if high < before - SPI_FRAME_PS:
+            return False
+        if before < start and high < after - SPI_FRAME_PS:
+            return True
+        return None
+
+    def deadline_interrupt(self, reads):
+        """IRQ_STATUS bit 2 is set exactly when DEADLINE_HITS changed since the bit was last cleared."""
+        report = self.report
+        irq_reads = reads.get(registers.ADDRESS["IRQ_STATUS"], [])
+        hits = reads.get(registers.ADDRESS["DEADLINE_HITS"], [])
+        if not irq_reads or not hits:
+            return
+        name = "IRQ_STATUS bit 2 set when DEADLINE_HITS changed"
+        report.declare(name)
+        clears = [time for time, address, data in self.run.register_writes
+                  if address == registers.ADDRESS["IRQ_STATUS"] and data & 4]
+        judged = 0
+        for time, status in irq_reads:
+            cleared = [moment for moment in clears if moment < time]
+            if not cleared:
+                continue
+            older = [value for moment, value in hits if moment < cleared[-1]]
+            newer = [value for moment, value in hits if cleared[-1] < moment < time]
+            if not older or not newer:
+                continue
+            wanted = older[-1] != newer[-1]
+            judged += 1
+            if bool(status & 4) != wanted:
+                report.problem(name, f"IRQ_STATUS {status:#x} at {time} ps, DEADLINE_HITS went from {older[-1]} "
+                                     f"to {newer[-1]} since bit 2 was cleared")
+        report.expect(name, judged > 0, "no IRQ_STATUS read with DEADLINE_HITS read before and after its clear")
+        report.note(name, f"{judged} reads judged")
 
     # addresses, pacing, ARP, link
     def addressing(self):
@@ -1827,6 +2004,7 @@ class Checker:
         self.damage_reported()
         self.fixed_latency()
         self.pin_pulses()
+        self.span_counters()
         self.settings_per_frame()
         self.addressing()
         self.expectations()

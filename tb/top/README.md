@@ -27,7 +27,8 @@ first chirp of each run of chirps, and the checks below are made on every packet
 | canceller | with FFT_CONFIG bit 4 in the set of a chirp's frame, the expected bins and header come from the model's uncancelled rows through the canceller and reference rule of `tests/spec/spec_canceller.py`, per unit and channel, with the records of every chirp the unit drained (rows that mem dropped included, chirps it dropped on an overrun left out); flags 12 and 13 and bytes 24 and 25 follow the rule on every packet, and frames with the bit clear are checked as before |
 | settings | each chirp is modelled with the set taken at its frame's first tick (`FrameSettings`), from the register writes logged at their write strobe, and every chirp of a frame reports one set |
 | capture flags | lost bits set by the state at the tick and by the window, the others by every event since the previous tick, as the capture section states |
-| other flags | zero-fill and overflow as the model says, never a deadline hit, row lost and frame dropped only near resets |
+| other flags | zero-fill and overflow as the model says, row lost and frame dropped only near resets |
+| deadline guard | spans still open when the tick after the one that started their repair comes, by the phase lengths of the repair engine's schedule (`model/repair_cycles.py`), read as zero in the bins and set the deadline-hit flag; a span end within 2 cycles of that tick fails as undecided |
 | damage | a chirp whose window a side fault hits is flagged on itself or on the next chirp, which must be active |
 | completeness | every active chirp of a frame that a later frame follows arrives with all eight channels, once (R3) |
 | order | frames leave one at a time and in order |
@@ -35,6 +36,8 @@ first chirp of each run of chirps, and the checks below are made on every packet
 | fixed latency | one sample-index offset between proc resets and flagged rejoins, one trigger-to-window offset less the `FIRST_SAMPLE` taken at the frame pulse, and one tick latency within synchronizer jitter across every reset (R1) |
 | addresses | MAC, IP and ports of every packet are one whole set taken by `NETWORK_UPDATE` (R13, R18), the packet interval is kept |
 | registers | values read by `observe` commands meet the bounds of the scenario's `register` expectations |
+| repair counters | between two reads of `SPANS_REPAIRED`, `SPANS_ZERO_FILLED` or `DEADLINE_HITS`, the counter grows by the spans that the model predicted, tapered or left to the deadline guard, in the rows of every active chirp released between the reads; a read while a chirp may be counted (from the tick that starts its repair to 2 µs after the tick that releases it) fails |
+| deadline interrupt | `IRQ_STATUS` bit 2 read set exactly when `DEADLINE_HITS` changed since the bit was last cleared |
 | pins | no `chirp_trigger` or `frame_pulse` pulse lasts longer than 1.05 µs, in every scenario, a pin still high at the end counting to the end; with `pins_every_chirp`, one trigger rise for every active chirp with samples and one frame pulse rise for every chirp 0, whichever side is master |
 | board | ARP replies, FCS errors only from transmit resets, SDRAM, PHY, SPI and pin checks of the bench itself |
 | engine read cycle | no engine tick falls in a cycle in which its FFT unit presents a read whose data it uses, so the FFT unit never takes `read_data` two cycles after a tick (R38) |
@@ -57,8 +60,8 @@ reset and the 2 µs after it, and every violation outside it fails the run.
 
 | command | runs |
 |---|---|
-| `make -C tb/top` | the CI set in parallel: base, resets, sides, the short worst case, the register scenarios, `flash_access`, the canceller scenarios and `trigger_stop` |
-| `make -C tb/top base`, `resets`, `sides`, `canceller`, `worstcase`, `registers` | one group |
+| `make -C tb/top` | the CI set in parallel: base, resets, sides, the short worst case, the register scenarios, `flash_access`, the canceller scenarios, `trigger_stop` and the counter scenarios |
+| `make -C tb/top base`, `resets`, `sides`, `canceller`, `worstcase`, `registers`, `counters` | one group |
 | `make -C tb/top triggers` | `trigger_stop` and `trigger_slip`, the second outside CI |
 | `make -C tb/top worstcase-full` | one whole 128-chirp frame under the worst-case load, outside CI |
 | `make -C tb/top fieldrate` | two 128-chirp frames at the field settings under the worst-case load, outside CI (about 30 minutes) |
@@ -104,3 +107,5 @@ Scenario files are in `tests/cases/top/`. Each run leaves its logs, `sim.log` an
 | `status_registers` | side offset, buffer states, FCS errors, misaligned counts and a handover from one-word dropouts, and a forced reset of mem alone that cuts a packet and holds a frame's rows, each read over SPI |
 | `trigger_stop` | the master's bit clock stopped 300, 900, 0 and 600 ns after a frame or chirp trigger rise, for 12, 28, 2 and 20 µs on alternate sides, then 950 ns after a frame rise for good on the left, with two active chirps in ten periods |
 | `trigger_slip` | the master's frame clock and data slipped against the bit clock by 4, 15, 1 and 8 bits, 200, 900, 0 and 500 ns after a rise, for 2, 3, 1 and 2 µs on alternate sides (outside CI) |
+| `span_counters` | eight short bursts in every window, one frame each with every span tapered (context 16, minimum 64, margin 4, gap 8), with a 1,000-cycle budget, with repair disabled, and two with eight predicted spans in every row (margin and gap 1, order 2), the counters read at every frame start |
+| `span_deadline` | two active chirps in three periods, order 16 and context 64, four to eight short bursts per window; `FIRST_SAMPLE` goes 488, 0, 8, 488, 0, so twice the last active chirp has about 2,300 cycles for its repair, and the counters and `IRQ_STATUS` are read after every frame start |
