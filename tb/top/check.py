@@ -433,10 +433,12 @@ def deadline_masked(status, settings_repair, cycles):
 
 
 def span_counts(status, masked):
-    """Spans predicted, tapered and masked in one row, as the plan decided them."""
+    """Spans predicted, tapered and masked in one row. Each listed span counts once: a span that the
+    guard masks is neither predicted nor tapered, because it was not filled."""
     decisions = status.get("spans", [])
-    predicted = sum(1 for entry in decisions if entry["decision"] == burg.REPAIR)
-    return predicted, len(decisions) - predicted, masked
+    filled = decisions[:len(decisions) - masked]
+    predicted = sum(1 for entry in filled if entry["decision"] == burg.REPAIR)
+    return predicted, len(filled) - predicted, masked
 
 
 def run_unit(state, unit, raw, flagged, settings_detect, settings_repair, settings_fft, cycles=None):

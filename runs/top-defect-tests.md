@@ -85,8 +85,9 @@ The checks leave these open:
   ends from proc, is not timed against the samples.
 * `mcu_irq` is not watched, because the bench fails any rise of it while no source is enabled, so the
   interrupt is judged from `IRQ_STATUS` reads only.
-* A predicted span that the guard masks counts in both `SPANS_REPAIRED` and `DEADLINE_HITS`, as the chirp
-  status counts it. The counter table does not say whether such a span was filled by prediction.
+* A span that the guard masks counts only in `DEADLINE_HITS`, so each listed span counts in exactly one of
+  the three counters. The counter table said only "filled by prediction"; the first version of the check
+  counted a masked predicted span in both, and was changed to the reading that the interface now states.
 * Idle chirps are not counted, as `CHIRPS_PROCESSED` counts active chirps only. The counter table does not
   say so for the span counters.
 * The guard's outcome rests on the schedule's phase lengths. A cut that falls within 78 cycles of a span

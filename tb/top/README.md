@@ -36,7 +36,7 @@ first chirp of each run of chirps, and the checks below are made on every packet
 | fixed latency | one sample-index offset between proc resets and flagged rejoins, one trigger-to-window offset less the `FIRST_SAMPLE` taken at the frame pulse, and one tick latency within synchronizer jitter across every reset (R1) |
 | addresses | MAC, IP and ports of every packet are one whole set taken by `NETWORK_UPDATE` (R13, R18), the packet interval is kept |
 | registers | values read by `observe` commands meet the bounds of the scenario's `register` expectations |
-| repair counters | between two reads of `SPANS_REPAIRED`, `SPANS_ZERO_FILLED` or `DEADLINE_HITS`, the counter grows by the spans that the model predicted, tapered or left to the deadline guard, in the rows of every active chirp released between the reads, as planned, so a predicted span that the guard masks counts in both `SPANS_REPAIRED` and `DEADLINE_HITS`, as the chirp status counts it; a read while a chirp may be counted (from the tick that starts its repair to 2 µs after the tick that releases it) fails |
+| repair counters | between two reads of `SPANS_REPAIRED`, `SPANS_ZERO_FILLED` or `DEADLINE_HITS`, the counter grows by the spans that the model predicted, tapered or left to the deadline guard, in the rows of every active chirp released between the reads, each listed span in exactly one of the three, so a span that the guard masks counts only in `DEADLINE_HITS`; a read while a chirp may be counted (from the tick that starts its repair to 2 µs after the tick that releases it) fails |
 | deadline interrupt | `IRQ_STATUS` bit 2 read set exactly when `DEADLINE_HITS` changed since the bit was last cleared |
 | pins | no `chirp_trigger` or `frame_pulse` pulse lasts longer than 1.05 µs, in every scenario, a pin still high at the end counting to the end; with `pins_every_chirp`, one trigger rise for every active chirp with samples and one frame pulse rise for every chirp 0, whichever side is master |
 | board | ARP replies, FCS errors only from transmit resets, SDRAM, PHY, SPI and pin checks of the bench itself |
