@@ -132,6 +132,8 @@ module chirp_aligner
   logic [ENTRIES-1:0] hit [SIDES];
   logic [ENTRIES-1:0] ripe [SIDES];
   logic [6:0] gap_timer [SIDES];
+  logic [SIDES-1:0] gap_now;
+  logic [SIDES-1:0] gap_seen;
   logic [SIDES-1:0] clear_side;
 
   function automatic logic [4:0] older(logic [4:0] age);
@@ -176,6 +178,7 @@ module chirp_aligner
         next_count[s][0] = word_count[s];
       end
       if (clear_side[s]) next_valid[s] = '0;
+      gap_now[s] = word_valid[s] && entry_valid[s][0] && entry_age[s][0] >= 5'(GAP_LIMIT);
     end
 
   // the entry data takes no reset, an entry counts only while its valid bit is set
@@ -195,6 +198,7 @@ module chirp_aligner
         ripe[s] <= '0;
         gap_timer[s] <= '0;
       end
+      gap_seen <= '0;
     end else begin
       for (int s = 0; s < SIDES; s++) begin
         entry_valid[s] <= next_valid[s];
@@ -203,7 +207,8 @@ module chirp_aligner
           hit[s][e] <= next_valid[s][e] && next_count[s][e] == side_expect[s];
           ripe[s][e] <= next_age[s][e] >= 5'(PAIR_DELAY);
         end
-        if (word_valid[s] && entry_valid[s][0] && entry_age[s][0] >= 5'(GAP_LIMIT))
+        gap_seen[s] <= gap_now[s];
+        if (gap_now[s])
           gap_timer[s] <= 7'(GAP_MEMORY);
         else if (gap_timer[s] != 7'd0)
           gap_timer[s] <= gap_timer[s] - 7'd1;
@@ -446,6 +451,10 @@ module chirp_aligner
     end
 
     if (deadline) event_lost[master] = 1'b1;
+
+    // A dropped word leaves the master's count intact and only delays the next word, so
+    // without a present side to pair against its own arrival spacing is the only witness.
+    if (mode == MODE_SIDE && !present[other] && gap_seen[master]) event_lost[master] = 1'b1;
 
     if (fire_side && other_usable && !other_found &&
         (state[other] == SIDE_LOAD || state[other] == SIDE_READY || state[other] == SIDE_PRESENT))

@@ -328,6 +328,12 @@ of 8 or more proc cycles within the last 127 cycles is flagged misaligned, and t
 neither or both did. A flagged master hands over to the slave, whose timebase has not moved. Detection
 takes 4 to 8 slots after the event, and the samples in between are paired wrongly under a flag.
 
+While the other side is not present, also while it measures its offset or loads its timebase, there is
+no pairing to check. A word dropped by the master then shows only in the master's own arrival spacing,
+because its next word still carries the expected counter and merely arrives a sample late. The gap flags
+the master lost (see "Loss and recovery"), and a join in progress ends with it as with any other loss of
+the master.
+
 Loss and recovery
 ^^^^^^^^^^^^^^^^^
 
@@ -345,6 +351,9 @@ Loss and recovery
      - misaligned, 0 or 1 and 2 or 3
    * - master word missing
      - no word with the expected counter 6 cycles after the last slot
+     - lost, 0 or 1
+   * - master word dropped while the other side is not present
+     - a gap of 8 or more proc cycles in the master's own arrival spacing
      - lost, 0 or 1
    * - slave word missing
      - no paired word at a slot
