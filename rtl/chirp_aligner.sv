@@ -385,6 +385,7 @@ module chirp_aligner
   logic signed [15:0] status_difference;
   logic measure_accept;
   logic measure_reject;
+  logic measure_restart;
   logic measure_give_up;
   logic [15:0] other_latest;
   logic signed [SUM_BITS-1:0] latency_correction;
@@ -392,8 +393,9 @@ module chirp_aligner
   assign other_latest = word_valid[other] ? word_count[other] : count_of(entry[other][0]);
   assign measure_accept = corrected <= SUM_BITS'(ACCEPT_UNITS) && corrected >= -SUM_BITS'(ACCEPT_UNITS);
   assign measure_reject = measure_judge && !measure_accept && state[other] == SIDE_MEASURE;
-  assign measure_give_up = fired && state[other] == SIDE_MEASURE && measure_armed && !measure_finished &&
-                           settle[other] == 2'd0 && !fired_found && measure_restarts == 4'hf;
+  assign measure_restart = measure_armed && !measure_finished &&
+                           ((fired && settle[other] == 2'd0 && !fired_found) || gap_seen[other]);
+  assign measure_give_up = state[other] == SIDE_MEASURE && measure_restart && measure_restarts == 4'hf;
 
   always_comb
     case ({fired_other_shift, fired_master_shift})
@@ -466,6 +468,11 @@ module chirp_aligner
     end
 
     if (measure_reject || measure_give_up || load_give_up) event_misaligned[other] = 1'b1;
+
+    // a word dropped after the sum is complete moves an offset that is already taken
+    if (gap_seen[other] && (state[other] == SIDE_LOAD || state[other] == SIDE_READY ||
+                            (state[other] == SIDE_MEASURE && measure_finished)))
+      event_misaligned[other] = 1'b1;
 
     if (step_bad || (mode == MODE_STEP && step_timer == '1)) event_misaligned[master] = 1'b1;
 
@@ -685,7 +692,9 @@ module chirp_aligner
       // offset measurement
       // The first pairing takes the other side's latest word at a master arrival. The mean
       // then lies within a sample of the truth, and the nearer neighbour is chosen at the end.
-      // A finished measurement holds its sum until the side leaves the state.
+      // A finished measurement holds its sum until the side leaves the state. A word dropped by
+      // the joining side leaves its next word a sample late but still among the kept words, so
+      // the later slots pair a sample apart from the earlier ones. Its arrival gap restarts the sum.
       if (state[other] != SIDE_MEASURE || mode != MODE_SIDE) begin
         measure_armed <= 1'b0;
         measure_finished <= 1'b0;
@@ -700,19 +709,17 @@ module chirp_aligner
           measure_count <= '0;
           measure_sum <= '0;
         end
+      end else if (measure_restart) begin
+        measure_armed <= 1'b0;
+        measure_count <= '0;
+        measure_restarts <= measure_restarts + 4'd1;
       end else if (!measure_finished && fired && settle[other] == 2'd0) begin
-        if (fired_found) begin
-          measure_sum <= measure_sum + SUM_BITS'(fired_difference);
-          if (measure_count == (MEASURE_LOG2+1)'(MEASURE_SAMPLES - 1)) begin
-            measure_finished <= 1'b1;
-            measure_done <= 1'b1;
-          end else begin
-            measure_count <= measure_count + (MEASURE_LOG2+1)'(1);
-          end
+        measure_sum <= measure_sum + SUM_BITS'(fired_difference);
+        if (measure_count == (MEASURE_LOG2+1)'(MEASURE_SAMPLES - 1)) begin
+          measure_finished <= 1'b1;
+          measure_done <= 1'b1;
         end else begin
-          measure_armed <= 1'b0;
-          measure_count <= '0;
-          measure_restarts <= measure_restarts + 4'd1;
+          measure_count <= measure_count + (MEASURE_LOG2+1)'(1);
         end
       end
 

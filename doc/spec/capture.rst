@@ -282,15 +282,20 @@ Pairing
 ^^^^^^^
 
 The aligner takes every word in the cycle it appears and keeps the last three words of each side with
-their age in proc cycles. The difference of two ages is the difference of their arrivals. The master
-side's words set the pace. A slot is made when the master word with the expected counter is 6 cycles old,
-and slots are at least 4 cycles apart. The slave side is paired by counter. Its word must carry the
-master's counter plus the pairing offset, and the slot takes it from the three kept words.
+their age in proc cycles. The difference of two ages is the difference of their arrivals. A side's words
+are written 50 ns (4.5 proc cycles) apart, so they arrive 4 or 5 cycles apart at any clock error within
+the specification. A word dropped by a short bit-clock dropout doubles the interval to 100 ns, which
+arrives as 8 to 10 cycles. A spacing of 8 or more cycles is called an arrival gap. The master side's words
+set the pace. A slot is made when the master word with the expected counter is 6 cycles old, and slots are
+at least 4 cycles apart. The slave side is paired by counter. Its word must carry the master's counter
+plus the pairing offset, and the slot takes it from the three kept words.
 
 The pairing offset is measured when a side joins while the other is master. At a master arrival the
 joining side's latest word gives a first offset. Over the next 4,096 slots the aligner adds the arrival
 differences of the paired words. The sum, in units of 1/4,096 proc cycle, is the mean difference. A slot
-that finds no paired word restarts the measurement, and the 16th restart flags the side.
+that finds no paired word restarts the measurement, and so does an arrival gap of the joining side. The
+16th restart flags the side. The word after a dropped one is still found among the three kept words, one
+sample late, so without the restart the sum would mix two pairings one sample apart.
 
 .. list-table::
    :header-rows: 1
@@ -323,16 +328,16 @@ Continuous pairing check
 While both sides are present the aligner keeps the sum of the last 8 arrival differences. When its mean
 moves more than half a sample (9,216 units) from the mean measured at joining, the pairing has moved. This
 is what happens when a short bit-clock dropout removes exactly one 16-bit word from one side. Its frame
-pattern stays in phase, but its counter falls one behind. The side whose own arrival spacing showed a gap
-of 8 or more proc cycles within the last 127 cycles is flagged misaligned, and the slave is flagged when
-neither or both did. A flagged master hands over to the slave, whose timebase has not moved. Detection
-takes 4 to 8 slots after the event, and the samples in between are paired wrongly under a flag.
+pattern stays in phase, but its counter falls one behind. The side that showed an arrival gap within the
+last 127 cycles is flagged misaligned, and the slave is flagged when neither or both did. A flagged master
+hands over to the slave, whose timebase has not moved. Detection takes 4 to 8 slots after the event, and
+the samples in between are paired wrongly under a flag.
 
-While the other side is not present, also while it measures its offset or loads its timebase, there is
-no pairing to check. A word dropped by the master then shows only in the master's own arrival spacing,
-because its next word still carries the expected counter and merely arrives a sample late. The gap flags
-the master lost (see "Loss and recovery"), and a join in progress ends with it as with any other loss of
-the master.
+While the other side is not present, also while it measures its offset or loads its timebase, there is no
+pairing to check. A word dropped by the master then shows only as an arrival gap of the master, because
+its next word still carries the expected counter and merely arrives a sample late. The gap flags the
+master lost (see "Loss and recovery"), and a join in progress ends with it as with any other loss of the
+master.
 
 Loss and recovery
 ^^^^^^^^^^^^^^^^^
@@ -353,7 +358,7 @@ Loss and recovery
      - no word with the expected counter 6 cycles after the last slot
      - lost, 0 or 1
    * - master word dropped while the other side is not present
-     - a gap of 8 or more proc cycles in the master's own arrival spacing
+     - arrival gap of the master
      - lost, 0 or 1
    * - slave word missing
      - no paired word at a slot
@@ -363,6 +368,9 @@ Loss and recovery
      - misaligned, 0 or 1 and 2 or 3
    * - offset rejected, measurement or load failed, alone join failed
      - aligner
+     - misaligned, 0 or 1 and 2 or 3
+   * - word dropped by a joining side after its measurement is complete
+     - arrival gap of that side while it loads or waits to join
      - misaligned, 0 or 1 and 2 or 3
 
 A flagged side's samples are zero from the next slot. At the first tick of an idle chirp, or at once if
