@@ -99,3 +99,30 @@ seed 3: Info: Max frequency for clock 'clk': 141.30 MHz (PASS at 120.00 MHz)
 
 The capture on the real pins (`make -C tb/capture timing`) was not rerun for this change. Hold was not
 checked, as above.
+
+## Dropped-word rules
+
+A word dropped by a short bit-clock dropout is now also found outside the continuous pairing check. The
+registered arrival gap of a side restarts the offset measurement when the joining side shows it, flags
+the joining side once its offset is taken, and flags a master that has no present side beside it. The
+addition is one register per side and three terms in the side events. Both versions were run with the
+command above, the aligner before the change from a copy of it under `build/capture/head`, seeds 1 and 2
+then 3 and 4 for the version before and seeds 1 to 3 then 4 after it.
+
+| version | seed 1 | seed 2 | seed 3 | seed 4 | LUT4 | CCU2C | FF | TRELLIS_COMB |
+|---|---|---|---|---|---|---|---|---|
+| before | 160.08 | 154.94 | 146.16 | 139.76 | 1,846 | 322 | 1,711 | 2,728 |
+| dropped-word rules | 145.24 | 143.82 | 154.42 | 145.65 | 1,827 | 323 | 1,713 | 2,713 |
+
+Figures are MHz after routing. The worst path on every seed after the change starts at the corrected
+offset (`corrected`), runs through the carry chain of the acceptance window and several LUT levels, and
+ends at a flip-flop that yosys names after `load_valid`. That path existed before the change. The 120 MHz
+target holds with 23.82 MHz to spare on the worst seed.
+
+```
+seed 2: Info:   clk-to-q  0.40  0.40 Source corrected_TRELLIS_FF_Q_11.Q
+seed 2: Info: Max frequency for clock 'clk': 143.82 MHz (PASS at 120.00 MHz)
+```
+
+The capture on the real pins (`make -C tb/capture timing`) was not rerun for this change. Hold was not
+checked, as above.
