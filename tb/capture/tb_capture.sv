@@ -959,6 +959,90 @@ module tb_capture;
     check_window_flags("slip and resets", 1);
   endtask
 
+  // offset measurement under a dropped word
+  // SIDE_OFFSET of a 6.7 ns board skew is 6,700 / 11,111 x 4,096 = 2,470 units. The pairing window stops
+  // 5 ns (1,843 units) short of half a sample, which bounds the error a measurement may have.
+  localparam int MEASURE_SKEW_PS = 6700;
+  localparam int MEASURE_EXPECTED = 2470;
+  localparam int MEASURE_TOLERANCE = 1843;
+
+  task automatic wait_right_state(input logic [2:0] state, input int max_cycles, output bit reached);
+    reached = 1'b0;
+    for (int i = 0; i < max_cycles && !reached; i++) begin
+      @(posedge clk_proc);
+      reached = capture_status[10:8] == state;
+    end
+  endtask
+
+  task automatic measure_with_dropout(input int dropped_side, input int delay_us, input string label);
+    bit reached;
+    bit retrained;
+    bit joined;
+    bit measuring = 1'b1;
+    int offset;
+    int events_before [2];
+    int events_after [2];
+    int ticks_apart;
+    int flagged_ticks;
+
+    wait_sides(2'b11, 4 * FRAME_TICKS, reached);
+    check(reached && !master_select[1], $sformatf("%s: both sides present, left master, before the fault", label));
+
+    // short frame-clock slip on the slave, undone as soon as it is flagged
+    wait_frame_start();
+    #5_000_000;
+    right_adc.slip_frame(1);
+    @(posedge clk_proc iff side_flagged[1]);
+    right_adc.slip_frame(15);
+    wait_right_state(3'd4, 200_000, retrained);
+
+    if (dropped_side >= 0) begin
+      #(longint'(delay_us) * 1_000_000);
+      measuring = capture_status[10:8] == 3'd4;
+      if (dropped_side == 1) right_adc.drop_bit_clock(8);
+      else left_adc.drop_bit_clock(8);
+    end
+
+    wait_sides(2'b11, 4 * FRAME_TICKS, joined);
+    offset = int'($signed(capture_status[31:16]));
+    for (int s = 0; s < 2; s++) events_before[s] = int'(lost_count[s]) + int'(misaligned_count[s]);
+    $display("%s: measured from status 4, joined %b at frame %0d chirp %0d, SIDE_OFFSET %0d, one-bit delay %b %b",
+             label, joined, tick_info.frame, tick_info.chirp, offset, capture_status[5], capture_status[13]);
+    check(retrained && measuring && joined && !capture_status[5] && !capture_status[13],
+          $sformatf("%s: right side measures, still measuring at the fault, joins, no one-bit delay on either side",
+                    label));
+    check(offset >= MEASURE_EXPECTED - MEASURE_TOLERANCE && offset <= MEASURE_EXPECTED + MEASURE_TOLERANCE,
+          $sformatf("%s: SIDE_OFFSET %0d within %0d of %0d", label, offset, MEASURE_TOLERANCE, MEASURE_EXPECTED));
+
+    // two whole frames with no fault at the pins
+    ticks_apart = 0;
+    flagged_ticks = 0;
+    for (int i = 0; i < 2 * FRAME_TICKS; i++) begin
+      wait_ticks(1);
+      if (tick_info.side_status[1:0] != 2'b11 || (tick_info.flags & 16'h000f) != 16'd0) flagged_ticks++;
+      if (side_flagged != 2'b00) ticks_apart++;
+    end
+    for (int s = 0; s < 2; s++) events_after[s] = int'(lost_count[s]) + int'(misaligned_count[s]);
+    $display("%s: after joining, %0d ticks flagged, left events %0d, right events %0d, right misaligned %0d",
+             label, flagged_ticks, events_after[0] - events_before[0], events_after[1] - events_before[1],
+             int'(misaligned_count[1]));
+    check(flagged_ticks == 0 && ticks_apart == 0 && events_after[0] == events_before[0] &&
+          events_after[1] == events_before[1],
+          $sformatf("%s: never flagged after joining without a fault (%0d ticks flagged, %0d and %0d new events)",
+                    label, flagged_ticks, events_after[0] - events_before[0], events_after[1] - events_before[1]));
+  endtask
+
+  task automatic phase_measurement_dropout();
+    int slave_delays [6] = '{44, 73, 84, 88, 92, 97};
+
+    set_adcs(180.0, 0.0, real'(MEASURE_SKEW_PS), 1'b0);
+    reset_all();
+    measure_with_dropout(-1, 0, "measurement without a fault");
+    foreach (slave_delays[k])
+      measure_with_dropout(1, slave_delays[k], $sformatf("slave word dropped %0d us into the measurement", slave_delays[k]));
+    measure_with_dropout(0, 73, "master word dropped 73 us into the measurement");
+  endtask
+
   string only = "";
 
   initial begin
@@ -972,6 +1056,7 @@ module tb_capture;
     if (only == "" || only == "loss") phase_side_loss();
     if (only == "" || only == "dropout") phase_dropout();
     if (only == "" || only == "slip") phase_slip_and_resets();
+    if (only == "" || only == "measure") phase_measurement_dropout();
     check(joins_seen >= 2 && joins_flagged == 0,
           $sformatf("first chirp after a side joins: no lost flag for that side (%0d of %0d joins flagged)",
                     joins_flagged, joins_seen));
