@@ -1043,6 +1043,76 @@ module tb_capture;
     measure_with_dropout(0, 73, "master word dropped 73 us into the measurement");
   endtask
 
+  // a dropped word on a master that runs alone
+  task automatic lone_master_dropout(input int position, output logic [15:0] record, output int events,
+                                    output bit alone, output int gap);
+    int events_before;
+    int previous;
+    bit strobe;
+    logic [15:0] tick_flags;
+
+    wait_frame_start();
+    alone = tick_info.side_status[2:0] == 3'b001 && tick_info.active;
+    tick_flags = tick_info.flags;
+    events_before = int'(lost_count[0]) + int'(misaligned_count[0]);
+    #(longint'(position) * 50_000 - 160_000);
+    left_adc.drop_bit_clock(8);
+
+    // left sample sequence up to the strobe
+    previous = -1;
+    gap = -1;
+    do begin
+      @(posedge clk_proc);
+      if (sample_valid && watch_samples <= 512) begin
+        if (previous >= 0 && gap < 0 && int'(sample_data[0][15:3]) != (previous + 1) % 8192) gap = watch_samples - 1;
+        previous = int'(sample_data[0][15:3]);
+      end
+    end while (!window_flags_valid && !tick);
+    strobe = window_flags_valid;
+
+    // a chirp whose strobe the next tick overtakes is released with both lost bits
+    record = strobe ? tick_flags | window_flags : tick_flags | 16'h0003;
+    #1;
+    wait_ticks(1);
+    events = int'(lost_count[0]) + int'(misaligned_count[0]) - events_before;
+  endtask
+
+  task automatic phase_lone_master_dropout();
+    int positions [3] = '{40, 250, 460};
+    bit reached;
+    logic [15:0] record;
+    int events;
+    bit left_flagged;
+    bit alone;
+    int gap;
+
+    set_adcs(70.0, 0.0, 2000.0, 1'b0);
+    reset_all();
+    wait_sides(2'b11, JOIN_TICKS, reached);
+    check(reached && !master_select[1], "lone master dropout: both sides present, left master");
+
+    // right bit clock stops for good in the idle part
+    @(posedge clk_proc iff (tick && tick_info.chirp == 10'(frame_config)));
+    right_adc.dco_enable = 1'b0;
+    wait_sides(2'b01, FRAME_TICKS, reached);
+    check(reached, "lone master dropout: left present alone after the right bit clock stops");
+
+    foreach (positions[k]) begin
+      wait_sides(2'b01, 4 * FRAME_TICKS, reached);
+      lone_master_dropout(positions[k], record, events, alone, gap);
+      left_flagged = record[FLAG_LEFT_LOST] || record[FLAG_LEFT_MISALIGNED];
+      $display("lone master dropout %0d samples into chirp 0: left samples skip one at sample %0d, record %h, left events %0d",
+               positions[k], gap, record, events);
+      check(reached && alone && gap > 0 && gap < 512,
+            $sformatf("lone master dropout %0d samples into the window: left alone as master, one left sample missing at sample %0d",
+                      positions[k], gap));
+      check(left_flagged && events >= 1,
+            $sformatf("lone master dropout %0d samples into the window: left lost or misaligned on that chirp (record %h), event counted (%0d)",
+                      positions[k], record, events));
+    end
+    right_adc.dco_enable = 1'b1;
+  endtask
+
   string only = "";
 
   initial begin
@@ -1057,6 +1127,7 @@ module tb_capture;
     if (only == "" || only == "dropout") phase_dropout();
     if (only == "" || only == "slip") phase_slip_and_resets();
     if (only == "" || only == "measure") phase_measurement_dropout();
+    if (only == "" || only == "lone") phase_lone_master_dropout();
     check(joins_seen >= 2 && joins_flagged == 0,
           $sformatf("first chirp after a side joins: no lost flag for that side (%0d of %0d joins flagged)",
                     joins_flagged, joins_seen));
