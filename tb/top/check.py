@@ -923,6 +923,62 @@ class Checker:
         following = self.run.ticks[tick.index + 1]
         return following if following.epoch == tick.epoch else None
 
+    def restarted(self, tick):
+        """The chirp's window started again within its own period, so only the later window is sent."""
+        following = self.next_tick(tick)
+        return (following is not None and following.chirp == tick.chirp
+                and (following.sample_index - tick.sample_index) & 0xFFFF_FFFF < 1000)
+
+    def sent_once(self):
+        """A chirp leaves once, frames leave whole in number order, and every sent frame has its chirp 0.
+
+        The reader sends a buffer in chirp and channel order, so a frame number opened a second time shows
+        as a chirp that goes back. Only a proc reset restarts the numbers, which the epochs keep apart.
+        """
+        report = self.report
+        once_name = "every chirp sent once, with the later window where its window started twice"
+        order_name = "packets leave in frame, chirp and channel order, so no frame number opens twice"
+        first_name = "every sent frame carries its chirp 0"
+        for name in (once_name, order_name, first_name):
+            report.declare(name)
+
+        sent = defaultdict(list)
+        for tick in self.run.ticks:
+            for channel, packet in tick.packets.items():
+                sent[(tick.epoch, tick.frame, tick.chirp, channel)].append(tick)
+            if tick.packets and self.restarted(tick):
+                following = self.next_tick(tick)
+                report.problem(once_name, f"frame {tick.frame} chirp {tick.chirp} sent from its cut window at index "
+                                          f"{tick.sample_index}, which started again at index {following.sample_index}")
+        for (epoch, frame, chirp, channel), ticks in sorted(sent.items()):
+            if len(ticks) > 1:
+                report.problem(once_name, f"frame {frame} chirp {chirp} channel {channel} (epoch {epoch}) sent "
+                                          f"{len(ticks)} times, from windows at index "
+                                          f"{', '.join(str(t.sample_index) for t in ticks)}")
+
+        last = {}
+        for packet in sorted(self.run.packets, key=lambda p: p.time):
+            if packet.tick is None:
+                continue
+            key = (packet.frame, packet.chirp, packet.channel)
+            previous = last.get(packet.tick.epoch)
+            if previous is not None and key <= previous[0]:
+                report.problem(order_name, f"frame {packet.frame} chirp {packet.chirp} channel {packet.channel} at "
+                                           f"{packet.time} ps follows frame {previous[0][0]} chirp {previous[0][1]} "
+                                           f"channel {previous[0][2]} at {previous[1]} ps")
+            last[packet.tick.epoch] = (key, packet.time)
+
+        frames = defaultdict(list)
+        for packet in self.run.packets:
+            if packet.tick is not None:
+                frames[(packet.tick.epoch, packet.frame)].append(packet)
+        for (epoch, frame), packets in sorted(frames.items()):
+            first = min(packets, key=lambda p: (p.chirp, p.time))
+            if first.chirp != 0 and not self.excused(first.tick, ("proc", "mem", "tx")):
+                report.problem(first_name, f"frame {frame} (epoch {epoch}) sent from chirp {first.chirp} on, "
+                                           f"without chirp 0")
+        report.note(first_name, f"{len(frames)} frames sent")
+
     def fault_times(self, side, low, high):
         return [time for time, _, opcode, arguments in self.run.events
                 if opcode in ("dco", "dco_drop", "slip", "skew") and arguments and int(arguments[0]) == side
@@ -1132,8 +1188,7 @@ class Checker:
             if not tick.active or not is_due(tick):
                 continue
             # a window restarted by a FIRST_SAMPLE change keeps its chirp number, and only the later one is sent
-            following = self.next_tick(tick)
-            if following is not None and (following.frame, following.chirp) == (tick.frame, tick.chirp):
+            if self.restarted(tick):
                 continue
             due += 1
             missing = sorted(set(range(CHANNELS)) - set(tick.packets))
@@ -1657,6 +1712,13 @@ class Checker:
             elif kind == "timebase_step_after":
                 steps = [t for t in later if (t.flags >> metadata.FLAG_TIMEBASE_STEP) & 1]
                 report.expect(name, bool(steps), "no flagged timebase step")
+            elif kind == "restarted_chirps":
+                restarts = [t for t in self.run.ticks if t.active and t.time > after and self.restarted(t)]
+                report.expect(name, len(restarts) >= int(item["count"]),
+                              f"{len(restarts)} active chirps whose window started twice, {item['count']} wanted")
+                report.note(name, "; ".join(f"frame {t.frame} chirp {t.chirp} again after "
+                                            f"{self.next_tick(t).sample_index - t.sample_index} samples"
+                                            for t in restarts))
             elif kind == "real_chirps":
                 report.expect(name, len(later) >= int(item["count"]),
                               f"{len(later)} real chirps, {item['count']} wanted")
@@ -2002,6 +2064,7 @@ class Checker:
         self.process()
         self.canceller_summary()
         self.completeness()
+        self.sent_once()
         self.readout_follows_frame()
         self.damage_reported()
         self.fixed_latency()

@@ -31,6 +31,7 @@ first chirp of each run of chirps, and the checks below are made on every packet
 | deadline guard | spans still open when the tick after the one that started their repair comes, by the phase lengths of the repair engine's schedule (`model/repair_cycles.py`), read as zero in the bins and set the deadline-hit flag; a span end within 2 cycles of that tick fails as undecided |
 | damage | a chirp whose window a side fault hits is flagged on itself or on the next chirp, which must be active |
 | completeness | every active chirp of a frame that a later frame follows arrives with all eight channels, once (R3) |
+| sent once | no chirp of a frame leaves twice, a chirp whose window started again within its period leaves only from the later window, packets leave in frame, chirp and channel order, so no frame number is opened twice, and every sent frame carries its chirp 0 |
 | order | frames leave one at a time and in order |
 | readout | every frame starts to leave within 7 chirp periods of its last active tick or of the frame before it, not counting time with mem in reset or the link down, so no frame waits for the next one |
 | fixed latency | one sample-index offset between proc resets and flagged rejoins, one trigger-to-window offset less the `FIRST_SAMPLE` taken at the frame pulse, and one tick latency within synchronizer jitter across every reset (R1) |
