@@ -19,8 +19,8 @@ TRIGGER_SCENARIOS := trigger_stop trigger_slip
 COUNTER_SCENARIOS := span_counters span_deadline
 CI_SCENARIOS := base resets_pll resets_ports sides_loss sides_dropout skew_low skew_high skew_beyond worstcase \
                 settings_change status_registers frame_end_reset frame_config_change flash_access \
-                proc_reset_open_frame frame_config_no_side first_sample_change $(CANCELLER_SCENARIOS) \
-                trigger_stop $(COUNTER_SCENARIOS)
+                proc_reset_open_frame frame_config_no_side first_sample_change first_sample_no_side \
+                $(CANCELLER_SCENARIOS) trigger_stop $(COUNTER_SCENARIOS)
 RESET_SCENARIOS := resets_pll resets_ports frame_end_reset proc_reset_open_frame
 SIDE_SCENARIOS := sides_loss sides_dropout skew_low skew_high skew_beyond
 
@@ -53,7 +53,8 @@ worstcase: $(SIM)
 	$(RUN) --binary $(SIM) worstcase
 
 registers: $(SIM)
-	$(RUN) --binary $(SIM) settings_change status_registers frame_config_change first_sample_change
+	$(RUN) --binary $(SIM) settings_change status_registers frame_config_change first_sample_change \
+	  first_sample_no_side
 
 triggers: $(SIM)
 	$(RUN) --binary $(SIM) $(TRIGGER_SCENARIOS)

@@ -185,6 +185,7 @@ def value(item):
 
 def start_up(scenario):
     commands = [["mark", "start_up"]]
+    commands += [["dco", side, 0] for side in scenario.get("adc", {}).get("dco_off", [])]
     commands.append(["poll", "STATUS", registers.STATUS_PLL_A | registers.STATUS_PLL_B,
                      registers.STATUS_PLL_A | registers.STATUS_PLL_B, 400])
     for name, reset_value in RESET_VALUES:
@@ -218,6 +219,22 @@ def reprogram(scenario):
             if command[1] == "CONTROL" or value(command[2]) != reset.get(command[1])]
 
 
+# ranges of the random sequencer writes, small so that frames stay short
+RANDOM_RANGES = {"FIRST_SAMPLE": (0, 488), "FRAME_CONFIG": (1, 4), "FRAME_PERIOD": (2, 6)}
+
+
+def random_writes(command):
+    """Writes of FIRST_SAMPLE, FRAME_CONFIG and FRAME_PERIOD drawn from a seed, with random gaps."""
+    seed, count, shortest, longest = (int(argument) for argument in command[1:5])
+    generator = random.Random(seed)
+    commands = []
+    for _ in range(count):
+        name = generator.choice(sorted(RANDOM_RANGES))
+        commands.append(["write", name, generator.randint(*RANDOM_RANGES[name])])
+        commands.append(["wait_us", generator.randint(shortest, longest)])
+    return commands
+
+
 def command_lines(scenario):
     script = []
     for command in scenario.get("script", []):
@@ -225,6 +242,8 @@ def command_lines(scenario):
             script += program(scenario)
         elif command[0] == "reprogram":
             script += reprogram(scenario)
+        elif command[0] == "random_writes":
+            script += random_writes(command)
         elif command[0] in ("flash_id", "flash_read", "flash_status", "flash_write_enable", "flash_program_cut"):
             script += flash_commands(scenario, command)
         else:

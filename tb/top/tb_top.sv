@@ -731,6 +731,15 @@ module tb_top;
           while (tick_count < target && longint'($realtime) < deadline) @(posedge `PROBE_PROC_CLOCK);
           check(tick_count >= target, $sformatf("%0d more pipeline ticks", a));
         end
+        "wait_chirp": begin
+          longint deadline = longint'($realtime) + b * 1_000_000;
+          bit seen = 1'b0;
+          while (!seen && longint'($realtime) < deadline) begin
+            @(posedge `PROBE_PROC_CLOCK);
+            seen = `PROBE_TICK && `PROBE_TICK_INFO.active && `PROBE_TICK_INFO.chirp == 10'(a);
+          end
+          check(seen, $sformatf("tick of active chirp %0d", a));
+        end
         "wait_more": begin
           longint deadline = longint'($realtime) + b * 1_000_000;
           int target = udp_count + phy.udp_payloads.size() + int'(a);

@@ -71,6 +71,11 @@ reset and the 2 µs after it, and every violation outside it fails the run.
 | `make -C tb/top coverage` | line coverage of `rtl/` from the base scenario (`COVERAGE_MINIMUM=90` makes it a gate) |
 | `make -C tb/top fourstate` | a short Icarus run that looks for unknown values after a board reset pressed once the PLLs lock, also a step of `.ci/run` |
 
+The `wait_chirp C T` command waits up to T µs for the tick of active chirp C. A scenario whose `adc` entry
+lists sides in `dco_off` starts with those bit clocks stopped, before the image leaves reset, and a
+`random_writes SEED COUNT SHORTEST LONGEST` entry of a script becomes COUNT writes of `FIRST_SAMPLE`,
+`FRAME_CONFIG` or `FRAME_PERIOD` drawn from the seed, SHORTEST to LONGEST µs apart.
+
 The bench logs every `overrun` pulse of the FFT units, and the checker maps it to the chirp two ticks
 before the pulse's tick, which the unit was transforming. The `wait_tick N` command waits for N pipeline
 ticks, so that a fault can be placed a number of microseconds into a chirp's drain.
@@ -96,6 +101,7 @@ Scenario files are in `tests/cases/top/`. Each run leaves its logs, `sim.log` an
 | `frame_config_change` | `FRAME_CONFIG` written just after three frame starts, down, up and down, so that mem sees the new count before the rows of the frame in progress |
 | `first_sample_change` | `FIRST_SAMPLE` changed at four frame starts, one of them from 488 to 0 so that a window follows the one before without a gap, then toggled while no side is present, which cuts and restarts windows |
 | `frame_config_no_side` | both sides stopped, `FRAME_CONFIG` raised after a frame's active part and lowered again, so that every frame's active chirps must run from chirp 0 without a gap |
+| `first_sample_no_side` | no ADC bit clock from power-up, `FIRST_SAMPLE` raised inside four chirp-1 windows, 80 to 280 samples in and 70 to 200 samples ahead, so that each starts again, then 20 random writes of `FIRST_SAMPLE`, `FRAME_CONFIG` and `FRAME_PERIOD` before the sides join; each chirp must leave once and from its later window, every frame number once and with its chirp 0 |
 | `proc_reset_open_frame` | a proc reset while mem holds an open frame 0 stored after an earlier proc reset, so that the next frame 0 follows it with the same number, and the buffer state read 20 µs after the release |
 | `settings_change` | proc settings written inside a frame before and after each of its ticks, and a destination address written in parts while streaming, with two active chirps in a period of three |
 | `flash_access` | flash identification and one page read through `FLASH_CONTROL` and `FLASH_DATA`, a page program cut inside a byte by a proc reset from PLL A, the registers read at once after the release, then the identification, the status and the first word of the page again, which show the cut program dropped |
