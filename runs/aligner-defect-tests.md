@@ -62,12 +62,13 @@ its period, packets in strictly rising frame, chirp and channel order, and chirp
 Its earlier rules missed the defect because they told the two windows of a chirp apart by their sample
 indices.
 
-| run | new rules on b33fece |
+| run of `make -C tb/top JOBS=3` on b33fece | result |
 |---|---|
 | `first_sample_no_side` | 5 checks fail |
-| `first_sample_change`, CI run of b33fece checked again | fails, frame 12 chirp 2 sent from windows at 98000 and 98488 |
-| the other 22 CI scenarios, CI runs of b33fece checked again | pass |
-| `frame_config_no_side`, simulated again | pass, 26 checks |
+| `first_sample_change` | fails, frame 12 chirp 2 sent from windows at 98000 and 98488 |
+| the other 22 scenarios of the CI set | pass |
+
+The checker alone gave the same on the CI runs of b33fece made before the bench changed.
 
 ```
 FAIL every chirp sent once, with the later window where its window started twice: 44 problem(s)
@@ -93,13 +94,12 @@ may remain after the aligner is mended, and the scenario then fails on them.
 ## Run time
 
 The two capture phases take 72 s and 15 s of simulation when run alone. The whole capture testbench went
-from 3 min 49 s to 4 min 49 s with its build. The new scenario takes 57 s, against 78 s for
-`frame_config_no_side`.
+from 3 min 49 s to 4 min 49 s with its build. The new scenario takes 57 to 72 s, against 73 to 78 s for
+`frame_config_no_side`, and the CI set of 24 scenarios took 12 min on three jobs.
 
 ## Not run
 
-No test was run on a mended aligner. The whole CI set of the top level was not simulated again with the
-changed bench, only its existing runs of b33fece were checked again. `make -C tb/capture lint` passes
+No test was run on a mended aligner. `make -C tb/capture lint` passes
 with the new phases, and `make -C tb/top lint` fails with the 45 warnings it had before, none in the new
 command. The measurement phase does not drop a word at -160 ppm in its
 committed form, and no test drops a word while the slave loads its timebase (state 5).
