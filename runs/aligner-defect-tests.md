@@ -88,7 +88,8 @@ Both windows of every restarted chirp were sent with flags 0x0803. In the random
 previous frame's number and became a second chirp 1 of frame 9. A write from 148 to 276 restarted the
 window of idle chirp 2 128 samples after its tick, while both FFT units read chirp 1 at count 568. The
 engine does not handle a tick inside an FFT read window, so the bench's read-cycle check fails and the
-active chirp 1 of frame 10 is lost. Seed 7 hit the same read-cycle check at count 294. These two lines
+active chirp 1 of frame 10 is lost. A trial of the scenario with seed 7 hit the same
+read-cycle check at count 294, and one with seed 6 restarted no window in its random part. These two lines
 may remain after the aligner is mended, and the scenario then fails on them.
 
 ## Run time
@@ -99,7 +100,7 @@ from 3 min 49 s to 4 min 49 s with its build. The new scenario takes 57 to 72 s,
 
 ## Not run
 
-No test was run on a mended aligner. `make -C tb/capture lint` passes
-with the new phases, and `make -C tb/top lint` fails with the 45 warnings it had before, none in the new
-command. The measurement phase does not drop a word at -160 ppm in its
-committed form, and no test drops a word while the slave loads its timebase (state 5).
+No test was run on a mended aligner. `make -C tb/capture lint` passes with the new phases, and
+`make -C tb/top lint` fails with the 45 warnings it had before, none in the new command. The committed
+measurement phase drops no word at -160 ppm, and no test drops a word while the slave loads its timebase
+(state 5).
