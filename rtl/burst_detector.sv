@@ -123,6 +123,9 @@ module burst_detector
         span_list.count = '0;
         span_list.overflow = 1'b0;
       end
+      // a window restarted under the same frame and chirp is sent in place of this one
+      if (tick_info.frame == record.frame && tick_info.chirp == record.chirp)
+        span_tick.active = 1'b0;
     end
   end
 

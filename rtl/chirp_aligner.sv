@@ -267,6 +267,7 @@ module chirp_aligner
   logic [9:0] next_position;
   logic [9:0] next_chirp;
   logic [9:0] period_used;
+  logic frame_opened;
 
   always_comb begin
     period_used = (frame_period == 10'd0) ? 10'd1 : frame_period;
@@ -296,8 +297,10 @@ module chirp_aligner
       synth_last_chirp <= next_chirp >= period_used - 10'd1;
       synth_frame_start <= next_position == 10'd0 && next_chirp == 10'd0;
       synth_window <= next_position == first_sample;
-      // an active part once ended stays ended until the next frame, whatever FRAME_CONFIG does
-      synth_active <= next_chirp < {2'b00, frame_config} && (next_chirp == '0 || slot_active);
+      // An active part once ended stays ended until the next frame, whatever FRAME_CONFIG does.
+      // A frame whose chirp 0 got no window also stays idle, because its later chirps would carry
+      // the number of the frame before.
+      synth_active <= next_chirp < {2'b00, frame_config} && (next_chirp == '0 || slot_active && frame_opened);
     end
 
   // slot scheduling
@@ -510,6 +513,16 @@ module chirp_aligner
   logic fire_active;
   logic fire_last_chirp;
 
+  // window starts
+  // A mark less than TICK_SPACING cycles after the last window start is not taken. Only a raised
+  // FIRST_SAMPLE brings one, and the FFT units would ignore its tick and lose the chirp before it.
+  localparam int TICK_SPACING = 1573;
+  logic [10:0] since_window;
+  logic window_taken;
+  logic window_restart;
+
+  assign window_taken = fire_window && since_window >= 11'(TICK_SPACING);
+
   always_comb
     for (int s = 0; s < SIDES; s++) begin
       present[s] = state[s] == SIDE_PRESENT;
@@ -535,6 +548,9 @@ module chirp_aligner
 
   assign handover_now = mode == MODE_SIDE && flag_now[master] && present[other] && !flag_now[other];
   assign tick_now = slot_fire && slot_window;
+
+  // a window that cuts the running one of its own chirp keeps the frame number
+  assign window_restart = window_left != 10'd0 && slot_chirp == tick_info.chirp;
 
   // flag events of this cycle
   always_comb begin
@@ -577,6 +593,8 @@ module chirp_aligner
       slot_chirp <= '0;
       slot_last_chirp <= 1'b0;
       slot_started <= 1'b0;
+      since_window <= '1;
+      frame_opened <= 1'b0;
       slot_fire <= 1'b0;
       slot_window <= 1'b0;
       slot_active <= 1'b0;
@@ -863,12 +881,15 @@ module chirp_aligner
 
       // slot
       slot_fire <= fire;
+      if (since_window != '1) since_window <= since_window + 11'd1;
+      if (fire && window_taken) since_window <= 11'd1;
+      if (fire && fire_chirp == '0) frame_opened <= window_taken || (frame_opened && fire_position != '0);
       if (fire) begin
         since_slot <= 4'd1;
         slot_position <= fire_position;
         slot_chirp <= fire_chirp;
         slot_last_chirp <= fire_last_chirp;
-        slot_window <= fire_window;
+        slot_window <= window_taken;
         slot_active <= fire_active;
         slot_synthetic <= fire_synth;
         slot_used <= used;
@@ -929,10 +950,11 @@ module chirp_aligner
           chirp_idle <= !slot_active;
           if (slot_chirp == 10'd0) begin
             frame_started <= 1'b1;
-            if (frame_started) frame_number <= frame_number + 16'd1;
+            if (frame_started && !window_restart) frame_number <= frame_number + 16'd1;
           end
           tick_info.active <= slot_active;
-          tick_info.frame <= (slot_chirp == 10'd0 && frame_started) ? frame_number + 16'd1 : frame_number;
+          tick_info.frame <= (slot_chirp == 10'd0 && frame_started && !window_restart) ? frame_number + 16'd1
+                                                                                       : frame_number;
           tick_info.chirp <= slot_chirp;
           tick_info.sample_index <= slot_count;
           tick_info.side_status <= {5'd0, slot_master_right, slot_used};

@@ -393,6 +393,12 @@ sequencer registers. Ticks and flags continue, with flag bit 11. A chirp is acti
 ``FRAME_CONFIG`` and it is chirp 0 or follows an active chirp, so an active part that has ended stays ended
 until the next frame, and a frame is never split into two active runs.
 
+The window mark follows ``FIRST_SAMPLE`` at once. A raised value can place a second mark inside the running
+window, which then restarts as described under "Aligner stream and tick record", so the chirp is sent once,
+with the later window. A lowered value can pass over the mark of the running chirp, which then gets no
+window. When that chirp is chirp 0, the whole frame stays idle, because its later chirps would otherwise
+carry the number of the frame before.
+
 A side that becomes ready while no side is present rejoins alone. At the synthetic frame start the
 synthetic slots stop, the side's timebase is loaded to position 0 of chirp 0 at its latest counter plus
 16, and it becomes master when that word arrives. The chirp period across the step is longer by the wait,
@@ -405,7 +411,15 @@ Aligner stream and tick record
 
 Every slot with the window mark starts a window. That slot carries ``tick``, ``sample_first`` and
 ``sample_valid``, and the next 511 slots carry ``sample_valid``. Idle chirps are windowed the same way with
-``active`` = 0. Consecutive samples are at least 4 cycles apart. The tick record is formed as follows.
+``active`` = 0. Consecutive samples are at least 4 cycles apart.
+
+A mark inside the running window of the same chirp restarts the window. The new tick keeps the chirp and
+frame number of the cut window, and the detectors release the cut chirp inactive, so only the later window
+is sent. A mark less than 1,573 cycles (about 350 slots) after the tick of the running window is not
+taken, because the FFT units ignore a tick that close to the one before and the chirp ahead of the cut one
+would be lost. The running window then stands and a new ``FIRST_SAMPLE`` takes effect with the next chirp.
+Marks of different chirps are at least 512 slots apart, so only a restart can come that close. The tick
+record is formed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +429,8 @@ Every slot with the window mark starts a window. That slot carries ``tick``, ``s
    * - ``active``, ``chirp``
      - timebase of the slot
    * - ``frame``
-     - counts from 0 at the first chirp-0 tick after reset, one up at every later chirp-0 tick
+     - counts from 0 at the first chirp-0 tick after reset, one up at every later chirp-0 tick that does not
+       restart a window
    * - ``sample_index``
      - number of slots since reset, continuous across handovers and synthetic slots
    * - ``side_status``
@@ -460,9 +475,9 @@ the last samples reach the chirp, because the continuous pairing check finds a m
 after it happened and every other detection takes at most two slots. A fault within about 14 samples
 after a window is reported on that window's chirp as well. Idle chirps get their window flags the same
 way. A tick that came before the strobe would drop it, which the spacing of at least 488 slots between
-the end of one window and the next tick rules out while ``FIRST_SAMPLE`` is constant. A change of
-``FIRST_SAMPLE`` can move the window mark into the running window. The new tick then cuts that window
-short and drops its strobe, and the detectors release the cut chirp as their section describes.
+the end of one window and the next tick rules out while ``FIRST_SAMPLE`` is constant. A window restarted
+by a change of ``FIRST_SAMPLE`` loses its strobe, and so does a window followed within 14 samples by the
+next one.
 
 Resets
 ^^^^^^

@@ -238,9 +238,12 @@ are unknown. A complete list is released as it stands. The list of a cut window 
 (count and overflow zero), because the samples after the cut in the engine's capture buffer belong to an
 earlier chirp, and the cut chirp skips its offset update. A list that is still incomplete at the next tick
 is released empty in the same way when the window was whole, and that chirp's offset step follows the
-offset table, because its sample 511 has been seen. The aligner drops a strobe only when a change of
-``FIRST_SAMPLE`` brings the next tick before it, by cutting a window or by starting the next window within
-14 samples of its end, so in normal operation no chirp is released this way.
+offset table, because its sample 511 has been seen. A next tick with the same frame and chirp number
+restarts the window of the held chirp (see "Aligner stream and tick record" in the capture section). The
+held chirp is then released with ``active`` clear, so the engine and the FFT unit pass it by and only the
+later window of the chirp is sent. The aligner drops a strobe only when a change of ``FIRST_SAMPLE`` brings
+the next tick before it, by restarting a window or by starting the next window within 14 samples of its
+end, so in normal operation no chirp is released this way.
 
 .. list-table:: Release of a chirp at the next tick
    :header-rows: 1
@@ -264,6 +267,10 @@ offset table, because its sample 511 has been seen. The aligner drops a strobe o
    * - window cut short, list incomplete
      - count 0, overflow 0
      - tick flags with bits 0 and 1 set
+     - hold
+   * - window cut short by a tick of the same frame and chirp
+     - count 0, overflow 0
+     - tick flags with bits 0 and 1 set, ``active`` clear
      - hold
 
 Structure
