@@ -516,12 +516,15 @@ module chirp_aligner
   // window starts
   // A mark less than TICK_SPACING cycles after the last window start is not taken. Only a raised
   // FIRST_SAMPLE brings one, and the FFT units would ignore its tick and lose the chirp before it.
+  // The count starts two cycles after that slot and the permission is registered, so both lag by
+  // two cycles, which the four cycles between slots cover.
   localparam int TICK_SPACING = 1573;
   logic [10:0] since_window;
+  logic window_allowed;
   logic window_taken;
   logic window_restart;
 
-  assign window_taken = fire_window && since_window >= 11'(TICK_SPACING);
+  assign window_taken = fire_window && window_allowed;
 
   always_comb
     for (int s = 0; s < SIDES; s++) begin
@@ -594,6 +597,7 @@ module chirp_aligner
       slot_last_chirp <= 1'b0;
       slot_started <= 1'b0;
       since_window <= '1;
+      window_allowed <= 1'b1;
       frame_opened <= 1'b0;
       slot_fire <= 1'b0;
       slot_window <= 1'b0;
@@ -882,8 +886,9 @@ module chirp_aligner
       // slot
       slot_fire <= fire;
       if (since_window != '1) since_window <= since_window + 11'd1;
-      if (fire && window_taken) since_window <= 11'd1;
-      if (fire && fire_chirp == '0) frame_opened <= window_taken || (frame_opened && fire_position != '0);
+      if (slot_fire && slot_window) since_window <= 11'd1;
+      window_allowed <= since_window >= 11'(TICK_SPACING - 2);
+      if (slot_fire && slot_chirp == '0) frame_opened <= slot_window || (frame_opened && slot_position != '0);
       if (fire) begin
         since_slot <= 4'd1;
         slot_position <= fire_position;
