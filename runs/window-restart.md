@@ -1,0 +1,93 @@
+# Window restarted by a change of FIRST_SAMPLE with no side present
+
+With no side present the synthetic window mark follows the live `FIRST_SAMPLE`. A value raised inside the
+running window put a second mark in the same chirp period. The new tick cut the window, the detectors
+released the cut chirp at that tick as an active chirp, and the chirp was sent twice, once with each
+sample index. A restart of chirp 0 also moved the frame number up twice. A restart less than 1,573 cycles
+after the cut tick was ignored by the FFT units, and the engines swapped their read buffers under the
+FFT reads, so the chirp before the restarted one was lost. A lowered value that passed over the mark of
+chirp 0 left the frame number unchanged, and the later chirps of that frame went out under the number of
+the frame before.
+
+## Fix
+
+The aligner keeps the frame number on a tick that restarts the running window of its own chirp, takes no
+window mark less than 1,573 cycles after the last window start, and keeps a synthetic frame idle when its
+chirp 0 got no window. The detector releases a held chirp with `active` clear when the next tick carries
+the same frame and chirp, so the engine and the FFT unit pass it by and only the later window is sent.
+Marks of different chirps are at least 512 slots apart, so the spacing rule only affects restarts. A raise
+that lands less than about 350 samples after the window start does not cut the window, and the new value
+takes effect with the next chirp.
+
+## Runs
+
+Top-level runs of `tb/top` on short frames with both bit clocks stopped from the start, `FRAME_CONFIG` 2,
+`FRAME_PERIOD` 4 and `FIRST_SAMPLE` 0. The scenario files were written for this run and are not in the
+repository. "restart" waits for a tick and raises `FIRST_SAMPLE` to 377 about 10 µs later (the write
+included), twelve times, so that chirps 0 to 3 are each restarted. "close" does the same with values of
+130 to 340. "random 1", "random 2" and "random 4" write `FIRST_SAMPLE`, `FRAME_CONFIG` (1 to 4) and
+`FRAME_PERIOD` (2 to 6) at random every 2 to 60 µs, 90 to 150 writes. Before is b33fece, after is the
+mended aligner and detector. The CI scenario `first_sample_change` was also run on b33fece.
+
+| run | chirp-channels sent twice | sent frames without chirp 0 | checker (passed, failed) |
+|---|---:|---:|---|
+| restart, before | 24 | 0 | 19, 0 |
+| restart, after | 0 | 0 | 19, 0 |
+| close, before | 40 | 5 | 17, 2 |
+| close, after | 0 | 0 | 19, 0 |
+| random 1, before | 16 | 1 | 15, 4 |
+| random 1, after | 0 | 0 | 19, 0 |
+| random 2, before | 8 | 0 | 15, 4 |
+| random 2, after | 0 | 0 | 16, 3 |
+| random 4, before | 8 | 1 | 15, 4 |
+| random 4, after | 0 | 0 | 16, 3 |
+| first_sample_change, before | 8 | 0 | 25, 0 |
+
+```
+before: frame 6 chirp 1 channel 0 indices [30000, 30377] flags ['0x803', '0x803']
+before: FAIL testbench checks: 11 problem(s)
+            channel 2: FFT unit 0 reads at count 847 in an engine tick cycle
+after:  restarted ticks: 12, frame 7 chirp 0 index 33000 then 33377, 1696 proc cycles apart
+after:  active ticks with no packet: 3 (the three cut chirp-0 windows)
+```
+
+The checker passes the restart case and `first_sample_change` before the fix (there frame 12 chirp 2
+left with sample indices 98000 and 98488), because it skips a cut chirp and matches every packet to a
+tick by its sample index, so two sets of packets for one chirp are not found. "random 2" and
+"random 4" fail three checks after the fix as well. There the frame buffer drops whole frames (flag 8)
+because frames of up to four active chirps come every two to six chirp periods, faster than they are read
+out (frame 9 of "random 4", 32 packets, took 364 µs), and the checker expects no dropped frame without a
+reset. No chirp was sent twice in them and no sent
+frame lacked chirp 0.
+
+An aligner bench of its own (not in the repository) raised `FIRST_SAMPLE` from 0 to 349 to 353 and to 377
+inside the windows of chirps 0 and 1 and asserted at least 1,573 cycles between ticks. The raise to 349
+was not taken (about 1,570 cycles), 350 and above restarted the window (1,575 cycles and more), the
+chirp-0 restarts kept their frame number, and the assertion held.
+
+`make lint`, `make -C tb/capture` (65 passed), `make -C tb/detector` (17 cases and the early-tick bench)
+and `make -C tb/detector lockstep` (17 cases, every output equal to 8853ae5) pass, and `make -C tb/top`
+passes 23 of 23 scenarios. In `first_sample_change` one window is restarted (frame 12 chirp 2, 98000
+then 98488) and only the later one is sent. No detector case has a tick with the frame and chirp of the
+held chirp, so the lockstep does not exercise the new release.
+
+## Aligner out of context
+
+`scripts/ooc.sh chirp_aligner 120 OUT "SEEDS" rtl/rim_pkg.sv rtl/chirp_aligner.sv`, with b33fece's aligner
+from a copy under `build/capture/ooc_head`, on the same tools as `runs/capture-ooc.md`.
+
+| version | seed 1 | seed 2 | seed 3 | seed 4 | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|---|---|
+| before (b33fece) | 160.08 | 154.94 | 146.16 | 139.76 | 1,846 | 322 | 1,711 |
+| first mend | 127.71 | 137.01 | | | 1,830 | 332 | 1,723 |
+| mend, registered permission | 141.20 | 142.07 | 150.78 | 143.37 | 1,838 | 333 | 1,724 |
+
+Figures are MHz after routing, against 120 MHz. In the first mend the chirp-0 window record and the
+window count were updated from the slot decision itself, and the worst path ran from `fire_side` through
+`fire_chirp` and `window_taken` into a clock enable of the new registers. Both now follow the registered slot. The worst paths of the
+final version start at `master` or the synthetic slot and end in `load_count` or the slot registers, as
+before the change.
+
+Not checked: the capture on the real pins (`make -C tb/capture timing`), the detector out of context
+(its change is one 26-bit compare into the released record's `active` bit), hold, and full place and
+route.
