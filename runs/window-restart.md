@@ -44,11 +44,11 @@ mended aligner and detector. The CI scenario `first_sample_change` was also run 
 | first_sample_change, before | 8 | 0 | 25, 0 |
 
 ```
-before: frame 6 chirp 1 channel 0 indices [30000, 30377] flags ['0x803', '0x803']
-before: FAIL testbench checks: 11 problem(s)
-            channel 2: FFT unit 0 reads at count 847 in an engine tick cycle
-after:  restarted ticks: 12, frame 7 chirp 0 index 33000 then 33377, 1696 proc cycles apart
-after:  active ticks with no packet: 3 (the three cut chirp-0 windows)
+restart, before: frame 6 chirp 1 channel 0 indices [30000, 30377] flags ['0x803', '0x803']
+close, before:   FAIL testbench checks: 11 problem(s)
+                     channel 2: FFT unit 0 reads at count 847 in an engine tick cycle
+restart, after:  restarted ticks: 12, frame 7 chirp 0 index 33000 then 33377, 1696 proc cycles apart
+restart, after:  active ticks with no packet: 3 (the three cut chirp-0 windows)
 ```
 
 The checker passes the restart case and `first_sample_change` before the fix (there frame 12 chirp 2
