@@ -150,11 +150,26 @@ def module_header(sources, top):
     raise SetupError(f"module {top} not found")
 
 
+def package_types(sources, ports):
+    """Returns, for each output and each array input whose type is a package typedef, that type as the
+    reference declares it."""
+    found = {}
+    for _, text in sources:
+        for package in re.finditer(r"^\s*package\s+(\w+)\s*;(.*?)\bendpackage\b", strip_comments(text),
+                                   re.MULTILINE | re.DOTALL):
+            for direction, kind, name, unpacked in ports:
+                shape = not unpacked if direction == "output" else re.fullmatch(r"\[\s*\d+\s*\]", unpacked)
+                if direction != "inout" and shape and re.fullmatch(r"\w+", kind) \
+                        and re.search(r"(?:\btypedef\b[^;{}]*|\})\s*\b" + kind + r"\s*;", package.group(2)):
+                    found[name] = f"{package.group(1)}{SUFFIX}::{kind}"
+    return found
+
+
 def declaration(kind, name, unpacked):
     return f"  {kind} {name}{(' ' + unpacked) if unpacked else ''};"
 
 
-def pair_module(unit, imports, parameters, ports):
+def pair_module(unit, imports, parameters, ports, reference_types=None):
     names = {name for _, _, name, _ in ports}
     if not {"clk", "reset"} <= names:
         raise SetupError(f"{unit.top} has no clk or reset port")
@@ -180,8 +195,19 @@ def pair_module(unit, imports, parameters, ports):
                             for direction, kind, name, unpacked in ports))
     lines.append(");")
     lines.append("")
+    # An output of a package type is declared as the reference declares it, and the two copies are compared
+    # on the low bits they share, so a field added at the top of the candidate's type is not compared.
+    reference_types = reference_types or {}
     for _, kind, name, unpacked in outputs:
-        lines.append(declaration(kind, name + SUFFIX, unpacked))
+        lines.append(declaration(reference_types.get(name, kind), name + SUFFIX, unpacked))
+    for name in (port[2] for port in outputs if port[2] in reference_types):
+        shared = f"{name}_shared_bits"
+        lines.append(f"  localparam int {shared} = $bits({name}{SUFFIX}) < $bits({name}) ? $bits({name}{SUFFIX}) "
+                     f": $bits({name});")
+        lines.append("  initial")
+        lines.append(f"    if ($bits({name}{SUFFIX}) != $bits({name}))")
+        lines.append(f'      $display("lockstep port {name}: candidate %0d bits, reference %0d bits, low %0d compared",'
+                     f" $bits({name}), $bits({name}{SUFFIX}), {shared});")
     lines.append("")
     lines.append(f"  {unit.top}{override} candidate (")
     lines.append(",\n".join(f"    .{name}({name})" for _, _, name, _ in ports))
@@ -204,6 +230,15 @@ def pair_module(unit, imports, parameters, ports):
                 lines.append(f"    {name}_lag{stage} <= {name}_lag{stage - 1};")
         lines.append("  end")
         lines.append("")
+    # an array input of a package type reaches the reference element by element, cut to its width
+    for direction, _, name, unpacked in ports:
+        if direction == "input" and name in reference_types:
+            source = late.get(name, name)
+            late[name] = f"{name}_to{SUFFIX}"
+            lines.append(declaration(reference_types[name], late[name], unpacked))
+            lines.append(f"  for (genvar index = 0; index < $size({source}); index++)")
+            lines.append(f"    assign {late[name]}[index] = {source}[index][$bits({late[name]}[index])-1:0];")
+            lines.append("")
     lines.append(f"  {unit.top}{SUFFIX}{override} reference (")
     lines.append(",\n".join(
         f"    .{name}({name + SUFFIX if direction == 'output' else late.get(name, name)})"
@@ -229,6 +264,9 @@ def pair_module(unit, imports, parameters, ports):
     for _, _, name, _ in outputs:
         value = late.get(name, name)
         condition = f"{value} !== {name}{SUFFIX}"
+        if name in reference_types:
+            shared = f"{name}_shared_bits"
+            condition = f"{value}[{shared}-1:0] !== {name}{SUFFIX}[{shared}-1:0]"
         if unit.lag:
             condition = f"!either_reset && {condition}"
         lines.append(f"      if ({condition}) begin")
@@ -292,7 +330,8 @@ def build(unit, args, build_dir, overrides=()):
         for name, text in order_packages_first(sources):
             (build_dir / folder / name).write_text(text)
             files.append(build_dir / folder / name)
-    (build_dir / f"{PAIR}.sv").write_text(pair_module(unit, imports, candidate_parameters, candidate_ports))
+    (build_dir / f"{PAIR}.sv").write_text(pair_module(unit, imports, candidate_parameters, candidate_ports,
+                                                      package_types(reference, candidate_ports)))
     (build_dir / f"{unit.testbench_top}.sv").write_text(testbench(unit))
     files += [build_dir / f"{PAIR}.sv", build_dir / f"{unit.testbench_top}.sv"]
     if "SYNTHESIS" in args.define:
@@ -316,6 +355,8 @@ def lockstep_result(log):
     """Returns (good, note) of the comparison part of a simulation log."""
     differences = [line for line in log.splitlines() if line.startswith("lockstep difference")]
     compared = re.search(r"^lockstep compared (\d+) cycles of (\d+) outputs, (\d+) differences$", log, re.MULTILINE)
+    narrowed = re.findall(r"^lockstep port (\w+): candidate (\d+) bits, reference (\d+) bits, low (\d+) compared$",
+                          log, re.MULTILINE)
     for line in differences[:8]:
         print("  " + line)
     if differences:
@@ -324,7 +365,10 @@ def lockstep_result(log):
         return False, "comparison did not reach its end"
     if int(compared.group(1)) == 0:
         return False, "no cycle compared"
-    return True, f"{compared.group(1)} cycles of {compared.group(2)} outputs equal"
+    note = f"{compared.group(1)} cycles of {compared.group(2)} outputs equal"
+    for name, candidate, reference, shared in narrowed:
+        note += f", {name} on its low {shared} of {max(int(candidate), int(reference))} bits"
+    return True, note
 
 
 def report(name, good, note):

@@ -71,6 +71,15 @@ The reference and candidate share the settings type of the candidate's package. 
 of `proc_settings_t` (as `canceller_enable` was) is cut off at the reference's narrower port, with a
 width warning, and the other fields keep their bits.
 
+An output whose type is a typedef of a package is declared in the pair with the reference's own type, and
+the two copies are compared on the low bits that both types have. A field added at the top of an output
+struct (as the span counts of `chirp_status_t` were) is therefore not compared, and every other bit is
+compared in every cycle as before. The log then holds a line such as `lockstep port chirp_status:
+candidate 154 bits, reference 142 bits, low 142 compared`, and the result names the bits compared. The
+unit testbench's model checks judge the added fields. An array input of a package type (the FFT unit's
+`chirp_status`) reaches the reference element by element, cut to the reference's width, because
+Verilator does not connect unpacked arrays of different element widths.
+
 ## Checks
 
 Outputs are sampled at each rising edge, which is where a downstream register samples them, from the
