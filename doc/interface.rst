@@ -405,15 +405,15 @@ While it is stopped proc shows the last value that crossed, and the cleared valu
    * - 0x35
      - ``SPANS_REPAIRED``
      - proc
-     - spans filled by prediction
+     - spans filled by prediction, over every row of every active chirp
    * - 0x36
      - ``SPANS_ZERO_FILLED``
      - proc
-     - spans filled with a tapered zero
+     - spans filled with a tapered zero, over every row of every active chirp
    * - 0x37
      - ``DEADLINE_HITS``
      - proc
-     - spans masked by the deadline guard
+     - spans masked by the deadline guard, over every row of every active chirp
    * - 0x38
      - ``LEFT_LOSS_EVENTS``
      - proc
@@ -446,6 +446,12 @@ While it is stopped proc shows the last value that crossed, and the cleared valu
      - ``RX_FCS_ERRORS``
      - rx
      - received frames with a bad FCS or with RX_ER on any byte, preamble and SFD included
+
+The three span counters grow when an active chirp is released to the FFT units, by the span counts of
+its eight rows, which the "Deadline guard and status" part of the repair engine section defines. Every
+listed span is counted in exactly one of them, so a chirp adds at most 64 in all, and nothing is counted
+while repair is disabled. A row whose deadline flag is set with no span left open adds nothing to
+``DEADLINE_HITS`` and raises no interrupt.
 
 The sources of ``IRQ_STATUS`` are listed below. A source sets its bit, the bit stays set until a one is
 written to it, and ``mcu_irq`` is high (active high) while any set bit is enabled in ``IRQ_ENABLE``.

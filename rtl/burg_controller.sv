@@ -23,6 +23,9 @@ module burg_controller
   output logic [15:0] repaired_samples,
   output logic [15:0] zero_filled_samples,
   output logic zero_filled,
+  output logic [3:0] predicted_spans,
+  output logic [3:0] tapered_spans,
+  output logic [3:0] open_spans,
   output logic [COST_BITS-1:0] cost_total,
   output logic map_write,
   output logic [8:0] map_address,
@@ -464,10 +467,16 @@ module burg_controller
     if (start) begin
       span_index <= '0;
       finished_end <= '0;
-    end else if ((state == PREDICT && !forward_busy && !backward_busy && !fill_busy)
-                 || (state == TAPER_WAIT && !fill_busy)) begin
+      predicted_spans <= '0;
+      tapered_spans <= '0;
+    end else if (state == PREDICT && !forward_busy && !backward_busy && !fill_busy) begin
       span_index <= span_index + 4'd1;
       finished_end <= span_end;
+      predicted_spans <= predicted_spans + 4'd1;
+    end else if (state == TAPER_WAIT && !fill_busy) begin
+      span_index <= span_index + 4'd1;
+      finished_end <= span_end;
+      tapered_spans <= tapered_spans + 4'd1;
     end
 
     if (state == NEXT) begin
@@ -521,6 +530,7 @@ module burg_controller
   end
 
   assign finished = state == DONE;
+  assign open_spans = listed - span_index;
 
 `ifndef SYNTHESIS
   // the cost formula must bound the schedule, and Levinson must keep pace with the passes

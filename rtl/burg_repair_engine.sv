@@ -137,6 +137,9 @@ module burg_repair_engine
   logic [15:0] repaired_samples;
   logic [15:0] zero_filled_samples;
   logic zero_filled;
+  logic [3:0] predicted_spans;
+  logic [3:0] tapered_spans;
+  logic [3:0] open_spans;
   logic [COST_BITS-1:0] cost_total;
   logic map_write;
   logic [8:0] map_address;
@@ -164,6 +167,9 @@ module burg_repair_engine
     .repaired_samples(repaired_samples),
     .zero_filled_samples(zero_filled_samples),
     .zero_filled(zero_filled),
+    .predicted_spans(predicted_spans),
+    .tapered_spans(tapered_spans),
+    .open_spans(open_spans),
     .cost_total(cost_total),
     .map_write(map_write),
     .map_address(map_address),
@@ -241,9 +247,11 @@ module burg_repair_engine
   // an earlier chirp's.
   logic map_complete;
   logic map_last;
+  logic masked_whole;
   logic read_masked;
 
   assign map_last = map_write && map_address == 9'd511;
+  assign masked_whole = !finished && !map_complete && !map_last;
 
   always_ff @(posedge clk or posedge reset)
     if (reset)
@@ -282,7 +290,7 @@ module burg_repair_engine
       read_masked <= 1'b0;
     end else if (tick) begin
       map_slot <= !map_slot;
-      read_masked <= repairing && !finished && !map_complete && !map_last;
+      read_masked <= repairing && masked_whole;
       if (repairing) begin
         open_from <= finished ? 10'(CHIRP_SAMPLES) : finished_end;
         chirp_status.tick <= work_tick;
@@ -293,6 +301,16 @@ module burg_repair_engine
         chirp_status.zero_filled_samples <= zero_filled_samples;
         chirp_status.zero_filled <= zero_filled;
         chirp_status.repair_cycles <= cost_total;
+
+        // span counts as the FFT unit reads them, a chirp masked whole has every listed span masked
+        chirp_status.predicted_spans <= masked_whole ? '0 : predicted_spans;
+        chirp_status.tapered_spans <= masked_whole ? '0 : tapered_spans;
+        if (finished)
+          chirp_status.masked_spans <= '0;
+        else if (masked_whole)
+          chirp_status.masked_spans <= predicted_spans + tapered_spans + open_spans;
+        else
+          chirp_status.masked_spans <= open_spans;
       end
     end
   end

@@ -161,7 +161,10 @@ module range_fft_unit import rim_pkg::*; #(
   logic meta_write;
   logic [4:0] meta_address;
   logic [31:0] meta_data;
+  // the span counts go to the repair counters only
+  /* verilator lint_off UNUSEDSIGNAL */
   chirp_status_t status;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] flags;
   logic [2:0] channel;
 

@@ -11,11 +11,12 @@ module repair_counters
   output logic [31:0] deadline_hits
 );
 
-  // status of the chirp in the FFT read buffers, summed one tick after it appears
+  // status of the chirp in the FFT read buffers, summed one cycle after the tick that sets it. Each
+  // row has at most 8 spans, so a chirp adds at most 64 to a counter.
   logic tick_delayed;
-  logic [5:0] listed;
-  logic [3:0] zero_filled;
-  logic [3:0] deadline;
+  logic [6:0] predicted;
+  logic [6:0] tapered;
+  logic [6:0] masked;
   // copies of array elements, because Icarus cannot select a member of one
   /* verilator lint_off UNUSEDSIGNAL */
   chirp_status_t status;
@@ -25,15 +26,15 @@ module repair_counters
   assign first_status = chirp_status[0];
 
   always_comb begin
-    listed = '0;
-    zero_filled = '0;
-    deadline = '0;
+    predicted = '0;
+    tapered = '0;
+    masked = '0;
     status = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       status = chirp_status[channel];
-      listed += 6'(status.burst_count[3:0]);
-      zero_filled += 4'(status.zero_filled);
-      deadline += 4'(status.deadline_hit);
+      predicted += 7'(status.predicted_spans);
+      tapered += 7'(status.tapered_spans);
+      masked += 7'(status.masked_spans);
     end
   end
 
@@ -48,9 +49,9 @@ module repair_counters
       tick_delayed <= tick;
       if (tick_delayed && first_status.tick.active) begin
         chirps_processed <= chirps_processed + 1'b1;
-        spans_repaired <= spans_repaired + 32'(listed);
-        spans_zero_filled <= spans_zero_filled + 32'(zero_filled);
-        deadline_hits <= deadline_hits + 32'(deadline);
+        spans_repaired <= spans_repaired + 32'(predicted);
+        spans_zero_filled <= spans_zero_filled + 32'(tapered);
+        deadline_hits <= deadline_hits + 32'(masked);
       end
     end
   end

@@ -56,7 +56,11 @@ package rim_pkg;
     span_t [MAX_SPANS-1:0] spans;
   } span_list_t;
 
+  // The span counts lead the struct so that the fields of release 1.0 keep their bit positions.
   typedef struct packed {
+    logic [3:0] predicted_spans;
+    logic [3:0] tapered_spans;
+    logic [3:0] masked_spans;
     tick_info_t tick;
     logic [7:0] burst_count;
     logic [15:0] repaired_samples;

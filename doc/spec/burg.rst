@@ -359,8 +359,21 @@ chirp with an empty list).
      - the guard masked at least one span, or the whole chirp
    * - ``span_overflow``
      - ``span_list.overflow``
+   * - ``predicted_spans``
+     - spans filled by prediction before the tick
+   * - ``tapered_spans``
+     - spans filled with a tapered zero before the tick
+   * - ``masked_spans``
+     - spans masked by the guard
 
-The counts are those of the plan, so a span masked by the guard is still counted as repaired.
+The sample counts and ``zero_filled`` are those of the plan, so the samples of a span masked by the guard
+still count as repaired. The span counts describe the chirp as the FFT unit reads it. A span counts as
+predicted or tapered when its last sample was written before the tick and as masked otherwise. In a chirp
+masked whole every listed span counts as masked, the filled ones included. The three counts therefore add
+up to the listed spans (at most 8), and they are all zero with repair disabled. The controller counts the
+filled spans as each one ends, and the engine takes the masked ones as the listed spans less the filled
+ones at the tick. ``repair_counters`` adds them up over the eight rows into ``SPANS_REPAIRED``,
+``SPANS_ZERO_FILLED`` and ``DEADLINE_HITS``.
 
 Limits
 ^^^^^^

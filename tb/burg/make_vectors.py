@@ -160,9 +160,14 @@ def write(records, path, corrupt_expected=False):
                               + [v for span in spans for v in span]))
         lines.append(" ".join(str(v) for v in record["samples"]))
         lines.append(" ".join(str(v) for v in expected))
+        # spans to be predicted and to be tapered, one bit each
+        predicted = sum(1 << index for index, entry in enumerate(status["spans"])
+                        if entry["decision"] == burg.REPAIR)
+        tapered = sum(1 << index for index, entry in enumerate(status["spans"])
+                      if entry["decision"] != burg.REPAIR)
         lines.append(" ".join(str(v) for v in (
             status["repaired_samples"], status["zero_filled_samples"], int(status["zero_filled"]),
-            status["cost_cycles"], record["schedule"])))
+            status["cost_cycles"], record["schedule"], predicted, tapered)))
     Path(path).write_text("\n".join(lines) + "\n")
 
 

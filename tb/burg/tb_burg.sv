@@ -55,7 +55,7 @@ module tb_burg;
   int span_length [MAX_CHIRPS][8];
   int samples [MAX_CHIRPS][512];
   int expected [MAX_CHIRPS][512];
-  int status_field [MAX_CHIRPS][5];
+  int status_field [MAX_CHIRPS][7];
 
   int tick_time [MAX_CHIRPS + 3];
   int failures [MAX_CHIRPS];
@@ -84,7 +84,7 @@ module tb_burg;
         code = $fscanf(file, "%d", samples[k][n]);
       for (int n = 0; n < 512; n++)
         code = $fscanf(file, "%d", expected[k][n]);
-      for (int f = 0; f < 5; f++)
+      for (int f = 0; f < 7; f++)
         code = $fscanf(file, "%d", status_field[k][f]);
       if (code != 1)
         $fatal(1, "vector file ends early at chirp %0d", k);
@@ -110,7 +110,32 @@ module tb_burg;
 
   task automatic check_status(int k, string when);
     int bad;
+    int done;
+    int predicted;
+    int tapered;
+    int masked;
     bad = 0;
+
+    // spans before the first unfinished one count as filled, the rest as masked
+    done = deadline[k] != 0 ? unfinished[k] : 8;
+    predicted = 0;
+    tapered = 0;
+    masked = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (((status_field[k][5] >> s) & 1) != 0) begin
+        if (s < done)
+          predicted++;
+        else
+          masked++;
+      end
+      if (((status_field[k][6] >> s) & 1) != 0) begin
+        if (s < done)
+          tapered++;
+        else
+          masked++;
+      end
+    end
+
     if (chirp_status.tick.active != 1'(tick_field[k][0]) || chirp_status.tick.frame != 16'(tick_field[k][1])
         || chirp_status.tick.chirp != 10'(tick_field[k][2]) || chirp_status.tick.sample_index != 32'(tick_field[k][3])
         || chirp_status.tick.side_status != 8'(tick_field[k][4]) || chirp_status.tick.flags != 16'(tick_field[k][5]))
@@ -124,11 +149,16 @@ module tb_burg;
       bad++;
     if (chirp_status.deadline_hit != 1'(deadline[k]))
       bad++;
+    if (chirp_status.predicted_spans != 4'(predicted) || chirp_status.tapered_spans != 4'(tapered)
+        || chirp_status.masked_spans != 4'(masked))
+      bad++;
     if (bad != 0) begin
-      $display("chirp %0d status mismatch %s: repaired %0d/%0d zero %0d/%0d flag %0d/%0d cycles %0d/%0d deadline %0d/%0d bursts %0d/%0d",
+      $display("chirp %0d status mismatch %s: repaired %0d/%0d zero %0d/%0d flag %0d/%0d cycles %0d/%0d deadline %0d/%0d bursts %0d/%0d spans predicted %0d/%0d tapered %0d/%0d masked %0d/%0d",
                k, when, chirp_status.repaired_samples, status_field[k][0], chirp_status.zero_filled_samples,
                status_field[k][1], chirp_status.zero_filled, status_field[k][2], chirp_status.repair_cycles,
-               status_field[k][3], chirp_status.deadline_hit, deadline[k], chirp_status.burst_count, span_count[k]);
+               status_field[k][3], chirp_status.deadline_hit, deadline[k], chirp_status.burst_count, span_count[k],
+               chirp_status.predicted_spans, predicted, chirp_status.tapered_spans, tapered,
+               chirp_status.masked_spans, masked);
       failures[k]++;
     end
   endtask

@@ -192,8 +192,9 @@ module tb_early_tick;
     end
 
     for (int c = 0; c < CHIRPS; c++)
-      $display("chirp %0d: status of chirp %0d, flags %04h, bursts %0d, deadline %0d, %0d samples not zero", c,
-               seen[c].tick.chirp, seen[c].tick.flags, seen[c].burst_count, seen[c].deadline_hit, nonzero[c]);
+      $display("chirp %0d: status of chirp %0d, flags %04h, bursts %0d, deadline %0d, spans predicted %0d tapered %0d masked %0d, %0d samples not zero",
+               c, seen[c].tick.chirp, seen[c].tick.flags, seen[c].burst_count, seen[c].deadline_hit,
+               seen[c].predicted_spans, seen[c].tapered_spans, seen[c].masked_spans, nonzero[c]);
 
     check(seen[MISSING_FLAGS].tick.chirp == 10'(MISSING_FLAGS) && seen[MISSING_FLAGS].tick.flags[1:0] == 2'b11
           && seen[MISSING_FLAGS].burst_count != 0 && !seen[MISSING_FLAGS].deadline_hit,
@@ -201,6 +202,9 @@ module tb_early_tick;
     check(seen[CUT - 1].tick.chirp == 10'(CUT - 1) && seen[CUT - 1].deadline_hit && nonzero[CUT - 1] == 0,
           $sformatf("repair cut by a tick %0d cycles after its start: deadline hit, every sample reads zero",
                     SHORT_INTERVAL));
+    check(seen[CUT - 1].masked_spans == seen[CUT - 1].burst_count[3:0] && seen[CUT - 1].masked_spans != 0
+          && seen[CUT - 1].predicted_spans == 0 && seen[CUT - 1].tapered_spans == 0,
+          "the cut repair counts every listed span as masked and none as filled");
     check(seen[CUT].tick.chirp == 10'(CUT) && seen[CUT].tick.flags[1:0] == 2'b11 && seen[CUT].burst_count == 0
           && !seen[CUT].deadline_hit,
           "window cut short by an early tick: released at that tick with no span and both lost bits");
@@ -212,9 +216,12 @@ module tb_early_tick;
         if (c != MISSING_FLAGS && c != CUT && c != CUT - 1
             && (seen[c].tick.flags[1:0] != 2'b00 || seen[c].deadline_hit || seen[c].burst_count == 0))
           later_good = 1'b0;
+        if (c != CUT - 1 && (seen[c].masked_spans != 0
+                             || 8'(seen[c].predicted_spans + seen[c].tapered_spans) != seen[c].burst_count))
+          later_good = 1'b0;
         if (c != CUT && c != CUT - 1 && c != CUT - 2 && nonzero[c] < 400) later_good = 1'b0;
       end
-      check(later_good, "every chirp reaches the read buffer in turn, the others repaired in time and not masked");
+      check(later_good, "every chirp reaches the read buffer in turn, the others repaired in time, every span filled");
     end
 
     $display("%0d passed, %0d failed", passed, failed);
