@@ -81,7 +81,7 @@ and change documents and run records.
 | settings | processing settings taken with chirp 0 of a frame and carried with the chirp; network settings applied whole by `NETWORK_UPDATE` (`runs/settings-boundary.md`) |
 | status registers | side offset, misaligned and handover counts, FFT overruns, frame-buffer state, discarded packets and receive FCS errors mapped and read in the `status_registers` scenario |
 | frame-buffer protocol model check | passed with restarting frame numbers after a proc reset: 103.4 million states in 173 s on eight threads (`runs/murphi-frame-buffer.md`, run 14); the model still assumes the last chirp is known at frame start |
-| units timed alone, a third above their clocks | all met: repair engine 139.9/132.2/141.6 MHz (`runs/engine-area.md`), detector 141 to 146 after the offset-step change (`runs/detector-offset-step.md`), aligner 156.7/158.9, FFT unit 160.0 to 167.2 (151.93 to 166.53 with the canceller), frame buffer 150.1 to 150.7 (at 135), register file 140.2 to 144.7 (`runs/*-ooc.md`) |
+| units timed alone, a third above their clocks | all met: repair engine 136.2/134.4/140.3 MHz with the span counts (`runs/span-counters.md`), detector 141 to 146 after the offset-step change (`runs/detector-offset-step.md`), aligner 156.7/158.9, FFT unit 160.0 to 167.2 (151.93 to 166.53 with the canceller), frame buffer 150.1 to 150.7 (at 135), register file 140.2 to 144.7 (`runs/*-ooc.md`) |
 | line coverage | 95.1% of `rtl/` in the base scenario (4,354 of 4,580 lines in run i, 4,406 of 4,635 in run j, where the canceller is off), bar 90%; the units below 90% on 8843503 are listed in `runs/coverage.md` |
 | four-state run | RTL under Icarus: 22 checks, no unknown control output after reset, in CI and in run i (`runs/fourstate-rtl.md`) |
 | synthesized netlist | netlist smoke test in runs i and j (reset settings, canceller off): 31 checks pass, the 32 packets equal the RTL's bit for bit, start times included; the registered copies stay apart in synthesis, checked in CI (`runs/reset-copies.md`) |
