@@ -47,8 +47,23 @@ them at the first unfinished span of a deadline chirp: 338 of 338 pass. It faile
 as predicted at its set-up instead of at its end (38 failed) and when tapered spans were counted as
 predicted (143 failed). `tb_early_tick` fails when a chirp masked whole counts no masked span.
 
+`make -C tb/burg masked` cuts two repairs of seven spans, the first two of which are tapered. Cut after 300
+cycles, both tapered spans have ended but the map is incomplete, so the chirp is masked whole. Cut after 700
+cycles, the map is complete.
+
+```
+chirp 0: deadline 1, listed 7, predicted 0, tapered 0, masked 7
+chirp 2: deadline 1, listed 7, predicted 1, tapered 2, masked 4
+3 passed, 0 failed
+```
+
+With the counts taken as in a partly masked chirp (no rule for a chirp masked whole) the first check fails
+with predicted 0, tapered 2, masked 5. On the commit before the fix the testbench does not build, because
+the status has no span counts.
+
 ## Not checked
 
-No test reaches a chirp masked whole that had a span finished before its tick, so the rule that such a span
-counts as masked rests on the code alone. The model has no repair schedule and no counter model, so the
-counters are compared with nothing at the top level by this change.
+The expected counts of `tb_masked_whole` are fixed numbers that rest on the schedule, so a change of the
+schedule moves them. The model has no repair schedule and no counter model, so the counters are compared
+with nothing at the top level by this change. The top-level CI set (23 scenarios) passed on the fix but
+none of its scenarios reads the three counters.
