@@ -503,6 +503,7 @@ module adc_capture #(
     .write_reset(adc_reset),
     .write_valid(sample_strobe),
     .write_ready(),
+    .write_stopped(),
     .write_full (),
     .write_data (write_word),
     .write_count(),

@@ -6,6 +6,7 @@ module cdc_async_fifo #(
   input  logic write_reset,
   input  logic write_valid,
   output logic write_ready,
+  output logic write_stopped,
   output logic write_full,
   input  logic [WIDTH-1:0] write_data,
   output logic [ADDRESS_BITS:0] write_count,
@@ -31,65 +32,105 @@ module cdc_async_fifo #(
     return result;
   endfunction
 
-  // reset coupling
-  // the write side waits for the read side's whole hold, so it leaves reset last and
-  // both pointers are zero when the first word is accepted.
-  logic write_peer_reset;
-  logic read_peer_reset;
-  logic write_hold;
-  logic read_hold;
+  // reset handshake
+  // Each side sees the other's reset only through a synchronizer on its own clock. A reset of
+  // either side ends in one clear of both pointers: the write side requests it, the read side
+  // stops, clears its pointer and acknowledges, the write side then clears its own pointer and
+  // withdraws the request, and it starts again last, once the acknowledge has gone.
+  logic clear_request;
+  logic write_cleared;
+  logic pending_seen;
+  logic acknowledge_seen;
+  logic write_clear;
+  logic write_stop;
+  logic request_seen;
+  logic read_pending;
+  logic read_acknowledge;
+  logic read_stop;
 
-  reset_sync read_sees_write (
-    .clk(read_clk),
-    .async_reset(write_reset),
-    .reset(read_peer_reset)
+  cdc_bit_sync #(.WIDTH(2)) write_sees_read (
+    .clk     (write_clk),
+    .reset   (write_reset),
+    .data_in ({read_pending, read_acknowledge}),
+    .data_out({pending_seen, acknowledge_seen})
   );
 
-  reset_sync write_sees_read (
-    .clk(write_clk),
-    .async_reset(read_hold),
-    .reset(write_peer_reset)
+  // one stage more than the pointer, so the cleared write pointer is in place before the read
+  // side sees the request withdrawn
+  cdc_bit_sync #(.STAGES(3)) read_sees_write (
+    .clk     (read_clk),
+    .reset   (read_reset),
+    .data_in (clear_request),
+    .data_out(request_seen)
   );
 
-  assign read_hold = read_reset || read_peer_reset;
-  assign write_hold = write_reset || write_peer_reset;
+  assign write_clear = clear_request && acknowledge_seen;
+  assign write_stop = clear_request || pending_seen || acknowledge_seen;
+  assign read_stop = read_pending || request_seen;
+
+  always_ff @(posedge write_clk or posedge write_reset)
+    if (write_reset) begin
+      clear_request <= 1'b1;
+      write_cleared <= 1'b0;
+    end else begin
+      clear_request <= pending_seen || (clear_request && !write_cleared);
+      write_cleared <= clear_request && (write_cleared || acknowledge_seen);
+    end
+
+  always_ff @(posedge read_clk or posedge read_reset)
+    if (read_reset) begin
+      read_pending <= 1'b1;
+      read_acknowledge <= 1'b0;
+    end else begin
+      read_pending <= read_pending && !request_seen;
+      read_acknowledge <= request_seen;
+    end
 
   logic [WIDTH-1:0] memory [1 << ADDRESS_BITS];
 
+  // Neither pointer that crosses takes a reset. A reset that cleared one would move many bits while
+  // the other side runs, so each steps from its own value, one bit at a time, or returns to zero in
+  // the clear while the other side is stopped. An update cut by a reset changes one bit or none.
+  /* verilator lint_off PROCASSINIT */
+  pointer_t write_gray = '0;
+  pointer_t read_gray = '0;
+  /* verilator lint_on PROCASSINIT */
+
   // write side
   pointer_t write_binary;
-  pointer_t write_gray;
   pointer_t read_gray_meta;
   pointer_t read_gray_sync;
   pointer_t write_binary_next;
   pointer_t full_gray;
-  pointer_t read_gray;
   logic write_enable;
 
   assign write_enable = write_valid && write_ready;
   assign write_binary_next = write_binary + pointer_t'(write_enable);
   assign full_gray = read_gray_sync ^ {2'b11, {(ADDRESS_BITS - 1){1'b0}}};
 
-  always_ff @(posedge write_clk or posedge write_hold)
-    if (write_hold) begin
+  always_ff @(posedge write_clk or posedge write_reset)
+    if (write_reset) begin
       write_binary <= '0;
-      write_gray <= '0;
       read_gray_meta <= '0;
       read_gray_sync <= '0;
       write_ready <= 1'b0;
     end else begin
-      write_binary <= write_binary_next;
-      write_gray <= to_gray(write_binary_next);
+      write_binary <= write_clear ? '0 : write_binary_next;
       read_gray_meta <= read_gray;
       read_gray_sync <= read_gray_meta;
-      write_ready <= to_gray(write_binary_next) != full_gray;
+      write_ready <= !write_stop && to_gray(write_binary_next) != full_gray;
     end
+
+  always_ff @(posedge write_clk)
+    if (write_clear) write_gray <= '0;
+    else if (write_enable) write_gray <= to_gray(to_binary(write_gray) + 1'b1);
 
   always_ff @(posedge write_clk)
     if (write_enable) memory[write_binary[ADDRESS_BITS-1:0]] <= write_data;
 
   assign write_full = !write_ready;
-  assign write_count = write_binary - to_binary(read_gray_sync);
+  assign write_stopped = write_stop;
+  assign write_count = write_stop ? '0 : write_binary - to_binary(read_gray_sync);
 
   // read side
   pointer_t read_binary;
@@ -100,22 +141,25 @@ module cdc_async_fifo #(
   logic fetch;
 
   assign stored = read_gray != write_gray_sync;
-  assign fetch = stored && (!read_valid || read_ready);
+  assign fetch = !read_stop && stored && (!read_valid || read_ready);
   assign read_binary_next = read_binary + pointer_t'(fetch);
 
-  always_ff @(posedge read_clk or posedge read_hold)
-    if (read_hold) begin
+  always_ff @(posedge read_clk)
+    if (request_seen) read_gray <= '0;
+    else if (fetch) read_gray <= to_gray(to_binary(read_gray) + 1'b1);
+
+  always_ff @(posedge read_clk or posedge read_reset)
+    if (read_reset) begin
       read_binary <= '0;
-      read_gray <= '0;
       write_gray_meta <= '0;
       write_gray_sync <= '0;
       read_valid <= 1'b0;
     end else begin
-      read_binary <= read_binary_next;
-      read_gray <= to_gray(read_binary_next);
+      read_binary <= request_seen ? '0 : read_binary_next;
       write_gray_meta <= write_gray;
       write_gray_sync <= write_gray_meta;
-      if (fetch) read_valid <= 1'b1;
+      if (read_stop) read_valid <= 1'b0;
+      else if (fetch) read_valid <= 1'b1;
       else if (read_ready) read_valid <= 1'b0;
     end
 
@@ -123,6 +167,6 @@ module cdc_async_fifo #(
     if (fetch) read_data <= memory[read_binary[ADDRESS_BITS-1:0]];
 
   assign read_empty = !read_valid;
-  assign read_count = to_binary(write_gray_sync) - read_binary + pointer_t'(read_valid);
+  assign read_count = (read_stop ? '0 : to_binary(write_gray_sync) - read_binary) + pointer_t'(read_valid);
 
 endmodule

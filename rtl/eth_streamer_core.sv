@@ -38,13 +38,8 @@ module eth_streamer_core (
 
   /* verilator lint_off PINCONNECTEMPTY */
 
-  // packet words from mem, whose producer drops its current packet on a tx reset
-  reset_sync tx_reset_in_mem (
-    .clk(mem_clk),
-    .async_reset(tx_reset),
-    .reset(mem_peer_reset)
-  );
-
+  // packet words from mem, whose producer drops its current packet while the crossing is stopped
+  // for a tx reset and takes up the next one when it runs again
   logic word_valid;
   logic word_ready;
   logic [35:0] word_data;
@@ -54,6 +49,7 @@ module eth_streamer_core (
     .write_reset(mem_reset),
     .write_valid(mem_valid),
     .write_ready(mem_ready),
+    .write_stopped(mem_peer_reset),
     .write_full(),
     .write_data(mem_data),
     .write_count(),
@@ -100,6 +96,7 @@ module eth_streamer_core (
     .write_reset(rx_reset),
     .write_valid(request_valid),
     .write_ready(request_ready),
+    .write_stopped(),
     .write_full(),
     .write_data({request_mac, request_ip}),
     .write_count(),

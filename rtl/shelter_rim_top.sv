@@ -597,6 +597,7 @@ module shelter_rim_top
       .write_reset(unit_reset),
       .write_valid(row_write[unit]),
       .write_ready(write_ready),
+      .write_stopped(),
       .write_full (),
       .write_data (row_word[unit]),
       .write_count(),

@@ -2,9 +2,9 @@ RTL_DIR ?= ../../rtl
 BUILD_DIR ?= ../../build/cdc
 TIMEOUT ?= 900
 
-RTL = $(RTL_DIR)/reset_sync.sv $(RTL_DIR)/cdc_pulse.sv $(RTL_DIR)/cdc_handshake.sv $(RTL_DIR)/cdc_async_fifo.sv \
-      $(RTL_DIR)/cdc_register_copy.sv
-LIBRARY = $(RTL) $(RTL_DIR)/cdc_bit_sync.sv
+RTL = $(RTL_DIR)/reset_sync.sv $(RTL_DIR)/cdc_bit_sync.sv $(RTL_DIR)/cdc_pulse.sv $(RTL_DIR)/cdc_handshake.sv \
+      $(RTL_DIR)/cdc_async_fifo.sv $(RTL_DIR)/cdc_register_copy.sv
+LIBRARY = $(RTL)
 BENCH = drift_clock.sv reset_driver.sv fifo_check.sv handshake_check.sv copy_check.sv pulse_check.sv tb_cdc.sv
 
 .PHONY: run lint clean
@@ -24,7 +24,7 @@ $(BUILD_DIR)/Vtb_cdc: $(RTL) $(BENCH) Makefile
 lint:
 	@for top in reset_sync cdc_bit_sync cdc_pulse cdc_handshake cdc_async_fifo cdc_register_copy; do \
 	  verilator --lint-only --quiet -Wall --top-module $$top $(LIBRARY) || exit 1; done
-	@verilator --lint-only --quiet -Wall --top-module ooc_fifo_large $(RTL_DIR)/reset_sync.sv \
+	@verilator --lint-only --quiet -Wall --top-module ooc_fifo_large $(RTL_DIR)/cdc_bit_sync.sv \
 	  $(RTL_DIR)/cdc_async_fifo.sv ooc_fifo_large.sv
 	@verilator --lint-only --quiet -Wall --timing --timescale 1ps/1ps --top-module tb_cdc lint.vlt $(RTL) $(BENCH)
 

@@ -92,6 +92,7 @@ module copy_check #(
   logic [WIDTH-1:0] last_copy = '0;
   logic last_source_reset = 1'b0;
   bit updated_since_reset = 1'b0;
+  int edges_in_source_reset = 0;
 
   always @(posedge destination_clk) begin
     if (destination_reset) check(VALID_IN_RESET, !copy_valid, "copy_valid high in reset");
@@ -102,7 +103,8 @@ module copy_check #(
       foreach (history[i]) if (history[i] == copy_value) found = 1'b1;
       check(LEGAL_VALUE, found, $sformatf("copy %h never written", copy_value));
     end
-    if (source_reset && last_source_reset && !destination_reset)
+    // a transfer in flight when the source reset rose may still land in the first edges
+    if (source_reset && last_source_reset && !destination_reset && edges_in_source_reset > 5)
       check(KEPT_OVER_SOURCE_RESET, copy_value == last_copy && copy_valid == last_valid,
         $sformatf("copy changed from %h to %h in source reset", last_copy, copy_value));
     if (destination_reset) updated_since_reset <= 1'b0;
@@ -112,6 +114,7 @@ module copy_check #(
     last_valid <= copy_valid;
     last_copy <= copy_value;
     last_source_reset <= source_reset;
+    edges_in_source_reset <= source_reset ? edges_in_source_reset + 1 : 0;
   end
 
   // scenario

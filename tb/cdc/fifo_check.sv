@@ -15,7 +15,7 @@ module fifo_check #(
 );
 
   localparam int DEPTH = 1 << ADDRESS_BITS;
-  localparam int CHECKS = 13;
+  localparam int CHECKS = 14;
   localparam int ORDER = 0;
   localparam int STALE = 1;
   localparam int WRITE_IN_RESET = 2;
@@ -29,11 +29,17 @@ module fifo_check #(
   localparam int COUNTS = 10;
   localparam int FULL_REACHED = 11;
   localparam int LATENCY = 12;
+  localparam int EDGES = 13;
+
+  // edges of a peer reset before the far side has stopped, one more than its synchronizer needs
+  localparam int WRITE_EDGES_TO_STOP = 4;
+  localparam int READ_EDGES_TO_STOP = 5;
 
   string names [CHECKS] = '{"order", "stale word after reset", "write accepted in reset",
     "read valid in reset", "write ready after reset", "drain", "write pointer gray per update",
     "write pointer gray per sample", "read pointer gray per update", "read pointer gray per sample",
-    "counts", "full reached", "write to read valid in 3 read edges"};
+    "counts", "full reached", "write to read valid in 3 read edges",
+    "ready and valid move on their own edge or reset"};
   int checked [CHECKS];
   int failed [CHECKS];
 
@@ -56,6 +62,7 @@ module fifo_check #(
 
   logic write_valid = 1'b0;
   logic write_ready;
+  logic write_stopped;
   logic write_full;
   logic [31:0] write_data;
   logic [ADDRESS_BITS:0] write_count;
@@ -70,6 +77,7 @@ module fifo_check #(
     .write_reset(write_reset),
     .write_valid(write_valid),
     .write_ready(write_ready),
+    .write_stopped(write_stopped),
     .write_full(write_full),
     .write_data(write_data),
     .write_count(write_count),
@@ -83,10 +91,26 @@ module fifo_check #(
   );
 
   // epochs
-  // every reset of either side starts an epoch. words carry {epoch, sequence}.
+  // every clear of the write pointer starts an epoch, and words carry {epoch, sequence}. Words
+  // written after a reset began and before the clear are dropped, and words written before it
+  // may still be read until the read side stops.
   int epoch = 0;
+  bit clear_run = 1'b0;
 
-  always @(posedge write_reset or posedge read_reset) epoch++;
+  always @(posedge write_clk) begin
+    if (dut.write_clear && !clear_run) epoch++;
+    clear_run <= dut.write_clear;
+  end
+
+  // edges of each side's clock since the other side's reset rose
+  int write_edges_in_read_reset = 0;
+  int read_edges_in_write_reset = 0;
+
+  always @(posedge write_clk)
+    write_edges_in_read_reset <= read_reset ? write_edges_in_read_reset + 1 : 0;
+
+  always @(posedge read_clk)
+    read_edges_in_write_reset <= write_reset ? read_edges_in_write_reset + 1 : 0;
 
   // writer
   int unsigned write_state = SEED;
@@ -107,7 +131,9 @@ module fifo_check #(
 
   always @(posedge write_clk) begin
     if (write_valid && write_ready) begin
-      check(WRITE_IN_RESET, !(write_reset || read_reset), "accepted while a side is in reset");
+      check(WRITE_IN_RESET, !write_reset && write_edges_in_read_reset < WRITE_EDGES_TO_STOP,
+        $sformatf("accepted %0d write edges into a read reset, write reset %0d", write_edges_in_read_reset,
+          write_reset));
       if (written_epoch != epoch) begin
         written_epoch <= epoch;
         written <= 1;
@@ -117,7 +143,7 @@ module fifo_check #(
       accepted_total <= accepted_total + 1;
     end
 
-    if (write_full && !(write_reset || read_reset || dut.write_hold)) check(FULL_REACHED, 1'b1, "");
+    if (write_full && !(write_reset || read_reset || write_stopped)) check(FULL_REACHED, 1'b1, "");
     check(COUNTS, int'(write_count) <= DEPTH && (!write_ready || int'(write_count) < DEPTH),
       $sformatf("write_count %0d with write_ready %0d", write_count, write_ready));
 
@@ -144,22 +170,33 @@ module fifo_check #(
   int read_epoch = -1;
   int received = 0;
   int read_quiet = 0;
+  bit read_released = 1'b0;
+  int released_epoch = 0;
 
   always @(posedge read_clk) begin
-    if (read_reset || write_reset) check(READ_IN_RESET, !read_valid, "read_valid while a side is in reset");
+    if (read_reset || write_reset)
+      check(READ_IN_RESET, !read_valid || (!read_reset && read_edges_in_write_reset <= READ_EDGES_TO_STOP),
+        $sformatf("read_valid %0d read edges into a write reset, read reset %0d", read_edges_in_write_reset,
+          read_reset));
+
+    if (read_reset || dut.read_stop) read_released <= 1'b0;
+    else if (!read_released) begin
+      read_released <= 1'b1;
+      released_epoch <= epoch;
+    end
 
     if (read_valid && read_ready) begin
-      if (int'(read_data[31:20]) != (epoch & 32'hfff)) begin
-        check(STALE, 1'b0, $sformatf("word %h in epoch %0d", read_data, epoch));
-      end else begin
-        int expected;
-        check(STALE, 1'b1, "");
-        expected = (read_epoch == epoch) ? received : 0;
-        check(ORDER, int'(read_data[19:0]) == expected,
-          $sformatf("got %0d expected %0d in epoch %0d", read_data[19:0], expected, epoch));
-        read_epoch <= epoch;
-        received <= int'(read_data[19:0]) + 1;
-      end
+      int word_epoch;
+      int expected;
+      word_epoch = int'(read_data[31:20]);
+      check(STALE, word_epoch >= read_epoch && word_epoch >= released_epoch,
+        $sformatf("word %h after epoch %0d, read side released in epoch %0d", read_data, read_epoch,
+          released_epoch));
+      expected = (read_epoch == word_epoch) ? received : 0;
+      check(ORDER, int'(read_data[19:0]) == expected,
+        $sformatf("got %0d expected %0d in epoch %0d", read_data[19:0], expected, word_epoch));
+      read_epoch <= word_epoch;
+      received <= int'(read_data[19:0]) + 1;
     end
 
     check(COUNTS, int'(read_count) <= DEPTH + 1 && (!read_valid || read_count != 0),
@@ -174,20 +211,21 @@ module fifo_check #(
     else read_ready <= int'(read_state % 100) < read_percent;
   end
 
-  // latency of a word written into an empty fifo
+  // latency of a word written into an empty fifo, away from resets and the clears behind them
   bit probe_armed = 1'b0;
   time probe_time;
   int probe_edges;
 
   always @(posedge write_clk)
-    if (write_valid && write_ready && !probe_armed && write_count == 0 && read_count == 0 && !read_valid) begin
+    if (write_valid && write_ready && !probe_armed && write_count == 0 && read_count == 0 && !read_valid
+        && !write_stopped && !dut.read_stop && !read_reset) begin
       probe_armed <= 1'b1;
       probe_time <= $time;
       probe_edges <= 0;
     end
 
   always @(posedge read_clk)
-    if (write_reset || read_reset) probe_armed <= 1'b0;
+    if (write_reset || read_reset || write_stopped || dut.read_stop) probe_armed <= 1'b0;
     else if (probe_armed && $time > probe_time) begin
       if (read_valid) begin
         check(LATENCY, probe_edges == 3, $sformatf("read_valid after %0d read edges", probe_edges));
@@ -214,33 +252,43 @@ module fifo_check #(
   pointer_t write_gray_last;
   bit write_gray_known = 1'b0;
 
-  always @(posedge write_clk)
-    if (dut.write_hold) write_gray_known <= 1'b0;
-    else begin
-      if (write_gray_known) check(WRITE_GRAY_UPDATE, $countones(dut.write_gray ^ write_gray_last) <= 1,
+  // the pointers take no reset, so they are checked through resets as well, and each may return to
+  // zero only in a clear while the other side is stopped
+  bit write_gray_cleared = 1'b0;
+
+  always @(posedge write_clk) begin
+    if (write_gray_known && !write_gray_cleared)
+      check(WRITE_GRAY_UPDATE, $countones(dut.write_gray ^ write_gray_last) <= 1,
         $sformatf("%b to %b", write_gray_last, dut.write_gray));
-      write_gray_last <= dut.write_gray;
-      write_gray_known <= 1'b1;
-    end
+    if (dut.write_clear)
+      check(WRITE_GRAY_UPDATE, read_reset || dut.read_stop, "write pointer cleared while the read side runs");
+    write_gray_last <= dut.write_gray;
+    write_gray_known <= 1'b1;
+    write_gray_cleared <= dut.write_clear;
+  end
 
   pointer_t read_gray_last;
   bit read_gray_known = 1'b0;
 
-  always @(posedge read_clk)
-    if (dut.read_hold) read_gray_known <= 1'b0;
-    else begin
-      if (read_gray_known) check(READ_GRAY_UPDATE, $countones(dut.read_gray ^ read_gray_last) <= 1,
+  bit read_gray_cleared = 1'b0;
+
+  always @(posedge read_clk) begin
+    if (read_gray_known && !read_gray_cleared)
+      check(READ_GRAY_UPDATE, $countones(dut.read_gray ^ read_gray_last) <= 1,
         $sformatf("%b to %b", read_gray_last, dut.read_gray));
-      read_gray_last <= dut.read_gray;
-      read_gray_known <= 1'b1;
-    end
+    if (dut.request_seen)
+      check(READ_GRAY_UPDATE, write_reset || dut.write_stop, "read pointer cleared while the write side runs");
+    read_gray_last <= dut.read_gray;
+    read_gray_known <= 1'b1;
+    read_gray_cleared <= dut.request_seen;
+  end
 
   pointer_t write_sample_last;
   int write_sample_changes;
   bit write_sample_known = 1'b0;
 
   always @(posedge read_clk)
-    if (dut.read_hold || dut.write_hold) write_sample_known <= 1'b0;
+    if (read_reset || dut.read_stop || write_reset || dut.write_stop) write_sample_known <= 1'b0;
     else begin
       if (write_sample_known) begin
         int moved;
@@ -260,7 +308,7 @@ module fifo_check #(
   bit read_sample_known = 1'b0;
 
   always @(posedge write_clk)
-    if (dut.read_hold || dut.write_hold) read_sample_known <= 1'b0;
+    if (read_reset || dut.read_stop || write_reset || dut.write_stop) read_sample_known <= 1'b0;
     else begin
       if (read_sample_known) begin
         int moved;
@@ -274,5 +322,20 @@ module fifo_check #(
       read_sample_changes <= read_changes;
       read_sample_known <= 1'b1;
     end
+
+  // a side sees the other's reset only on its own clock
+  time write_edge_time = 0;
+  time read_edge_time = 0;
+
+  always @(posedge write_clk) write_edge_time = $time;
+  always @(posedge read_clk) read_edge_time = $time;
+
+  always @(write_ready)
+    if ($time > 0 && !write_reset)
+      check(EDGES, $time == write_edge_time, $sformatf("write_ready moved to %0d off a write edge", write_ready));
+
+  always @(read_valid)
+    if ($time > 0 && !read_reset)
+      check(EDGES, $time == read_edge_time, $sformatf("read_valid moved to %0d off a read edge", read_valid));
 
 endmodule

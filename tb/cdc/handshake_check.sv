@@ -12,7 +12,7 @@ module handshake_check #(
   input  int send_percent
 );
 
-  localparam int CHECKS = 7;
+  localparam int CHECKS = 8;
   localparam int ORDER = 0;
   localparam int STALE = 1;
   localparam int SEND_IN_RESET = 2;
@@ -20,9 +20,18 @@ module handshake_check #(
   localparam int READY_AFTER_RESET = 4;
   localparam int DRAIN = 5;
   localparam int LATENCY = 6;
+  localparam int EDGES = 7;
+
+  // Each side sees the other's reset through three flops of its own clock. A transfer in flight at
+  // a source reset is still delivered, and one accepted before the source has seen a destination
+  // reset may arrive after that reset or be lost.
+  localparam int SOURCE_EDGES_TO_STOP = 4;
+  localparam int DESTINATION_EDGES_IN_FLIGHT = 5;
+  localparam int DESTINATION_EDGES_LATE = 12;
 
   string names [CHECKS] = '{"order", "stale word after reset", "word accepted in reset",
-    "destination valid in reset", "ready after reset", "drain", "request to valid in 3 destination edges"};
+    "destination valid in reset", "ready after reset", "drain", "request to valid in 3 destination edges",
+    "ready and valid move on their own edge or reset"};
   int checked [CHECKS];
   int failed [CHECKS];
 
@@ -63,28 +72,47 @@ module handshake_check #(
     .destination_peer_reset(destination_peer_reset)
   );
 
-  int epoch = 0;
+  // words are numbered through resets, and a word may be lost only to a destination reset
+  int sent = 0;
+  time accepted_at [int];
+  bit at_risk [int];
+  int delivered = -1;
 
-  always @(posedge source_reset or posedge destination_reset) epoch++;
+  time source_reset_rose = 0;
+  time destination_reset_rose = 0;
+  int source_edges_in_destination_reset = 0;
+  int destination_edges_after_source_reset = 0;
+  int destination_edges_after_destination_reset = 0;
+
+  always @(posedge source_reset) begin
+    source_reset_rose = $time;
+    destination_edges_after_source_reset = 0;
+  end
+
+  always @(posedge destination_reset) begin
+    destination_reset_rose = $time;
+    destination_edges_after_destination_reset = 0;
+    for (int word = delivered + 1; word < sent; word++) at_risk[word] = 1'b1;
+  end
+
+  always @(posedge source_clk)
+    source_edges_in_destination_reset <= destination_reset ? source_edges_in_destination_reset + 1 : 0;
 
   // source
   int unsigned state = SEED;
-  int sent_epoch = -1;
-  int sent = 0;
   int quiet = 0;
   bit sent_since_quiet = 1'b0;
 
-  assign source_data = {epoch[11:0], (sent_epoch == epoch) ? sent[19:0] : 20'd0};
+  assign source_data = sent;
 
   always @(posedge source_clk) begin
     if (source_valid && source_ready) begin
-      check(SEND_IN_RESET, !(source_reset || destination_reset), "accepted while a side is in reset");
-      if (sent_epoch != epoch) begin
-        sent_epoch <= epoch;
-        sent <= 1;
-      end else begin
-        sent <= sent + 1;
-      end
+      check(SEND_IN_RESET, !source_reset && source_edges_in_destination_reset < SOURCE_EDGES_TO_STOP,
+        $sformatf("accepted %0d source edges into a destination reset, source reset %0d",
+          source_edges_in_destination_reset, source_reset));
+      accepted_at[sent] = $time;
+      at_risk[sent] = destination_reset;
+      sent <= sent + 1;
     end
 
     if (source_reset || destination_reset) begin
@@ -105,24 +133,34 @@ module handshake_check #(
   end
 
   // destination
-  int received_epoch = -1;
-  int received = 0;
-
   always @(posedge destination_clk) begin
-    if (source_reset || destination_reset) check(VALID_IN_RESET, !destination_valid, "valid while a side is in reset");
+    destination_edges_after_source_reset = destination_edges_after_source_reset + 1;
+    destination_edges_after_destination_reset = destination_edges_after_destination_reset + 1;
+
+    if (destination_reset) check(VALID_IN_RESET, !destination_valid, "valid in destination reset");
+    else if (source_reset)
+      check(VALID_IN_RESET, !destination_valid || destination_edges_after_source_reset <= DESTINATION_EDGES_IN_FLIGHT,
+        $sformatf("valid %0d destination edges into a source reset", destination_edges_after_source_reset));
 
     if (destination_valid) begin
-      if (int'(destination_data[31:20]) != (epoch & 32'hfff)) begin
-        check(STALE, 1'b0, $sformatf("word %h in epoch %0d", destination_data, epoch));
-      end else begin
-        int expected;
-        check(STALE, 1'b1, "");
-        expected = (received_epoch == epoch) ? received : 0;
-        check(ORDER, int'(destination_data[19:0]) == expected,
-          $sformatf("got %0d expected %0d in epoch %0d", destination_data[19:0], expected, epoch));
-        received_epoch <= epoch;
-        received <= int'(destination_data[19:0]) + 1;
+      int word;
+      bit lost_to_reset;
+      word = int'(destination_data);
+      lost_to_reset = 1'b1;
+      for (int skipped = delivered + 1; skipped < word; skipped++)
+        if (!at_risk.exists(skipped) || !at_risk[skipped]) lost_to_reset = 1'b0;
+      check(ORDER, word > delivered && word < sent && lost_to_reset,
+        $sformatf("got %0d after %0d, %0d sent", word, delivered, sent));
+      if (accepted_at.exists(word)) begin
+        check(STALE, (source_reset_rose <= accepted_at[word]
+                      || destination_edges_after_source_reset <= DESTINATION_EDGES_IN_FLIGHT)
+                  && (destination_reset_rose <= accepted_at[word]
+                      || destination_edges_after_destination_reset <= DESTINATION_EDGES_LATE),
+          $sformatf("word %0d accepted at %0t delivered %0d and %0d edges after a source and a destination reset",
+            word, accepted_at[word], destination_edges_after_source_reset,
+            destination_edges_after_destination_reset));
       end
+      delivered = word;
     end
   end
 
@@ -149,8 +187,23 @@ module handshake_check #(
     end
 
   task automatic finish_drain;
-    check(DRAIN, received_epoch == sent_epoch && received == sent,
-      $sformatf("epoch %0d/%0d, %0d of %0d words delivered", received_epoch, sent_epoch, received, sent));
+    check(DRAIN, delivered == sent - 1, $sformatf("word %0d last delivered, %0d sent", delivered, sent));
   endtask
+
+  // a side sees the other's reset only on its own clock
+  time source_edge_time = 0;
+  time destination_edge_time = 0;
+
+  always @(posedge source_clk) source_edge_time = $time;
+  always @(posedge destination_clk) destination_edge_time = $time;
+
+  always @(source_ready)
+    if ($time > 0 && !source_reset)
+      check(EDGES, $time == source_edge_time, $sformatf("source_ready moved to %0d off a source edge", source_ready));
+
+  always @(destination_valid)
+    if ($time > 0 && !destination_reset)
+      check(EDGES, $time == destination_edge_time,
+        $sformatf("destination_valid moved to %0d off a destination edge", destination_valid));
 
 endmodule

@@ -20,6 +20,7 @@ module ooc_fifo_large (
     .write_reset(write_reset),
     .write_valid(write_valid),
     .write_ready(write_ready),
+    .write_stopped(),
     .write_full(),
     .write_data(write_data),
     .write_count(write_count),

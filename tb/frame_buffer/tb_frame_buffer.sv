@@ -44,7 +44,6 @@ module tb_frame_buffer;
   reset_sync proc_reset_sync (.clk(clk_proc), .async_reset(proc_reset_request), .reset(proc_reset));
   reset_sync mem_reset_sync (.clk(clk_mem), .async_reset(mem_reset_request), .reset(mem_reset));
   reset_sync tx_reset_sync (.clk(clk_tx), .async_reset(tx_reset_request), .reset(tx_reset));
-  reset_sync tx_reset_in_mem (.clk(clk_mem), .async_reset(tx_reset), .reset(packet_peer_reset));
 
   // the proc reset of the row FIFOs as seen in mem, as at the top level
   logic [1:0] proc_reset_in_mem;
@@ -75,6 +74,7 @@ module tb_frame_buffer;
       .write_reset(proc_reset),
       .write_valid(fifo_valid[u]),
       .write_ready(fifo_ready[u]),
+      .write_stopped(),
       .write_full (),
       .write_data (fifo_data[u]),
       .write_count(),
@@ -206,6 +206,7 @@ module tb_frame_buffer;
     .write_reset(mem_reset),
     .write_valid(packet_write),
     .write_ready(packet_ready),
+    .write_stopped(packet_peer_reset),
     .write_full (),
     .write_data (packet_word),
     .write_count(),
