@@ -266,11 +266,59 @@ phases, a tx reset while it is stopped, 2 ms at 2.475 MHz and a clock at 1.8 MHz
 trip. ``make -C tb/watchdog selftest`` takes the toggle from the lowest counter bit instead and
 passes only if the testbench then fails.
 
-No port accepts a transfer while the logic behind it is in reset. A FIFO reset from either side
-clears both pointers, and neither side accepts a transfer until both are out of reset. Both ends
-of a request and acknowledge pair return to idle when either end is reset. Each side learns of
-the other's reset through a reset synchronizer of its own, asserted asynchronously and released
-in its own domain.
+Peer resets
+~~~~~~~~~~~
+
+A domain's own reset is asynchronous, but a crossing shows another domain's reset to the logic
+behind it only on an edge of that logic's clock. Each side of a crossing registers its own reset
+state, and the other side samples that register through a ``cdc_bit_sync`` of its own clock, which
+only its own reset clears. An output of a crossing therefore changes between two edges of its
+clock only when its own side is reset, and no flop that samples it can split on a peer's reset.
+No port accepts a transfer while its own side is in reset.
+
+A FIFO reset from either side ends in one clear of both pointers, made in four phases. The write
+side raises a clear request at once on its own reset, and on a read reset when it sees the read
+side's pending flag. The read side stops, clears its pointer and acknowledges. The write side then
+clears its pointer and withdraws the request, and the read side runs again once it sees the
+request gone. The write side runs again last, when the acknowledge has gone, so both pointers are
+zero when the first word is accepted. The write pointer that the read side samples has no reset
+and moves only by one Gray step or to zero in a clear, because a write reset that cleared it would
+move many bits while the read side runs. Words written before a write reset can still be read until
+the read side has stopped, and words accepted after a read reset until the write side has stopped
+are dropped by the clear. ``write_stopped`` is high while the write side is stopped for either
+reset, and the streamer gives it to the packet loader as the tx reset notice (``mem_peer_reset``).
+
+The request and acknowledge toggles of a handshake have no reset, so a reset never creates or
+cancels a transfer at the far side. A transfer accepted before a source reset is delivered. One
+that arrives while the destination is in reset is acknowledged and dropped, and the source holds
+``source_ready`` low while ``source_peer_reset`` shows the destination's reset, so the register
+copies send their value again afterwards.
+
+The edge counts below follow from the synchronizer depths (two flops for the FIFO's pending and
+acknowledge flags, three for its clear request and for the handshake's reset flags) and are the
+bounds that ``make -C tb/cdc`` checks.
+
+=====================================  ==============================================================
+event                                  far side
+=====================================  ==============================================================
+FIFO write reset rises                 ``read_valid`` low from the fifth read edge at the latest
+FIFO read reset rises                  no word accepted from the fourth write edge on
+FIFO write reset released              read side runs about 4 write and 3 read edges later, write
+                                       side about 7 write and 4 read edges later
+FIFO read reset released               read side runs about 7 read and 4 write edges later, write side
+                                       about 8 read and 7 write edges later
+handshake destination reset rises      no transfer accepted from the fourth source edge on
+handshake source reset rises           a transfer in flight reaches the destination within four
+                                       destination edges, then nothing
+=====================================  ==============================================================
+
+A reset of a FIFO's write side in the few nanoseconds before a write edge can still let a word
+cross whose write enable or data was already falling at that edge, because the producer's flops
+and the memory write are cleared by the same asynchronous reset at slightly different times. The
+pointer then steps by one, and the read side may read a stale or partly reset word before it
+stops. The source of a handshake has the same exposure for its held word. Delaying the exposure
+by one clean register stage would remove it at the cost of one write cycle of latency on every
+crossing, which was not done.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -434,6 +482,12 @@ periods are 11.1 ns (proc), 10.0 ns (mem), 8.0 ns (tx and rx) and 12.5 ns (adc_l
      - two flops
      - ``u_unit_reset_sync``
      - 10.0 ns
+   * - tx
+     - mem
+     - tx reset seen by the packet loader, the packet crossing's ``write_stopped``
+     - two flops (the crossing's pending and acknowledge flags)
+     - ``u_streamer.core.packet_crossing.write_sees_read``
+     - 10.0 ns
    * - mem
      - tx
      - packet data
@@ -470,15 +524,27 @@ periods are 11.1 ns (proc), 10.0 ns (mem), 8.0 ns (tx and rx) and 12.5 ns (adc_l
      - request and acknowledge
      - ``u_mem_frame_ends.transfer``
      - 10.0 ns, ack 11.1 ns
-   * - tx
-     - mem
-     - reset of tx seen by the packet loader
-     - reset synchronizer
-     - ``u_streamer.core.tx_reset_in_mem``
-     - none
+   * - write side
+     - read side
+     - clear request of every FIFO
+     - three flops
+     - ``*.read_sees_write``
+     - read period
+   * - read side
+     - write side
+     - pending read reset and acknowledge of every FIFO
+     - two flops each
+     - ``*.write_sees_read``
+     - write period
+   * - source, destination
+     - destination, source
+     - reset flag of each side of every handshake
+     - three flops
+     - ``*.destination_sees_source``, ``*.source_sees_destination``
+     - destination period
    * - any
      - any
-     - reset of the other side, PLL lock, board reset
+     - PLL lock, board reset, receive clock lost, capture retrain request
      - asynchronous assert, synchronized release
      - every ``reset_sync``
      - none

@@ -559,11 +559,13 @@ synchronizer resolves late). It returns the acknowledge at the same edge, and ``
 again after the second or third source edge that follows. ``destination_data`` keeps the last
 word until the next one or a destination reset, which clears it.
 
-Each side is held idle while its own reset or the other side's reset is seen, and ``source_peer_reset``
-and ``destination_peer_reset`` show that view. The source side waits for the destination's whole hold, so
-it always leaves reset last and finds the destination idle. ``source_ready`` stays low until one source
-cycle after the hold ends. A reset of either side abandons a transfer in flight. The word is then
-delivered either once before the reset or not at all, and never after it.
+Each side registers its own reset, and the other side samples that flag through three flops of its own
+clock. ``source_peer_reset`` and ``destination_peer_reset`` show these views, which rise with the own
+side's reset as well. The request and acknowledge toggles have no reset. ``source_ready`` stays low
+while the source is in reset or sees the destination's reset, and rises about four source cycles after
+both have ended. A transfer accepted before a source reset is still delivered, within four destination
+edges of that reset. One that reaches the destination during a destination reset is acknowledged and
+dropped, and one accepted before the source has seen a destination reset can arrive after that reset.
 
 FIFO
 ^^^^
@@ -592,11 +594,12 @@ synchronizers.
    * - memory
      - LUT RAM (TRELLIS_DPR16X4) at 16 words, one DP16KD at 256 and 512 words of 36 bits
 
-A reset of either side clears both pointers and the output register. The read side is held while its
-own reset or the write side's reset is seen, and the write side while its own reset or the read side's
-hold is seen, so the write side leaves reset last. ``write_ready`` and ``read_valid`` stay low throughout,
-and ``write_ready`` rises one write cycle after the hold ends. Words in the FIFO at a reset are
-discarded, and a word accepted after the reset is the first one read.
+A reset of either side clears both pointers and the output register through the four-phase handshake
+described in the clocks and resets document. Each side sees the other's reset only on its own clock,
+and ``write_stopped`` is high while the write side waits for the clear. ``write_ready`` rises one write
+cycle after ``write_stopped`` falls, and the write side is the last to run again. Words in the FIFO at a
+reset are discarded, except those the read side reads before it has seen a write reset, and the first
+word accepted after the clear is the first one read after it.
 
 Crossing delays
 ^^^^^^^^^^^^^^^
@@ -606,5 +609,5 @@ checks the routed delays below. The routed delay from a Gray pointer register to
 synchronizer stage in the other domain must stay below one period of the faster of the two clocks, so
 that the bits of one pointer value arrive together. The held word of a handshake and the memory data of
 a FIFO are read at least two destination cycles after they last changed, so their routed delay must
-stay below two destination periods. Every reset that crosses, into a ``reset_sync`` of the other
-domain, is asynchronous and has no bound beyond the three-flop release.
+stay below two destination periods. A reset reaches the other domain only as a flag sampled by a
+synchronizer, bounded like any single bit.

@@ -61,8 +61,9 @@ valid holds back every frame of its side.
    * - ``mem_peer_reset``
      - out
      - mem
-     - high while tx is in reset and for three mem cycles after, the producer drops its current packet,
-       and a word offered through the reset is taken one mem cycle after it falls
+     - ``write_stopped`` of the packet crossing, high from the second or third mem edge after tx enters
+       reset until the crossing runs again (also for a mem reset), the producer drops its current
+       packet, and a word offered through the reset is taken one mem cycle after it falls
    * - ``tx_clk``, ``tx_clk90``, ``tx_reset``
      - in
      - tx
