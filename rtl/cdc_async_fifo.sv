@@ -88,16 +88,19 @@ module cdc_async_fifo #(
 
   logic [WIDTH-1:0] memory [1 << ADDRESS_BITS];
 
-  // Neither pointer that crosses takes a reset. A reset that cleared one would move many bits while
-  // the other side runs, so each steps from its own value, one bit at a time, or returns to zero in
-  // the clear while the other side is stopped. An update cut by a reset changes one bit or none.
+  // The pointers take no reset. A reset that cleared one would move many bits of its Gray code while
+  // the other side runs, so each steps by one from a binary count that a reset leaves alone, or
+  // returns to zero in the clear while the other side is stopped. The next value does not depend on
+  // the enable, so an update cut by a reset moves one Gray bit or none, and the side then stays
+  // stopped until the clear.
   /* verilator lint_off PROCASSINIT */
+  pointer_t write_binary = '0;
   pointer_t write_gray = '0;
+  pointer_t read_binary = '0;
   pointer_t read_gray = '0;
   /* verilator lint_on PROCASSINIT */
 
   // write side
-  pointer_t write_binary;
   pointer_t read_gray_meta;
   pointer_t read_gray_sync;
   pointer_t write_binary_next;
@@ -110,20 +113,23 @@ module cdc_async_fifo #(
 
   always_ff @(posedge write_clk or posedge write_reset)
     if (write_reset) begin
-      write_binary <= '0;
       read_gray_meta <= '0;
       read_gray_sync <= '0;
       write_ready <= 1'b0;
     end else begin
-      write_binary <= write_clear ? '0 : write_binary_next;
       read_gray_meta <= read_gray;
       read_gray_sync <= read_gray_meta;
       write_ready <= !write_stop && to_gray(write_binary_next) != full_gray;
     end
 
   always_ff @(posedge write_clk)
-    if (write_clear) write_gray <= '0;
-    else if (write_enable) write_gray <= to_gray(to_binary(write_gray) + 1'b1);
+    if (write_clear) begin
+      write_binary <= '0;
+      write_gray <= '0;
+    end else if (write_enable) begin
+      write_binary <= write_binary + 1'b1;
+      write_gray <= to_gray(write_binary + 1'b1);
+    end
 
   always_ff @(posedge write_clk)
     if (write_enable) memory[write_binary[ADDRESS_BITS-1:0]] <= write_data;
@@ -133,29 +139,29 @@ module cdc_async_fifo #(
   assign write_count = write_stop ? '0 : write_binary - to_binary(read_gray_sync);
 
   // read side
-  pointer_t read_binary;
   pointer_t write_gray_meta;
   pointer_t write_gray_sync;
-  pointer_t read_binary_next;
   logic stored;
   logic fetch;
 
   assign stored = read_gray != write_gray_sync;
   assign fetch = !read_stop && stored && (!read_valid || read_ready);
-  assign read_binary_next = read_binary + pointer_t'(fetch);
 
   always_ff @(posedge read_clk)
-    if (request_seen) read_gray <= '0;
-    else if (fetch) read_gray <= to_gray(to_binary(read_gray) + 1'b1);
+    if (request_seen) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if (fetch) begin
+      read_binary <= read_binary + 1'b1;
+      read_gray <= to_gray(read_binary + 1'b1);
+    end
 
   always_ff @(posedge read_clk or posedge read_reset)
     if (read_reset) begin
-      read_binary <= '0;
       write_gray_meta <= '0;
       write_gray_sync <= '0;
       read_valid <= 1'b0;
     end else begin
-      read_binary <= request_seen ? '0 : read_binary_next;
       write_gray_meta <= write_gray;
       write_gray_sync <= write_gray_meta;
       if (read_stop) read_valid <= 1'b0;
