@@ -281,12 +281,13 @@ side raises a clear request at once on its own reset, and on a read reset when i
 side's pending flag. The read side stops, clears its pointer and acknowledges. The write side then
 clears its pointer and withdraws the request, and the read side runs again once it sees the
 request gone. The write side runs again last, when the acknowledge has gone, so both pointers are
-zero when the first word is accepted. The write pointer that the read side samples has no reset
-and moves only by one Gray step or to zero in a clear, because a write reset that cleared it would
-move many bits while the read side runs. Words written before a write reset can still be read until
-the read side has stopped, and words accepted after a read reset until the write side has stopped
-are dropped by the clear. ``write_stopped`` is high while the write side is stopped for either
-reset, and the streamer gives it to the packet loader as the tx reset notice (``mem_peer_reset``).
+zero when the first word is accepted. Neither pointer has a reset. Each moves only by one Gray
+step, from a binary count that no reset touches, or to zero in a clear while the other side is
+stopped, because a reset that cleared it would move many bits while the other side runs. Words
+written before a write reset can still be read until the read side has stopped, and words
+accepted after a read reset until the write side has stopped are dropped by the clear.
+``write_stopped`` is high while the write side is stopped for either reset, and the streamer gives
+it to the packet loader as the tx reset notice (``mem_peer_reset``).
 
 The request and acknowledge toggles of a handshake have no reset, so a reset never creates or
 cancels a transfer at the far side. A transfer accepted before a source reset is delivered. One
@@ -295,8 +296,10 @@ that arrives while the destination is in reset is acknowledged and dropped, and 
 copies send their value again afterwards.
 
 The edge counts below follow from the synchronizer depths (two flops for the FIFO's pending and
-acknowledge flags, three for its clear request and for the handshake's reset flags) and are the
-bounds that ``make -C tb/cdc`` checks.
+acknowledge flags, three for its clear request and for the handshake's reset flags).
+``make -C tb/cdc`` checks the bounds on stopping and on a transfer in flight with one edge to
+spare, and a word accepted within 24 write or source cycles of both resets ending, but not the
+release times themselves.
 
 =====================================  ==============================================================
 event                                  far side
@@ -316,9 +319,10 @@ A reset of a FIFO's write side in the few nanoseconds before a write edge can st
 cross whose write enable or data was already falling at that edge, because the producer's flops
 and the memory write are cleared by the same asynchronous reset at slightly different times. The
 pointer then steps by one, and the read side may read a stale or partly reset word before it
-stops. The source of a handshake has the same exposure for its held word. Delaying the exposure
-by one clean register stage would remove it at the cost of one write cycle of latency on every
-crossing, which was not done.
+stops. The source of a handshake has the same exposure for its held word. Passing each accepted
+word through a register cleared by the reset and then an unreset register before the memory write
+and the pointer step would remove it, at the cost of two write cycles of latency on every crossing
+and two data registers per FIFO, which was not done.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~

@@ -33,10 +33,10 @@ module cdc_async_fifo #(
   endfunction
 
   // reset handshake
-  // Each side sees the other's reset only through a synchronizer on its own clock. A reset of
-  // either side ends in one clear of both pointers: the write side requests it, the read side
-  // stops, clears its pointer and acknowledges, the write side then clears its own pointer and
-  // withdraws the request, and it starts again last, once the acknowledge has gone.
+  // Each side sees the other's reset only through a synchronizer on its own clock, and a reset of
+  // either side ends in one clear of both pointers. The write side requests it, the read side stops,
+  // clears its pointer and acknowledges, and the write side then clears its own pointer and
+  // withdraws the request. The write side starts again last, once the acknowledge has gone.
   logic clear_request;
   logic write_cleared;
   logic pending_seen;

@@ -609,5 +609,5 @@ checks the routed delays below. The routed delay from a Gray pointer register to
 synchronizer stage in the other domain must stay below one period of the faster of the two clocks, so
 that the bits of one pointer value arrive together. The held word of a handshake and the memory data of
 a FIFO are read at least two destination cycles after they last changed, so their routed delay must
-stay below two destination periods. A reset reaches the other domain only as a flag sampled by a
-synchronizer, bounded like any single bit.
+stay below two destination periods. Within these modules a reset reaches the other side only as a
+flag sampled by a synchronizer, bounded like any single bit.
