@@ -63,6 +63,7 @@ clock). The separate structural check written for this defect was not run here.
 | `make -C tb/top fourstate` | 22 passed, 0 failed |
 | `make -C tb/frame_buffer lockstep`, `make -C tb/fft lockstep` | 4 of 4, 12 of 12 |
 | `make test-model` | 1,056 passed |
+| `make lpf-check`, `make mutants` | pass, 4 caught, 0 not caught |
 | `make synth`, `check_copies.py`, `make pack` | 6 of 6 copies apart, 53,177 TRELLIS_FF and 63,169 TRELLIS_COMB (75.5%) after packing, against 53,181 and 63,087 in release 1.1 |
 
 Out of context with `scripts/ooc.sh`, MHz after routing on seeds 1, 2 and 3:
@@ -80,6 +81,24 @@ Out of context with `scripts/ooc.sh`, MHz after routing on seeds 1, 2 and 3:
 
 The figures before are those of `runs/registers-ooc.md` and the last run of `runs/streamer-ooc.md`.
 The streamer was run one seed at a time, each with its own synthesis.
+
+Both capture sides and the aligner on the real pins (`make -C tb/capture timing SEEDS="1 2"`, edge
+clocks 213 MHz, proc 120 MHz) were run on b33fece and on this change the same day, since the last
+recorded run predates later aligner changes:
+
+| clock | b33fece seed 1, 2 | this change seed 1, 2 |
+|---|---|---|
+| adc_clk left | 178.51, 181.98 | 163.11, 172.77 |
+| adc_clk right | 178.79, 172.86 | 168.80, 173.31 |
+| proc | 143.33, 138.60 | 131.94, 138.89 |
+
+Seed 1 lost 11 to 15 MHz, but its worst paths are not in the crossings. On adc_clk left it ends in
+the delay trimming logic and on proc in the aligner:
+
+    Info:      setup  0.00  6.13 Source sides[0].capture.delay_load_n_TRELLIS_FF_Q_CE_TRELLIS_FF_DI_Q_LUT4_D_Z_CCU2C_S0_S1_LUT4_B_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.DI
+    Info:      setup  0.00  7.58 Source aligner.event_lost_LUT4_Z_B_LUT4_B_Z_LUT4_C_D_LUT4_D_Z_LUT4_Z_B_CCU2C_S1_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_A0_LUT4_Z_D_TRELLIS_FF_Q_1.DI
+
+Seeds 3 and 4 were not run.
 
 ## Not checked
 
