@@ -51,7 +51,8 @@ domains, whose own resets are requested from proc and tx and clear the whole dom
 sat in the FIFOs (both row FIFOs, both capture FIFOs, the packet and ARP request crossings), the
 handshakes of the chirp loads, register copies and counters, and the tx reset notice. On this
 commit it lists only the three domain resets (307, 307 and 300 flops, each on its own domain's
-clock). The separate structural check written for this defect was not run here.
+clock). No committed script checks this shape at this commit, so the listing is the only structural
+look at it.
 
 ## Other runs on this change
 
