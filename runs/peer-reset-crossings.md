@@ -51,8 +51,9 @@ domains, whose own resets are requested from proc and tx and clear the whole dom
 sat in the FIFOs (both row FIFOs, both capture FIFOs, the packet and ARP request crossings), the
 handshakes of the chirp loads, register copies and counters, and the tx reset notice. On this
 commit it lists only the three domain resets (307, 307 and 300 flops, each on its own domain's
-clock). No committed script checks this shape at this commit, so the listing is the only structural
-look at it.
+clock). The structural check of the tree, `scripts/check_reset_domains.py`, which listed 146 flops on
+b33fece (`runs/reset-domain-check.md`), lists none on the synthesized netlist of the merged tree
+(53,352 flops in 8 clock domains, 8 passed, 0 failed), before the trigger pin mend was added.
 
 ## Other runs on this change
 
