@@ -212,6 +212,10 @@ adc_right  ``rst_adc_right``  board reset, side lost, retrain request from proc 
 
 ``clk_tx90`` and ``clk_sdram`` clock only ODDRX1F cells with constant data and have no reset.
 
+The pin registers of ``chirp_trigger`` and ``frame_pulse`` have a reset of their own on each side, asserted
+by a proc register when the side is not master or its pulse has run too long, and released by a
+``reset_sync`` on that side's ``adc_clk`` (see the capture section of the specification).
+
 The proc reset is not wired to the units directly. Each detector, repair engine, FFT unit, capture
 side (its proc part), the aligner and the register file take their own copy of it, registered once
 on ``clk_proc`` and kept apart in synthesis. The copies are ordinary flop-to-flop paths, which
@@ -431,6 +435,18 @@ periods are 11.1 ns (proc), 10.0 ns (mem), 8.0 ns (tx and rx) and 12.5 ns (adc_l
      - two flops
      - ``u_capture_left.master_sync``, ``u_capture_right.master_sync``
      - 12.5 ns
+   * - adc_left, adc_right
+     - proc
+     - chirp trigger and frame pulse of the capture, for the pulse limit
+     - two flops
+     - ``u_trigger_left.pulse_sync``, ``u_trigger_right.pulse_sync``
+     - 11.1 ns
+   * - proc
+     - adc_left, adc_right
+     - clear of the trigger and frame pulse pin registers
+     - asynchronous assert, synchronized release
+     - ``u_trigger_left.clear_sync``, ``u_trigger_right.clear_sync``
+     - none
    * - adc_left, adc_right
      - proc
      - bit clock alive, pattern locked

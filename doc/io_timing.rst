@@ -304,8 +304,8 @@ port                       reason
 ``phy_reset_n``            level held by a register for many cycles
 ``reboot_n``               pulse of 65,536 proc cycles
 ``mcu_irq``                level, read back by the MCU over SPI
-``chirp_trigger``,         events whose position is counted in ADC samples, so their delay is a
-``frame_pulse``            fixed latency
+``chirp_trigger``,         events whose rise is counted in ADC samples, so its delay is a fixed
+``frame_pulse``            latency, while a fall forced by proc ends a faulty pulse asynchronously
 ``led[3:0]``               indicators
 ``flash_cs_n``             changes only between transfers, at least one SPI frame away from a
                            flash clock edge

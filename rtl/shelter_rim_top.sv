@@ -364,24 +364,39 @@ module shelter_rim_top
     .pattern_locked (pattern_locked[1])
   );
 
-  // only the master side launches; the sequencer copy gates both pulses
-  logic trigger_left;
-  logic trigger_right;
-  logic frame_left;
-  logic frame_right;
+  // trigger and frame pulse pins
+  // Each side drives its own pin flops, gated by its sequencer copy. proc clears them when the
+  // side is no longer master or a pulse outlasts 20 samples, because a side whose clock or
+  // pattern is lost makes no samples to end its pulse.
+  logic [1:0] trigger_pin;
+  logic [1:0] frame_pin;
 
-  always_ff @(posedge adc_left_clk) begin
-    trigger_left <= side_trigger[0] && adc_left_settings.acquire;
-    frame_left <= side_frame_pulse[0] && adc_left_settings.acquire;
-  end
+  trigger_guard u_trigger_left (
+    .adc_clk      (adc_left_clk),
+    .trigger_in   (side_trigger[0]),
+    .frame_in     (side_frame_pulse[0]),
+    .acquire      (adc_left_settings.acquire),
+    .chirp_trigger(trigger_pin[0]),
+    .frame_pulse  (frame_pin[0]),
+    .clk_proc     (clk_proc),
+    .proc_reset   (capture_left_proc_reset),
+    .master       (master_select[0])
+  );
 
-  always_ff @(posedge adc_right_clk) begin
-    trigger_right <= side_trigger[1] && adc_right_settings.acquire;
-    frame_right <= side_frame_pulse[1] && adc_right_settings.acquire;
-  end
+  trigger_guard u_trigger_right (
+    .adc_clk      (adc_right_clk),
+    .trigger_in   (side_trigger[1]),
+    .frame_in     (side_frame_pulse[1]),
+    .acquire      (adc_right_settings.acquire),
+    .chirp_trigger(trigger_pin[1]),
+    .frame_pulse  (frame_pin[1]),
+    .clk_proc     (clk_proc),
+    .proc_reset   (capture_right_proc_reset),
+    .master       (master_select[1])
+  );
 
-  assign chirp_trigger = trigger_left || trigger_right;
-  assign frame_pulse = frame_left || frame_right;
+  assign chirp_trigger = trigger_pin != 2'b00;
+  assign frame_pulse = frame_pin != 2'b00;
 
   // aligner
   logic sample_valid;

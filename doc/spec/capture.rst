@@ -53,7 +53,7 @@ to the aligner.
      - out
      - 1, 1
      - adc
-     - registered pulses, high only on the master side
+     - registered pulses, high only on the master side, to the pin guard of the top level
    * - ``clk_proc``, ``proc_reset``
      - in
      - 1, 1
@@ -265,7 +265,52 @@ The timebase runs only after a load. A load names a future counter value, and th
 value takes the loaded position and chirp. A load whose counter value has already passed is dropped,
 and so is one that arrives less than three ``adc_clk`` cycles before its sample, because the stamp of
 each sample is prepared in three registered steps between two samples. Trigger and frame pulse are
-registered in ``adc_clk``, and the top level combines both sides onto the pins.
+registered in ``adc_clk`` and counted down on the side's own samples, so a pulse stops where it is when
+the side stops making samples.
+
+Trigger and frame pulse pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each side's pulses reach the pins through its own ``trigger_guard`` in the top level (``u_trigger_left``,
+``u_trigger_right``). The guard registers them once more in ``adc_clk``, gated by the side's copy of the
+acquire bit of ``CONTROL``, and each pin is the OR of both sides. In normal running a pin rises one
+``adc_clk`` cycle after the capture's pulse, so at position 0, and stays high for 20 samples.
+
+A side whose bit clock stops or whose frame pattern is lost cannot end its own pulse, so proc ends it. The
+guard clears the side's two pin registers when either of the following holds:
+
+- The side is not master (``master_select`` low). This follows a flagged master within three proc cycles
+  and also holds in the synthetic timebase, so both pins stay low while no side is master.
+- A pulse of the side has been seen high in proc for 92 cycles (20 × 50,000 / ``PROC_PERIOD_PS`` + 2).
+
+The clear is a proc register and is asserted asynchronously, so the pins fall also while the side's clock
+is stopped. It is released through a ``reset_sync`` on the third ``adc_clk`` edge after proc drops it.
+After the limit the clear stays asserted until proc sees the capture's pulse low, because a count that
+resumes when a stopped clock returns must not reach the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - pin pulse in normal running
+     - 20 samples (1,000 ns) from position 0
+   * - capture pulse seen through the synchronizer
+     - at most 91 proc cycles, one more than the 90.0 of 1,000 ns at 90 MHz
+   * - pin pulse ended by the limit
+     - 93 to 94 proc cycles after the capture's pulse rises, less the ``adc_clk`` cycle by which the
+       pin follows it (1,021 to 1,032 ns), plus the routed path of the clear
+   * - longest pin pulse, any fault of one side
+     - 1.05 µs
+   * - pin after its side stops being master
+     - low one proc cycle after ``master_select`` falls, plus the routed path of the clear
+   * - first pin pulse of a new master
+     - at position 0 of its next active chirp
+
+A new master's first pulse is never cut by its own clear. The capture needs five ``adc_clk`` edges from
+``master_select`` to a high pin (two in ``master_sync``, the count, its output register and the pin
+register), while the clear lets the pin register take the fourth or fifth edge. A synchronizer that
+resolves late in the device can shift this by one edge and shorten that pulse by one ``adc_clk`` cycle.
 
 Sample words
 ^^^^^^^^^^^^
@@ -385,7 +430,9 @@ Master handover and synthetic timebase
 
 When the master is flagged and the other side is present, the other side becomes master at once. Its
 expected counter is the master's plus the pairing offset and its timebase already runs in step, so the
-next slot follows without a gap, the trigger continues from the new side and flag bit 4 is set.
+next slot follows without a gap, the trigger continues from the new side and flag bit 4 is set. The old
+master's pins are cleared as it stops being master, so a pulse that it raised ends there, and the new
+master's pulses start at position 0 of its next active chirp (see "Trigger and frame pulse pins").
 
 With no side present proc makes zero samples with its own timebase, one slot alternately every 4 and 5
 cycles (20 MS/s at 90 MHz), continuing from the last slot's position and chirp with the proc copies of the
@@ -587,5 +634,5 @@ places and routes both captures and the aligner on the real pins.
 
 The skew cases use 8-period frames with 2 active chirps, so that a side recovers within the idle part.
 Not covered: I/O timing at the balls, the DELAYF tap size (the model assumes 25 ps), metastability (the
-synchronizers resolve at once in simulation), settings changed during a join, and ``FRAME_PERIOD`` values
-other than 8.
+synchronizers resolve at once in simulation), settings changed during a join, ``FRAME_PERIOD`` values
+other than 8, and the pin guard, which is in the top level.
