@@ -307,6 +307,9 @@ resumes when a stopped clock returns must not reach the pin.
    * - first pin pulse of a new master
      - at position 0 of its next active chirp
 
+In the top-level runs of ``runs/trigger-pins.md`` the pulses ended by the limit lasted 1,022.2 to
+1,029.9 ns, and those ended by a handover 110 to 993 ns.
+
 A new master's first pulse is never cut by its own clear. The capture needs five ``adc_clk`` edges from
 ``master_select`` to a high pin (two in ``master_sync``, the count, its output register and the pin
 register), while the clear lets the pin register take the fourth or fifth edge. A synchronizer that

@@ -82,9 +82,10 @@ FAIL window starts a fixed number of samples after the chirp trigger (R1): 12 pr
 After the mend both triggers showed 49.797 and 99.791 µs after the stop, the left side's triggers
 followed the loss of the right, and the checker passed 19 of 19.
 
-Pulses that the handover ends fall 110 to 900 ns after the fault, when proc has flagged the side and
-moved the master. Pulses whose fault came too late for that (900 to 980 ns into a pulse) are ended by the
-limit at 1,022.2 to 1,029.9 ns, inside the 1,021 to 1,032 ns derived for it.
+Pulses that a handover ends fall 82 to 197 ns after a stop or slip, once proc has flagged the side
+and moved the master, and 465 ns after the one-word dropout at the start of a pulse, which the continuous
+pairing check finds some slots later. Pulses whose fault came too late for that (900 to 980 ns into a
+pulse) are ended by the limit at 1,022.2 to 1,029.9 ns, inside the 1,021 to 1,032 ns derived for it.
 
 ## Routed crossings
 
