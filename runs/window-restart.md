@@ -91,3 +91,34 @@ before the change.
 Not checked: the capture on the real pins (`make -C tb/capture timing`), the detector out of context
 (its change is one 26-bit compare into the released record's `active` bit), hold, and full place and
 route.
+
+## Narrower spacing rule, not taken
+
+The floor was meant to stay only where an FFT read runs at the restart tick. The FFT unit, however, starts
+at every tick that finds it idle, active chirp or not, and stays busy for 1,572 cycles. A window start
+less than 1,573 cycles after the last one therefore always reaches a busy unit, which ignores it. The
+engines still rotate their buffers at that tick, so the chirp from two window starts back is never
+transformed. For a restart of chirp 1 that is chirp 0. The floor cannot be narrowed in the aligner alone,
+and the aligner in the tree keeps it unchanged.
+
+Two trial versions were run on `first_sample_no_side` and are not committed. Trial A drops the floor to
+1,100 cycles when the chirp read since the last window start was idle. Trial B counts the 1,573 cycles
+only from a window start whose chirp two starts back was active, and in addition makes the FFT unit idle
+again one cycle after a tick whose four read buffers hold no active chirp.
+
+| version | restarts of chirp 1 taken | checker (passed, failed) |
+|---|---|---|
+| tree (af4afe0) | 377, 350 | 26, 1 |
+| trial A | 377, 300, 350, 280 | 25, 2 |
+| trial B | 377, 300, 350, 280 | 27, 0 |
+
+```
+trial A:  frame 5 chirp 0 (epoch 0, tick at 1052366656 ps) lacks channels [0, 1, 2, 3, 4, 5, 6, 7]
+trial A:  frame 7 (epoch 0) sent from chirp 1 on, without chirp 0
+trial B:  pass no FFT read in an engine tick cycle: 0 of 600 engine ticks fall in 135168 reads
+```
+
+Trial B also passes `first_sample_change`, `frame_config_no_side` and `frame_config_change`, with no FFT
+read in an engine tick cycle in any of them. Its aligner alone gives 156.59, 149.95, 148.08 and 149.95 MHz
+on seeds 1 to 4 against 120 MHz (1,847 LUT4, 333 CCU2C, 1,727 FF). The FFT unit's own bench, its lockstep,
+the canceller scenarios and the rest of the top-level set were not run on trial B.
