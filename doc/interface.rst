@@ -171,7 +171,8 @@ to 0x0E) and the address registers (0x10 to 0x16) reach their units only at the 
      - [9:0] first-sample offset after the trigger, 0 to 488 samples. A new value moves the windows from
        the next frame start, and a side that loads its timebase takes it at the load. While no side is
        present it applies at once and can cut the running window, and a chirp whose window starts twice
-       is sent with the later one
+       is sent with the later one. A raise landing less than about 350 samples into a window whose chirp
+       two before was active takes effect with the next chirp
    * - 0x06
      - ``FRAME_PERIOD``
      - RW

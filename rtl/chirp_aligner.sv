@@ -514,13 +514,16 @@ module chirp_aligner
   logic fire_last_chirp;
 
   // window starts
-  // A mark less than TICK_SPACING cycles after the last window start is not taken. Only a raised
-  // FIRST_SAMPLE brings one, and the FFT units would ignore its tick and lose the chirp before it.
+  // A mark less than TICK_SPACING cycles after a window start that handed an active chirp to the FFT
+  // units (the chirp two window starts back) is not taken. Only a raised FIRST_SAMPLE brings one, and
+  // the busy units would ignore its tick and lose the chirp before it. A chirp cut by a restart still
+  // counts as active here, although the detectors release it idle.
   // The count starts two cycles after that slot and the permission is registered, so both lag by
   // two cycles, which the four cycles between slots cover.
   localparam int TICK_SPACING = 1573;
   logic [10:0] since_window;
   logic window_allowed;
+  logic [1:0] window_active;
   logic window_taken;
   logic window_restart;
 
@@ -598,6 +601,7 @@ module chirp_aligner
       slot_started <= 1'b0;
       since_window <= '1;
       window_allowed <= 1'b1;
+      window_active <= '0;
       frame_opened <= 1'b0;
       slot_fire <= 1'b0;
       slot_window <= 1'b0;
@@ -886,7 +890,8 @@ module chirp_aligner
       // slot
       slot_fire <= fire;
       if (since_window != '1) since_window <= since_window + 11'd1;
-      if (slot_fire && slot_window) since_window <= 11'd1;
+      if (slot_fire && slot_window && window_active[1]) since_window <= 11'd1;
+      if (slot_fire && slot_window) window_active <= {window_active[0], slot_active};
       window_allowed <= since_window >= 11'(TICK_SPACING - 2);
       if (slot_fire && slot_chirp == '0) frame_opened <= slot_window || (frame_opened && slot_position != '0);
       if (fire) begin

@@ -27,8 +27,14 @@ module range_fft_unit import rim_pkg::*; #(
 
   // chirp timing, a tick during a running chirp is ignored. The count runs on between chirps and is zero
   // at the first engine read, so its low bits are the read address and the pipeline's sample count.
+  // A chirp with no active channel frees the unit again a cycle after its tick, so a window restarted
+  // close behind an idle chirp still finds the unit idle. Its status is judged in that next cycle
+  // because the engines load it at the tick edge. No bank, store or metadata step runs for it, since
+  // each of them waits for busy.
   logic busy;
   logic start;
+  logic starting;
+  logic [3:0] chirp_active;
   logic [10:0] count;
 
   assign start = tick && !busy;
@@ -36,11 +42,15 @@ module range_fft_unit import rim_pkg::*; #(
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       busy <= 1'b0;
+      starting <= 1'b0;
       count <= '0;
     end else begin
+      starting <= start;
       count <= start ? 11'(1 - READ_START) : count + 1'b1;
       if (start)
         busy <= 1'b1;
+      else if (starting && chirp_active == '0)
+        busy <= 1'b0;
       else if (count == 11'(LAST_OUTPUT - READ_START))
         busy <= 1'b0;
     end
@@ -129,7 +139,6 @@ module range_fft_unit import rim_pkg::*; #(
   // output buffer hand-over
   logic chirp_begin;
   logic chirp_accepted;
-  logic [3:0] chirp_active;
   logic store;
   logic [9:0] store_index;
 

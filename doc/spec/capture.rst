@@ -465,11 +465,14 @@ Every slot with the window mark starts a window. That slot carries ``tick``, ``s
 
 A mark inside the running window of the same chirp restarts the window. The new tick keeps the chirp and
 frame number of the cut window, and the detectors release the cut chirp inactive, so only the later window
-is sent. A mark less than 1,573 cycles (about 350 slots) after the tick of the running window is not
-taken, because the FFT units ignore a tick that close to the one before and the chirp ahead of the cut one
-would be lost. The running window then stands and a new ``FIRST_SAMPLE`` takes effect with the next chirp.
-Marks of different chirps are at least 512 slots apart, so only a restart can come that close. The tick
-record is formed as follows.
+is sent. A restart is deferred only while an FFT read runs, that is when the chirp two window starts
+before the running one was active. The FFT units transform that chirp from the tick of the running
+window and ignore every tick for the next 1,572 cycles, so the chirp would be lost. A mark less than 1,573
+cycles (about 350 slots) after such a tick is not taken, the running window stands and a new
+``FIRST_SAMPLE`` takes effect with the next chirp. A chirp cut by a restart counts as active for this
+rule, although the detectors release it idle. After an idle chirp the FFT units are idle again a cycle
+after the tick, so a mark in that window is taken at once. Marks of different chirps are at least 512
+slots apart, so only a restart can come that close. The tick record is formed as follows.
 
 .. list-table::
    :header-rows: 1

@@ -55,9 +55,12 @@ Ports
 Chirp sequence
 ^^^^^^^^^^^^^^
 
-A tick starts a chirp when the unit is idle. A tick in the 1,572 cycles after a started one is ignored,
-which never happens at the chirp period of the specification. All cycles below count from the tick *T*,
-and the row cycles hold while ``row_full`` stays low.
+A tick starts a chirp when the unit is idle. A chirp with at least one active channel keeps the unit busy,
+and a tick in the 1,572 cycles after its own is ignored, which never happens at the chirp period of the
+specification. The unit passes an idle chirp in one cycle. It judges the chirp on ``chirp_status`` in the
+cycle after the tick, takes no bank, stores no metadata and writes no reference record for it, and a tick
+from *T* + 2 on starts the next chirp. All cycles below count from the tick *T* of an active chirp, and the
+row cycles hold while ``row_full`` stays low.
 
 .. list-table::
    :header-rows: 1
