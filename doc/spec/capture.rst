@@ -470,9 +470,9 @@ before the running one was active. The FFT units transform that chirp from the t
 window and ignore every tick for the next 1,572 cycles, so the chirp would be lost. A mark less than 1,573
 cycles (about 350 slots) after such a tick is not taken, the running window stands and a new
 ``FIRST_SAMPLE`` takes effect with the next chirp. A chirp cut by a restart counts as active for this
-rule, although the detectors release it idle. After an idle chirp the FFT units are idle again a cycle
-after the tick, so a mark in that window is taken at once. Marks of different chirps are at least 512
-slots apart, so only a restart can come that close. The tick record is formed as follows.
+rule, although the detectors release it idle. When that chirp was idle, the FFT units are free again a
+cycle after the tick and the restart is taken at once. Marks of different chirps are at least 512 slots
+apart, so only a restart can come that close. The tick record is formed as follows.
 
 .. list-table::
    :header-rows: 1
