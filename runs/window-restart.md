@@ -122,3 +122,99 @@ Trial B also passes `first_sample_change`, `frame_config_no_side` and `frame_con
 read in an engine tick cycle in any of them. Its aligner alone gives 156.59, 149.95, 148.08 and 149.95 MHz
 on seeds 1 to 4 against 120 MHz (1,847 LUT4, 333 CCU2C, 1,727 FF). The FFT unit's own bench, its lockstep,
 the canceller scenarios and the rest of the top-level set were not run on trial B.
+
+## Restart behind an idle chirp
+
+The FFT unit now leaves `busy` one cycle after a tick whose four read buffers hold no active chirp, and the
+aligner counts the 1,573 cycles only from a window start whose chirp two starts back was active. That is
+trial B above. The status is judged in the cycle after the tick because the engines load it at the tick
+edge. The bank decision, the transform store and the metadata writes all wait for `busy`, so an idle chirp
+takes no bank, writes no row and leaves the canceller's reference records as they were. A tick from two
+cycles after the idle one starts the next chirp, and the count and read address jump as they do at any
+start. A chirp cut by a restart is still counted as active by the aligner, although the detectors release
+it idle. That only defers a second restart that could have been taken.
+
+A close tick cannot reach a busy unit. The unit at window start *k* transforms the chirp of start *k* − 2,
+whose `active` bit the aligner set and the detector can only clear. The engines hold a zero status until
+their first chirp, and the aligner, detectors, engines and units leave reset together. When that chirp was
+active the aligner takes no mark for 1,573 cycles, and when it was idle the unit is free two cycles after
+the tick while slots are at least 4 cycles apart.
+
+| run | before (ca2bed9) | after |
+|---|---|---|
+| `first_sample_no_side`, restarts of chirp 1 taken | 377, 350 | 377, 300, 350, 280 |
+| `first_sample_no_side`, checker (passed, failed) | 26, 1 | 27, 0 |
+| `make -C tb/top`, scenarios passed | | 26 of 27, `trigger_stop` failed |
+| `make -C tb/fft` | | 21 cases passed, stages passed |
+| `make -C tb/fft lockstep` against cd725f5 | | 12 of 12, every output equal |
+| idle pass, canceller off (copied testbench) | 532 errors | passed, 28 rows sent |
+| idle pass, canceller on (copied testbench) | 256 errors | passed, 28 rows sent |
+
+```
+before:               FAIL windows of chirp 1 started twice by FIRST_SAMPLE writes: 1 problem(s) [frame 4
+                      chirp 1 again after 377 samples; frame 6 chirp 1 again after 350 samples]
+first_sample_no_side: pass windows of chirp 1 started twice by FIRST_SAMPLE writes [frame 4 chirp 1 again
+                      after 377 samples; frame 5 chirp 1 again after 300 samples; frame 6 chirp 1 again
+                      after 350 samples; frame 7 chirp 1 again after 280 samples]
+first_sample_no_side: pass no FFT read in an engine tick cycle: 0 of 600 engine ticks fall in 135168 reads
+lockstep idle_start:  16332 cycles of 4 outputs equal, model check 2120 words of 8 rows equal
+```
+
+No output of the lockstep differs, because no case of `tests/cases/fft` has a tick within 1,572 cycles of
+an idle one, and the unit testbench would count such a tick as ignored. The idle pass was therefore run on
+a copy of the testbench (not in the repository) whose busy model ends one cycle after an idle tick, with
+two cases written for it. Both have idle chirps 1, 2, 5 and 8 followed by ticks 2, 2, 3 and 200 cycles
+later, and a last tick 1,571 cycles after an active one. One has the canceller off, the other on, where
+the chirp after each idle run must go without a reference and the last chirp must be dropped.
+The unmended unit ignores the ticks close behind an idle chirp, and its rows differ from the model from
+the first row of chirp 3 on. The mended one sends every expected row bit-exact, chirp 11 left out.
+
+```
+before, canceller off: error at cycle 5683, row 4 word 5: got 40000043f expected 400000840
+after, canceller off:  7420 words, 32 rows, 0 overruns, 1 ignored ticks, 0 errors
+after, canceller on:   7420 words, 28 rows, 0 overruns, 1 ignored ticks, 0 errors
+```
+
+`make -C tb/top` failed only `trigger_stop` (26 of 29 checks passed, the failures being the chirp-trigger
+pulse checks and the R1 window check), which is known to fail until a separate mend of the chirp trigger
+is in the tree. It was not run on ca2bed9 here. The canceller scenarios, `span_counters`,
+`span_deadline`, `first_sample_change`, `frame_config_no_side` and `frame_config_change` passed, and so
+did `make -C tb/top canceller-selftest`. The read-cycle check passed in all 27 scenarios. `make lint`,
+`make -C tb/capture` (105 passed) and `make -C tb/detector lockstep` (17 cases, every output equal to
+8853ae5) and `make -C tb/fft four-state` passed. The model tests were not run, and of the specification
+tests only `tests/spec` (710 passed).
+
+Out of context, with `scripts/ooc.sh` one seed at a time on the tools of `runs/fft-canceller-ooc.md`:
+
+| unit | seed 1 | seed 2 | seed 3 | seed 4 | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|---|---|
+| range_fft_unit | 163.21 | 168.24 | 160.85 | | 2,060 | 663 | 3,378 |
+| chirp_aligner | 156.59 | 149.95 | 148.08 | 149.95 | 1,847 | 333 | 1,727 |
+
+Figures are MHz after routing, against 120 MHz. The unit gains one flop and no LUT4 over the canceller
+build of `runs/fft-canceller-ooc.md`. The `chirp_status` path from the engines into `busy` was not timed
+in the whole design.
+
+A top-level scenario written for this run (not in the repository) ran `FRAME_CONFIG` 4 and
+`FRAME_PERIOD` 6 with both bit clocks stopped throughout. It raised `FIRST_SAMPLE` right after the ticks of
+chirps 1, 2, 3 and again 1, to 100, 300, 100 and 100, and set it back to 0 60 µs later. Both raises in
+chirp 1 restarted its window 100 samples after the first start, 450 cycles, where the chirp two starts
+back was idle. The raises in chirps 2 and 3, whose chirps two starts back were active, restarted nothing,
+as the rule expects, although the positions at which they landed were not measured. Every packet was
+bit-exact in bins and metadata, every chirp was sent once and every frame carried its chirp 0 (23 checks
+passed). Both failed checks measure against the ADC side (no chirp-trigger pulse at all, no offset of
+the sample index found), and this scenario never had a side present.
+
+```
+pass windows started twice [frame 3 chirp 1 again after 100 samples; frame 6 chirp 1 again after 100 samples]
+pass every due chirp arrives with all eight channels (R3) [20 due chirps, 0 rows excused by resets]
+```
+
+Not run: a restart less than 100 samples into a window at the top level, and a second restart of one
+chirp. A restart tick close behind a window start also shortens the repair of the chirp that the units
+transform at it (the chirp before the restarted one) to the gap between the two ticks, which the floor
+used to hold at 1,573 cycles or more. With no side present that chirp's samples are zero and it is
+expected to have no span, so only a gap shorter than the cost formula's fixed part (38 cycles for start,
+planning and finish, a raise landing within about 9 slots of the window start) would mask it whole and
+set `deadline_hit`, which the model does not predict. A chirp captured from a side that was lost just
+before the restart can have spans and needs longer. Neither case was run or excluded.
