@@ -111,11 +111,41 @@ chirp_trigger_TRELLIS_FF_Q on clk_adc: asynchronous reset from clk_proc released
 rtl/trigger_guard.sv` gave 23 LUT4, 8 CCU2C and 24 FF per guard, and after routing at least 341.65 MHz
 on proc and 768.05 MHz on `adc_clk` over the three seeds.
 
+## Full image, seed 2
+
+`make synth`, `scripts/check_copies.py` (6 passed, 0 failed) and `make pack` passed, then `make pnr
+SEED=2` placed and routed the mended image in 3,098 s, and `make routed-checks SEEDS=2` and
+`scripts/io_timing.py build/pnr 2` ran on it. Only the committed seed was run.
+
+```
+seed 2: met, worst slack +0.878 ns (clk_mem)
+  hold violations 0
+u_trigger_left.pulse_sync (cdc_bit_sync) single bit, adc_left_clk -> clk_proc, 2 bits: latest arrival 1.593 ns, bound 11.11 ns: pass
+u_trigger_right.pulse_sync (cdc_bit_sync) single bit, adc_right_clk -> clk_proc, 2 bits: latest arrival 1.336 ns, bound 11.11 ns: pass
+163 passed, 0 failed
+u_trigger_left.clear_sync (reset_sync output) on adc_left_clk, 2 reset pins: latest release 1.349 ns, bound 11.50 ns: pass
+61 passed, 0 failed
+port chirp_trigger (T22, LVCMOS33): I from TRELLIS_COMB.F 3.720 ns; untimed, event, its rise is counted in samples at a fixed latency, a forced fall is asynchronous: PASS
+128 passed, 0 failed
+```
+
+| figure, seed 2 | release 1.1 (run j) | mended |
+|---|---|---|
+| proc, mem, tx, rx (MHz) | 105.75, 118.36, 173.16, 157.31 | 108.64, 109.63, 165.10, 168.27 |
+| adc left, adc right (MHz) | 132.91, 113.22 | 117.58, 112.02 |
+| crossings, reset release | 155 of 155, 59 of 59 | 163 of 163, 61 of 61 |
+| I/O timing | 128 of 128 | 128 of 128 |
+
+The eight new crossing lines are the pulse synchronizer and the clear synchronizer of each side, each
+with its flop pairs. The clear reaches the `reset_sync` 0.88 ns after its proc edge and the pin
+registers 1.35 ns after the `reset_sync` changes, so the clear path adds a few ns to the 1,032 ns of a
+pulse ended by the limit, well inside 1.05 µs. The figures of run j come from another netlist and tool
+run, so the clock differences are placement noise as much as the change.
+
 ## Not run or not checked
 
-The full image was not placed and routed, so the routed crossing, reset-release and I/O timing scripts
-did not run on it, and the routed delay of the clear to the pins is not known. The LPF is unchanged, and
-the pins are still driven from `adc_clk` registers through the OR of both sides. A late resolving
-synchronizer, which the simulation cannot show, can shorten a new master's first pulse by one `adc_clk`
-cycle. The bench stopped no clock for longer than 120 µs and moved no `FRAME_CONFIG` or `acquire` during
-a fault.
+Seeds 1, 3 and 4 were not placed and routed. The delay of a forced fall from the clear to the ball is not
+timed by nextpnr or by the I/O script, only its parts above. The LPF is unchanged, and the pins are
+still driven from `adc_clk` registers through the OR of both sides. A late resolving synchronizer, which
+the simulation cannot show, can shorten a new master's first pulse by one `adc_clk` cycle. The bench
+stopped no clock for longer than 120 µs and moved no `FRAME_CONFIG` or `acquire` during a fault.
