@@ -13,7 +13,7 @@ hand-off documents R36 and R37, the engine's read cycle R38, the lockstep refere
 at the top level R40, a proc reset against an open frame R41 and R42, the detector's offset step R43,
 the field-rate frames R44 and the synchronizers R45 and R46. The plan of the two-pulse canceller was
 reviewed the same way, by a reviewer who had no part in it and saw only the requirements and the plan, and
-added R47 to R50. The table keeps each failing case, its severity, the fix and the test or run that covers
+added R47 to R50. Directed tests of the RTL after release 1.1 added R51 to R57. The table keeps each failing case, its severity, the fix and the test or run that covers
 it.
 
 .. list-table::
@@ -525,3 +525,66 @@ it.
        and deadline-hit flags (byte 25).
      - Model: ``test_zero_filled_reference_flags_carried``. Unit case ``canceller_side_flags`` and
        top-level scenario ``canceller_zero_filled``.
+   * - R51
+     - The left bit clock stops 0 to 950 ns into a chirp trigger or frame pulse, or its frame clock slips.
+       The right side takes over, but the pin stays high for the whole stop (2.6 to 30.2 µs), because each
+       side counts its pulse down only on its own samples, and the new master's edges cannot show. A clock
+       that never returns holds the front end's chirp start high for good.
+     - serious
+     - Each side's pins pass through a guard that proc clears asynchronously while the side is not master
+       or when a pulse has been seen high past 1.02 µs, released in the side's ``adc_clk``, so a returning
+       clock cannot resume a stale count.
+     - Top-level scenarios ``trigger_stop`` (CI) and ``trigger_slip``; every scenario bounds each pulse at
+       1.05 µs and ``pins_every_chirp`` wants one trigger per active chirp after the handover.
+   * - R52
+     - ``SPANS_REPAIRED`` adds the listed spans of every row whatever their fill, also with repair
+       disabled, ``SPANS_ZERO_FILLED`` and ``DEADLINE_HITS`` add one per row, and eight rows of eight
+       spans add 0 in a 6-bit sum.
+     - minor
+     - The chirp status carries per-row counts of predicted, tapered and masked spans, each listed span in
+       exactly one, and the counters add them over the eight rows in 7 bits.
+     - Repair bench against the model's span decisions, ``tb_masked_whole``, ``tb_early_tick``; top-level
+       scenarios ``span_counters`` and ``span_deadline`` against the model chain with the deadline guard.
+   * - R53
+     - With no side present a ``FIRST_SAMPLE`` raise inside the running window starts a second window in the
+       same chirp. Both windows are sent, the frame is opened twice, and a restart within 1,573 cycles of
+       the cut tick swaps the engines' buffers under an FFT read and loses the chirp before it.
+     - serious
+     - A restart tick keeps the frame number and the detector releases the cut chirp inactive, so only the
+       later window is sent. The FFT unit passes an idle chirp in one cycle, and a
+       restart is deferred to the next chirp only while an FFT read of an active chirp runs.
+     - Top-level scenario ``first_sample_no_side`` (CI) and ``first_sample_change``, whose checker now
+       fails a chirp sent twice, a frame opened twice and a sent frame without chirp 0.
+   * - R54
+     - A word dropped by either side during the 4,096-slot offset measurement shifts one side's words by a
+       sample; every later slot still pairs, the mean mixes two pairings, and a healthy side joins with a
+       biased reference and is flagged misaligned a frame later.
+     - serious
+     - A gap of 8 or more proc cycles in the joining side's arrivals restarts the measurement within the
+       16-restart rule; a gap in the master's flags the master, and a gap after the sum is complete flags
+       the joining side.
+     - Capture bench phase ``measure``: slave drops at 44 to 97 µs and a master drop, 180 ppm, 6.7 ns skew,
+       ``SIDE_OFFSET`` within 1,843 units of 2,470 and no later flag.
+   * - R55
+     - A lone master that drops one word runs one sample late from then on with no flag and no event,
+       because only the pairing check, which needs both sides, looks for a dropped word.
+     - serious
+     - The same arrival gap flags a master with no present partner as lost, counted in its loss counter,
+       and it recovers by retrain and a rejoin alone at the next frame start.
+     - Capture bench phase ``lone``: drops 40, 250 and 460 samples into the window.
+   * - R56
+     - A peer's reset clears a crossing's output asynchronously in a domain that keeps running (row FIFO
+       ``write_ready`` on a mem reset, capture FIFO ``read_valid`` on a side reset, and others), so flops of
+       that domain can disagree at one edge and a row FIFO's credits can stall for good.
+     - serious
+     - Every crossing sees the peer's reset only on its own clock: the FIFOs clear both pointers by a
+       four-phase handshake, the handshakes pass each side's reset as a synchronized flag.
+     - ``scripts/check_reset_domains.py`` on the synthesized netlist (CI and release), which listed 146
+       flops before the mend; crossing bench edge checks.
+   * - R57
+     - RX_ER with RX_DV on a preamble byte or the SFD does not spoil the frame, so such an ARP request is
+       answered and ``RX_FCS_ERRORS`` does not move.
+     - minor
+     - The parser takes RX_ER from the first byte of the frame.
+     - Streamer bench: 35 requests with RX_ER on a preamble byte or the SFD, and clean ones for 1 to 7
+       preamble bytes.
