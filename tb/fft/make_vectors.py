@@ -129,7 +129,9 @@ def unit_canceller(unit):
 def numbering(case, frame, j):
     """Frame and chirp number of tick j, the frame counting on at every chirp 0."""
     length = case.get("frame_chirps", 128)
-    position = case.get("first_chirp", 0) + j
+    # a restarted window keeps the frame and chirp of the window it cut
+    restarts = sum(1 for r in case.get("restarts", []) if r <= j)
+    position = case.get("first_chirp", 0) + j - restarts
     return (frame + position // length) & 0xFFFF, position % length
 
 
@@ -148,6 +150,9 @@ def build(case, out):
     tick_flags = {int(k): v for k, v in case.get("flags", {}).items()}
     dropped = set(case.get("dropped", []))
     resets = [r["chirp"] for r in (case.get("reset"), case.get("reset2")) if r]
+    for j in case.get("restarts", []):
+        if not with_canceller or j < 1 or j - 1 not in inactive:
+            sys.exit(f"restart at tick {j}: a restart cuts an idle chirp and needs the canceller numbering")
     canceller = unit_canceller(unit) if with_canceller else None
     scene = Scene(rng)
     differences = []

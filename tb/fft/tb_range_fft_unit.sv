@@ -128,7 +128,7 @@ module tb_range_fft_unit import rim_pkg::*; #(
 
   // stimulus
   longint cycle_count = 0;
-  longint tick_cycle;
+  longint chirp_tick [MAX_CHIRPS];
   longint hold_until = -1;
   int ticks = 0;
   bit ticks_done = 1'b0;
@@ -184,8 +184,6 @@ module tb_range_fft_unit import rim_pkg::*; #(
         period = period_table[j];
       repeat (j == 0 ? 100 : period - 1) @(posedge clk);
       tick <= 1'b1;
-      current <= j;
-      chirp_status <= status_table[j];
       settings.notch_bins <= notch_table[j];
       settings.order <= order_table[j];
       settings.context_length <= context_table[j];
@@ -196,6 +194,9 @@ module tb_range_fft_unit import rim_pkg::*; #(
         hold_until = cycle_count + 1 + longint'(hold_offset) + longint'(hold_cycles);
       @(posedge clk);
       tick <= 1'b0;
+      // the engines rotate their buffers and load chirp_status at the tick edge
+      current <= j;
+      chirp_status <= status_table[j];
       random_settings();
       if (j == reset_chirp || j == reset2_chirp)
         fork
@@ -246,22 +247,30 @@ module tb_range_fft_unit import rim_pkg::*; #(
     errors++;
   endtask
 
-  // a tick within BUSY_CYCLES of the last started one is ignored, and so is its chirp
+  // busy model: an active chirp holds the unit for BUSY_CYCLES after its tick, an idle one for one cycle,
+  // and a tick that finds the unit busy is ignored with its chirp
   localparam longint BUSY_CYCLES = 1572;
-  longint started_tick = -BUSY_CYCLES - 1;
+  longint busy_until = -1;
+
+  function automatic bit chirp_active(int chirp);
+    for (int c = 0; c < 4; c++)
+      if (status_table[chirp][c].tick.active)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   always @(posedge clk) begin
     if (tick && !reset) begin
-      if (cycle_count - started_tick <= BUSY_CYCLES) begin
+      if (cycle_count <= busy_until) begin
         dropped[ticks - 1] = 1'b1;
         ignored++;
       end else begin
-        started_tick = cycle_count;
-        tick_cycle = cycle_count;
+        busy_until = cycle_count + (chirp_active(ticks - 1) ? BUSY_CYCLES : 1);
+        chirp_tick[ticks - 1] = cycle_count;
       end
     end
     if (reset) begin
-      started_tick = -BUSY_CYCLES - 1;
+      busy_until = -1;
       if (row_write)
         report_error("row_write during reset");
       // a consumer drops the partial row and every chirp that started before the reset
@@ -287,14 +296,15 @@ module tb_range_fft_unit import rim_pkg::*; #(
         end else begin
           if ($test$plusargs("trace") && (word_in_row == 0 || word_in_row == ROW_WORDS - 1))
             $display("chirp %0d row %0d word %0d at tick + %0d", row_chirp[row_index], row_index, word_in_row,
-                     cycle_count - tick_cycle);
+                     cycle_count - chirp_tick[row_chirp[row_index]]);
           if (row_word !== expected[row_index * ROW_WORDS + word_in_row])
             report_error($sformatf("got %09h expected %09h", row_word, expected[row_index * ROW_WORDS + word_in_row]));
-          if (word_in_row == 0 && latency > 0 && start_tick != tick_cycle) begin
-            start_tick = tick_cycle;
-            if (cycle_count - tick_cycle != longint'(latency))
-              report_error($sformatf("first word %0d cycles after the tick, expected %0d", cycle_count - tick_cycle,
-                                     latency));
+          // the first row of each chirp, timed from that chirp's own tick
+          if (word_in_row == 0 && latency > 0 && start_tick != chirp_tick[row_chirp[row_index]]) begin
+            start_tick = chirp_tick[row_chirp[row_index]];
+            if (cycle_count - start_tick != longint'(latency))
+              report_error($sformatf("first word of chirp %0d %0d cycles after its tick, expected %0d",
+                                     row_chirp[row_index], cycle_count - start_tick, latency));
           end
           word_in_row++;
           if (word_in_row == ROW_WORDS) begin
