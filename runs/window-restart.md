@@ -218,3 +218,49 @@ expected to have no span, so only a gap shorter than the cost formula's fixed pa
 planning and finish, a raise landing within about 9 slots of the window start) would mask it whole and
 set `deadline_hit`, which the model does not predict. A chirp captured from a side that was lost just
 before the restart can have spans and needs longer. Neither case was run or excluded.
+
+## Idle pass in the FFT unit bench
+
+Two cases in `tests/cases/fft` now cover the idle pass in `make -C tb/fft`. `idle_pass` (unit 0,
+canceller disabled) ticks active chirps 2, 3, 40 and 200 cycles after idle ones, runs two idle chirps
+2 cycles apart into an active one, and ticks an idle chirp 1,573 cycles after an active one with the
+next active chirp 2 cycles later. `canceller_idle_pass` (unit 1, canceller on) has the same gaps. Its
+first active chirp behind an idle one must go without a reference, and the others repeat the idle
+chirp's frame and chirp number, as a restarted window does, so they must be cancelled against the chirp
+before the idle one. Both expect no ignored tick and the first row of every chirp 1,069 cycles after its
+own tick.
+
+The bench's busy model now ends one cycle after an idle tick, and its engine model loads `chirp_status`
+at the tick edge. The unit of fb12839 was built against the same bench in the build folder.
+
+| case | fb12839 | tree (becac37) |
+|---|---|---|
+| `idle_pass` | 1,008 errors | passed, 40 rows |
+| `canceller_idle_pass` | 519 errors | passed, 44 rows |
+
+```
+fb12839 idle_pass:           error at cycle 5678, row 4 word 0: first word of chirp 2 1067 cycles after its tick, expected 1069
+fb12839 idle_pass:           error at cycle 5683, row 4 word 5: got 400000715 expected 40000071e
+fb12839 canceller_idle_pass: error at cycle 10178, row 8 word 0: first word of chirp 3 1067 cycles after its tick, expected 1069
+fb12839 canceller_idle_pass: error at cycle 10183, row 8 word 5: got 400000c10 expected 400000527
+tree idle_pass:              10600 words, 40 rows, 0 overruns, 0 ignored ticks, 0 errors
+tree canceller_idle_pass:    11660 words, 44 rows, 0 overruns, 0 ignored ticks, 0 errors
+```
+
+The old unit transforms from the idle tick and ignores the close one, so the rows come early and
+metadata words 4 and 5 carry the idle tick's settings. Two faults planted in a copy of the tree's unit
+were also caught by both cases: freeing the unit two cycles after an idle tick instead of one (not
+caught by `idle_start`), and judging the chirp on `chirp_status` in the tick cycle.
+
+`make -C tb/fft` passed 23 cases and the stages, and `make -C tb/fft lockstep` passed 12 of 12 against
+cd725f5. The two cases add about 2 s of vector generation and 0.3 s of simulation. `idle_pass` carries
+`canceller` [0] so that it stays out of the lockstep, because release 1.0 ignores its close ticks. Its
+idle pass is therefore checked against the model only, not cycle by cycle against a reference unit.
+
+Not run: a tick one cycle after an idle one, which the unit must ignore, and idle chirps under
+`row_full` back-pressure (both cases run with `stall` 0). The planted fault that judges the chirp in the
+tick cycle was not run on the bench with the earlier engine model, so it is not shown that the
+change of `chirp_status` timing alone catches it. In `idle_pass` the bank decision of the chirp behind
+the idle one falls only 3 cycles before the previous chirp's last bank read by the spec timing, so
+the check that an idle chirp takes no bank rests on that margin. `make -C tb/fft four-state` and the
+top-level scenarios were not run.
