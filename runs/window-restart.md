@@ -262,5 +262,6 @@ Not run: a tick one cycle after an idle one, which the unit must ignore, and idl
 tick cycle was not run on the bench with the earlier engine model, so it is not shown that the
 change of `chirp_status` timing alone catches it. In `idle_pass` the bank decision of the chirp behind
 the idle one falls only 3 cycles before the previous chirp's last bank read by the spec timing, so
-the check that an idle chirp takes no bank rests on that margin. `make -C tb/fft four-state` and the
+the check that an idle chirp takes no bank rests on that margin, and no planted fault was run to show
+that it can fail. `make -C tb/fft four-state` and the
 top-level scenarios were not run.
