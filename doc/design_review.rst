@@ -554,7 +554,8 @@ it.
        later window is sent. The FFT unit passes an idle chirp in one cycle, and a
        restart is deferred to the next chirp only while an FFT read of an active chirp runs.
      - Top-level scenario ``first_sample_no_side`` (CI) and ``first_sample_change``, whose checker now
-       fails a chirp sent twice, a frame opened twice and a sent frame without chirp 0.
+       fails a chirp sent twice, a frame opened twice and a sent frame without chirp 0. FFT unit cases
+       ``idle_pass`` and ``canceller_idle_pass``.
    * - R54
      - A word dropped by either side during the 4,096-slot offset measurement shifts one side's words by a
        sample; every later slot still pairs, the mean mixes two pairings, and a healthy side joins with a
