@@ -145,8 +145,9 @@ Every miss, waiver and weakness found so far, with its reason.
    synchronizer pairs at 20% of a period (the tightest unit figure is 1.12 ns against 1.20 ns at 167 MHz).
 8. Primitive models were written from documented behaviour where it could be found. The DELAYF tap size
    and direction, the IDDRX2F bit order and the IDDRX1F pair order are not confirmed against silicon.
-9. After a one-word bit-clock dropout, 4 to 8 sample slots are paired wrongly before the continuous check
-   trips. They are covered by the flag in the next tick record.
+9. After a one-word bit-clock dropout with both sides present, 4 to 8 sample slots are paired wrongly
+   before the continuous check trips. They are covered by the flag in the next tick record. A lone
+   master's dropout is flagged by its arrival gap at once (R55).
 10. Board skew between the sides of 30 to 45 ns would pair the neighbouring sample. The design relies on
     the ±10 ns board assumption.
 11. The PHY delay register layout is a board assumption (register 0x14, bit 1 receive delay, bit 0
@@ -155,8 +156,8 @@ Every miss, waiver and weakness found so far, with its reason.
     idle time-out (8,192 mem cycles) relies on rows of one frame never being more than 5,281 cycles
     apart, and the checker's readout rule would not catch a frame closed late by it (222 us passes). A
     proc reset now reaches mem as a notice through `u_unit_reset_sync`, and the frame open at the reset
-    takes only rows staged before it (R41). How long the notice lasts rests on the coupling of the two
-    row FIFOs' resets, and the Murphi model treats the notices of the two FFT units as one. On 8d3203c the
+    takes only rows staged before it (R41). How long the notice lasts rests on the row FIFO's four-phase
+    clear of its pointers (R56), and the Murphi model treats the notices of the two FFT units as one. On 8d3203c the
     join of a new frame 0 to an old one was hidden at the ports by the time-out; the unit test shows it.
     With no ADC side present a frame's active part, once ended, stays ended (R42), but `FRAME_PERIOD`,
     `FIRST_SAMPLE` and a lowered `FRAME_CONFIG` are still taken live by the synthetic timebase. The Murphi
@@ -175,8 +176,9 @@ Every miss, waiver and weakness found so far, with its reason.
     excuse another violation in that window. The scenario `first_sample_change` changes `FIRST_SAMPLE`
     while running, but at the top level the chirp that meets a tick just after its window is idle or
     flagged, so the detector corner of R43 is reached only in the detector testbench (`quick_tick`), and
-    the scenario passes on the detector before R43 as well. The FFT unit is not tested under an early
-    tick, and the four-state run stores and sends no frame.
+    the scenario passes on the detector before R43 as well. The FFT unit is tested under ticks close behind idle
+    chirps (`idle_pass`, `canceller_idle_pass`) but not under a tick one cycle after an idle one or with
+    back-pressure during an idle pass, and the four-state run stores and sends no frame.
 19. The planted-fault table holds four rows, one of them retired; three are caught. Line coverage is
     measured on the base scenario alone, with 8 units below 90% on 8843503 (`runs/coverage.md`).
 20. The `flash_access` scenario reads the flash identification and a page through the registers and cuts
@@ -189,8 +191,9 @@ Every miss, waiver and weakness found so far, with its reason.
     times at 141 to 146 MHz. A tick 20 to 75 cycles after sample 511 is not in a detector case.
 22. The engine is unchanged: two cycles after a tick its `read_data` still carries a sample read at the
     repair side's address. The engine and top-level testbenches fail any use of that cycle on the
-    scenarios that run (R38); no formal proof was made, and an early tick inside an FFT read window would
-    fail the check rather than be handled.
+    scenarios that run (R38); no formal proof was made. The aligner defers a window restart that would
+    land inside an FFT read of an active chirp (R53), so no early tick meets one in the scenarios run,
+    but this rests on the aligner's rule and is not proven.
 23. The predictor assumes a span of at most 511 samples and a block exponent of at most 6. Both hold by
     construction (the Levinson update never gives more than 6) and are stated at the registers; no
     assertion checks them.
@@ -245,3 +248,48 @@ Every miss, waiver and weakness found so far, with its reason.
 30. `make -C tb/top lint`, which lints the top-level testbench with `-Wall` and is not in CI, fails with 45
     Verilator warnings in the bench and its models (style and width warnings, none in `rtl/`, whose lint
     in CI is clean). It failed the same way before the canceller's bench changes.
+31. Peer resets (R56): a reset of a FIFO's write side in the few nanoseconds before a write edge can still
+    let one stale or partly reset word cross, and a handshake's held word has the same exposure
+    (`doc/clocks_resets.rst`, Peer resets); closing it needs two register stages on every crossing. The FIFO
+    pointers have no reset and are zeroed by a four-phase clear, so each side leaves a reset about 7 to 15
+    edges later than before; these release times are derived from the synchronizer depths, not measured.
+    Since the mend the crossing bench's "in reset" and "stale word" checks allow 4 to 5 edges, because a
+    peer's reset is now seen through a synchronizer. `scripts/check_reset_domains.py` excludes each
+    domain's own reset by net name, so the rx reset requested from tx and the side resets requested from
+    proc are not listed, it does not count block RAM ports and multiplier registers as sampling flops, and
+    it reads no routed delays, so a listed flop is a possible disagreement, not a proven one.
+32. Trigger pins (R51): a pulse that the proc limiter ends lasted 1,022 to 1,030 ns in simulation, plus a
+    clear-to-ball path that no tool times (1.35 ns from the synchronizer to the pin flops on one routed
+    seed), against the 1.05 µs bound of the checker. In the device a synchronizer that resolves late at a
+    handover could shorten the new master's first pulse by one `adc_clk` cycle. The capture's own pulse
+    outputs still hold a stale pulse while that side's clock is stopped; only the pins are guarded, and
+    only at the top level (`trigger_stop` in CI, `trigger_slip` outside it). The bench's slip moves the
+    frame clock and the data together against the bit clock, not the frame clock alone. The pin checks
+    bound the width and count rises; a shortened pulse is not timed against the samples.
+33. Window restarts (R53): with no side present a `FIRST_SAMPLE` raise is still deferred to the next
+    chirp while an FFT read of an active chirp runs (in chirp 2 or later of the active part, within about
+    350 samples of the window start), the exception that the interface row states. The repair of the
+    chirp before a restarted one lasts only as long as the gap between the two ticks, so a chirp with
+    spans (a side lost just before the restart) or a restart within about 9 slots of the window start
+    would be zeroed with the deadline flag, which the model does not predict; neither was run. A lowered
+    value that passes over a chirp's mark leaves that chirp without a window, and for chirp 0 the whole
+    frame stays idle. The aligner counts a cut chirp as active for the deferral, which is stricter than
+    needed. A restarted chirp is cancelled against the chirp before it, although the ticks are not one
+    chirp period apart. The random part of `first_sample_no_side` runs one seed, and the checker's new
+    duplicate and chirp-0 rules reuse the reset allowance of the completeness rule. The unit case
+    `idle_pass` is kept out of the FFT lockstep, because release 1.0 ignores its ticks on purpose.
+34. Dropped words in the aligner (R54, R55): a master that drops a word while the other side measures is
+    flagged lost, which ends the join: the joining side rejoins alone as master and the old master then
+    measures against it. The same one-word dropout counts as a loss for a lone master and as a
+    misalignment when both sides are present or when the joining side is loading or waiting to join. A
+    gap on a side that rejoins or waits alone is not checked. The restarts lengthen the measurement, so in
+    the testbench's 8-chirp frames a side joined one frame later; 40 ms frames were not run. The capture
+    bench's skew sweep at −80 ppm joins with up to 5.1 ns of error (−6 ns measured as −11.11 ns), beyond
+    the 5 ns margin used as the bound of the new measurement test; this predates the mends.
+35. Span counters (R52): in a chirp masked whole by an early tick every listed span counts as masked,
+    also spans already filled. The top-level check derives the deadline guard from the repair schedule's
+    phase lengths, which the bins confirm only to within 78 cycles, and assumes a chirp's counts reach the
+    counters within 2 µs of its release tick. The lockstep harness compares an output of a package type
+    on the bits both copies have, so the three new counts are compared only by the unit benches and the
+    top-level check. The expected counts of `tb_masked_whole` are fixed numbers tied to the current
+    repair schedule.
