@@ -28,7 +28,7 @@ The test command is `bash .ci/run`. It installs pytest, numpy and docutils if th
 side by side the LPF check, Verilator lint, the model and specification tests (pytest), every unit
 testbench, the lockstep comparison of the repair engine with cb8c909, of the detector with 8853ae5, of
 the row mover and of the FFT unit with cd725f5 (`tb/lockstep/README.md` gives the reason for each
-reference), the 23 top-level scenarios of the CI set on short frames, the RTL four-state run under
+reference), the 27 top-level scenarios of the CI set on short frames, the RTL four-state run under
 Icarus, and synthesis of the whole design with the checks that its registered copies stayed apart and
 that no peer's reset clears a flop sampled in a running domain (`scripts/check_reset_domains.py`),
 followed by nextpnr packing for the device. The planted-fault check runs last. It ends with a line `N passed, N failed`.
