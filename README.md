@@ -64,9 +64,13 @@ but does not fail the release by itself.
 
 Release 1.1 is 297ce9e, tagged `v1.1`: release 1.0 with the two-pulse canceller, on the same pinout. Its
 `make release` from a clean clone (release run j, `runs/release-1.1.md`) passed by its own summary.
-Release 1.0 is eac9381, tagged `v1.0` (release run i, `runs/release-1.0.md`). Each row names the run of
-its figures. The commits after 297ce9e add the detector clutter study, a model study with its own files,
-and change documents and run records.
+Release 1.0 is eac9381, tagged `v1.0` (release run i, `runs/release-1.0.md`). After 297ce9e the detector
+clutter study was added (a model study with its own files), and seven RTL defects were mended (design
+review rows R51 to R57: trigger pins, span counters, window restarts with no side, the offset
+measurement and a lone master's dropped word, peer resets at the crossings, RX_ER in the preamble).
+Release run k of 7a0f6d0 (`runs/release-run-k.md`), which holds every mend, passed by its own summary;
+the commits after 7a0f6d0 change run records and documents only. Each row names the run of its
+figures. No script or patch was retired by the mends.
 
 | item | state |
 |---|---|
@@ -75,23 +79,23 @@ and change documents and run records.
 | detection bar (at least 98% of bursts of 10 dB INR or more) | met in the model on the quality cases, whose targets are 3 to 12 LSB: 99.01% of 9,960 burst-channel instances on the main case, 98.54% on the worst case (`runs/quality.md`, 9b96173); missed when a stationary reflector of 100 LSB or more lies beyond bin 10 (known issue 26) |
 | repaired floor (within 3 dB of clean) | met in the model on the quality cases: +1.10 dB on the main case, -1.03 dB on the worst case, against +21.7 dB without repair; the floating-point chain with the same spans gives +1.94 dB (`runs/quality.md`); missed behind a strong stationary reflector (+30.6 dB with 24,000 LSB in bin 100, known issue 26) |
 | FFT rounding | unbiased (nearest, ties to odd): clean floor 0.86 dB above the floating-point chain, 0.83 dB derived (`runs/fft-rounding.md`) |
-| RTL against the model | bit-exact: every bin of every UDP packet over the 23 top-level scenarios of the CI set (6 with the canceller on), the full-frame and field-rate runs, and every unit testbench |
-| worst-case burst load | repaired in full: one 128-chirp frame on all eight channels with two bursts totalling 128 samples in every chirp, 1,024 packets bit-exact, no budget-forced tapered zero, no deadline hit (`runs/worstcase-full-frame.md`); passed again in run i |
-| field rate | met in run i, and in run j with the canceller on (2,048 packets cancelled and compared bin for bin): 24.9994 frames a second over two frames at 800 chirp periods and the reset-value packet interval under the worst-case load, 1,024 of 1,024 packets per frame, 36.84 ms readout per frame against 40, SDRAM demand at most 276.48 MB/s over 50 µs against 280 usable (`runs/field-rate-frames.md`, `runs/release-1.0.md`) |
+| RTL against the model | bit-exact: every bin of every UDP packet over the 27 top-level scenarios of the CI set (6 with the canceller on), the full-frame and field-rate runs of run k, and every unit testbench |
+| worst-case burst load | repaired in full: one 128-chirp frame on all eight channels with two bursts totalling 128 samples in every chirp, 1,024 packets bit-exact, no budget-forced tapered zero, no deadline hit (`runs/worstcase-full-frame.md`); passed again in runs i, j and k |
+| field rate | met in run i, and in runs j and k with the canceller on (2,048 packets cancelled and compared bin for bin): 24.9994 frames a second over two frames at 800 chirp periods and the reset-value packet interval under the worst-case load, 1,024 of 1,024 packets per frame, 36.84 ms readout per frame against 40, SDRAM demand at most 276.48 MB/s over 50 µs against 280 usable (`runs/field-rate-frames.md`, `runs/release-1.0.md`) |
 | settings | processing settings taken with chirp 0 of a frame and carried with the chirp; network settings applied whole by `NETWORK_UPDATE` (`runs/settings-boundary.md`) |
 | status registers | side offset, misaligned and handover counts, FFT overruns, frame-buffer state, discarded packets and receive FCS errors mapped and read in the `status_registers` scenario |
 | frame-buffer protocol model check | passed with restarting frame numbers after a proc reset: 103.4 million states in 173 s on eight threads (`runs/murphi-frame-buffer.md`, run 14); the model still assumes the last chirp is known at frame start |
-| units timed alone, a third above their clocks | all met: repair engine 136.2/134.4/140.3 MHz with the span counts (`runs/span-counters.md`), detector 141 to 146 after the offset-step change (`runs/detector-offset-step.md`), aligner 156.7/158.9, FFT unit 160.0 to 167.2 (151.93 to 166.53 with the canceller), frame buffer 150.1 to 150.7 (at 135), register file 140.2 to 144.7 (`runs/*-ooc.md`) |
-| line coverage | 95.1% of `rtl/` in the base scenario (4,354 of 4,580 lines in run i, 4,406 of 4,635 in run j, where the canceller is off), bar 90%; the units below 90% on 8843503 are listed in `runs/coverage.md` |
-| four-state run | RTL under Icarus: 22 checks, no unknown control output after reset, in CI and in run i (`runs/fourstate-rtl.md`) |
-| synthesized netlist | netlist smoke test in runs i and j (reset settings, canceller off): 31 checks pass, the 32 packets equal the RTL's bit for bit, start times included; the registered copies stay apart in synthesis, checked in CI (`runs/reset-copies.md`) |
-| dual boot | bitstream of the committed seed packed (1,580,016 bytes in run i, 1,593,536 in run j); flash image with ecpmulti's golden support (primary 0 and 0x800000, golden 0x400000, jump record at 0xFFFF00), structure checked; the device's own fall-back is assumed (`runs/dual-boot-image.md`) |
-| full place and route | release 1.1 (run j, 75.4% of TRELLIS_COMB): every clock, setup and hold, met on the committed seed 2 and on seeds 3 and 4; seed 1 not routed within 120 minutes (323 arcs left). Seed 2: proc 105.75 MHz (90), mem 118.36 (100), tx 173.16 (125), rx 157.31 (125), ADC 132.91 and 113.22 (80), no hold violation (`runs/release-1.1.md`). Release 1.0 (run i, 74.8%): met on all four seeds, seed 2 proc 105.36, mem 112.99 (`runs/release-1.0.md`); run h of cd725f5 missed mem on every seed (`runs/release-run-h.md`) |
-| crossings and reset release on the routed design | met on every routed seed of runs i and j: crossings 155 of 155 and reset release 59 of 59 on each, no synchronizer left apart |
-| external interface timing | one budget per interface from nextpnr's pad delays, the speed grade 8 figures and marked assumptions: 128 of 128 on the committed seed of runs i and j (`doc/io_timing.rst`, from run i); clock tree insertions assumed (known issue 7) |
+| units timed alone, a third above their clocks | all met: repair engine 136.2/134.4/140.3 MHz with the span counts (`runs/span-counters.md`), detector 141 to 146 after the offset-step change (`runs/detector-offset-step.md`), aligner 148.08 to 156.59 on seeds 1 to 4 with the dropped-word rules and window restarts, FFT unit with the canceller and the idle pass 160.85 to 168.24 on seeds 1 to 3 (`runs/window-restart.md`; seed 4 not run), frame buffer 150.1 to 150.7 (at 135), register file 140.2 to 144.7 (`runs/*-ooc.md`) |
+| line coverage | 95.0% of `rtl/` in the base scenario (4,476 of 4,712 lines in run k, where the canceller is off; 95.1% in runs i and j), bar 90%; the units below 90% on 8843503 are listed in `runs/coverage.md` |
+| four-state run | RTL under Icarus: 22 checks, no unknown control output after reset, in CI and in runs i, j and k (`runs/fourstate-rtl.md`) |
+| synthesized netlist | netlist smoke test in runs i, j and k (reset settings, canceller off): 31 checks pass, the 32 packets equal the RTL's bit for bit, start times included; the registered copies stay apart in synthesis, checked in CI (`runs/reset-copies.md`); no flop cleared by a peer domain's reset reaches unreset flops of a running domain, checked in CI and in run k (`runs/reset-domain-check.md`) |
+| dual boot | bitstream of the committed seed packed (1,580,016 bytes in run i, 1,593,536 in run j, 1,603,724 in run k); flash image with ecpmulti's golden support (primary 0 and 0x800000, golden 0x400000, jump record at 0xFFFF00), structure checked; the device's own fall-back is assumed (`runs/dual-boot-image.md`) |
+| full place and route | run k of 7a0f6d0 (76.5% of TRELLIS_COMB): every clock, setup and hold, met on all four seeds. Seed 2: proc 102.44 MHz (90), mem 112.61 (100), tx 160.23 (125), rx 164.12 (125), ADC 121.79 and 123.35 (80), no hold violation; the other seeds proc 101.84 to 108.35, mem 115.13 to 119.42 (`runs/release-run-k.md`). Release 1.1 (run j, 75.4%): every clock, setup and hold, met on the committed seed 2 and on seeds 3 and 4; seed 1 not routed within 120 minutes (323 arcs left). Seed 2: proc 105.75 MHz (90), mem 118.36 (100), tx 173.16 (125), rx 157.31 (125), ADC 132.91 and 113.22 (80), no hold violation (`runs/release-1.1.md`). Release 1.0 (run i, 74.8%): met on all four seeds, seed 2 proc 105.36, mem 112.99 (`runs/release-1.0.md`); run h of cd725f5 missed mem on every seed (`runs/release-run-h.md`) |
+| crossings and reset release on the routed design | met on all four seeds of run k: crossings 141 of 141 and reset release 29 of 29 on each (fewer than the 155 and 59 of runs i and j, because the peer-reset mend took out the peer `reset_sync` of every crossing), no synchronizer left apart |
+| external interface timing | one budget per interface from nextpnr's pad delays, the speed grade 8 figures and marked assumptions: 128 of 128 on the committed seed of runs i, j and k (`doc/io_timing.rst`, from run i); clock tree insertions assumed (known issue 7) |
 | LPF | byte for byte that of release 1.0 in release 1.1, held by its SHA-256 in `tests/test_lpf.py` |
 | two-pulse canceller | release 1.1: specified (`doc/spec/fft.rst`, review rows R47 to R50), in the bit-exact model, and in the RTL of both FFT units behind `FFT_CONFIG` bit 4 (reset 0). Bit-exact in 21 unit cases and in six top-level scenarios with the canceller on, whose checker applies the rule written from the specification; with the enable clear the FFT unit equals release 1.0 in lockstep, one cycle later. Clean-chirp clutter suppression within 0.04 dB of the derived figure (78.65 dB on a 24,000 LSB reflector), movers within 0.001 dB of \|sin(πf_dT)\| (`runs/canceller-quality.md`). The FFT unit alone meets 120 MHz at 151.93 to 166.53 MHz (`runs/fft-canceller-ooc.md`); closed at full size in run j |
-| CI | `.ci/run` in a fresh clone with an empty HOME: 21 passed, 0 failed in about 10 minutes on 4274110, which differs from 297ce9e (v1.1) only in the detector clutter study's files and documents; 20 passed, 0 failed on eac9381 (v1.0) |
+| CI | `.ci/run` in a fresh clone with an empty HOME: 21 passed, 0 failed in about 7 minutes on 7a0f6d0 (27 of 27 top-level scenarios); 21 passed, 0 failed on 4274110, which differs from 297ce9e (v1.1) only in the detector clutter study's files and documents; 20 passed, 0 failed on eac9381 (v1.0) |
 
 ## Known issues
 
@@ -100,8 +104,8 @@ Every miss, waiver and weakness found so far, with its reason.
 1. Router1 stalls on some seeds. In runs c to g, 13 of 20 seeds routed, in 24 to 77 minutes of routing,
    and the others were stopped, or were still routing when their records were written, with 291 to
    44,162 arcs left. In release runs h and i all eight seeds routed, in 20 to 42 minutes of routing, and
-   in run j seed 1 stalled with 323 arcs left when its 120 minutes ended. A seed is ended at 120
-   minutes. `make release` records such a seed as not routed and
+   in run j seed 1 stalled with 323 arcs left when its 120 minutes ended; in run k all four seeds routed,
+   in 13 to 26 minutes of routing. A seed is ended at 120 minutes. `make release` records such a seed as not routed and
    judges the bar without it (design review R35); a release still needs the committed seed and one other
    to meet every clock. What made the design routable at all was found in three steps after four missed
    attempts (runs a, b and trials 1 to 4): the 22 proc reset copies had been merged by synthesis into one
@@ -116,9 +120,9 @@ Every miss, waiver and weakness found so far, with its reason.
    the farthest first flop ending 8 tiles from its source (`runs/synchronizer-placement.md`). A
    synchronizer that fits nowhere ends the seed with exit status 1, so such a seed is lost rather than
    routed with a pair apart. A first flop fed on DI by a LUT of its own slice cannot be moved whole.
-3. Utilization: 75.4% of TRELLIS_COMB, 102 of 208 DP16KD and 148 of 156 multipliers with the canceller
-   (run j); 8 multipliers are left. mem keeps 1.15 to 1.55 ns of setup slack on the committed seed (runs
-   i and j) and 0.77 ns on seed 4 of run j, bounded by the row FIFO's unregistered block RAM output
+3. Utilization: 76.5% of TRELLIS_COMB, 102 of 208 DP16KD and 148 of 156 multipliers (run k, 75.4% in
+   run j); 8 multipliers are left. mem keeps 1.12 to 1.55 ns of setup slack on the committed seed (runs
+   i, j and k) and 0.77 ns on seed 4 of run j, bounded by the row FIFO's unregistered block RAM output
    (4.26 ns) ahead of the mover's decisions.
 4. The 18-bit predictor taps put a pure tone's poles just outside the unit circle. A clean tone at 2.9 rad
    with context 20 is filled with up to 20% error (floating point 4 to 8%), and a prediction growing past
